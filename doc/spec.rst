@@ -1,0 +1,433 @@
+Passaic-LDM design specification
+================================
+
+Passaic-LDM is the layer separator and soft demapper of a quad-channel ISDB-T demodulator. It is built in IHP SG13G2 for 115 MHz at the slow corner (1.08 V, 125 C) and sits in a strip between the FFT and equalizer block and the Viterbi decoder pool. Each of its four channels takes one equalized carrier per cycle, sorts it into its layer (A, B or C), turns it into CSI-weighted 4-bit soft bits, undoes the bit interleaving in a shared soft-bit buffer and depunctures each layer into soft pairs. The twelve layer streams are then assigned to six decoders.
+
+The block consists of one hardened channel partition, ``ldm_channel``, placed four times, and a top level, ``passaic_ldm``, which holds the clocks, the configuration decoder and the decoder crossbar. Everything seen at the block's ports is given in the Passaic-LDM interface specification, and this document does not repeat it.
+
+The level names ``ldm_channel`` and ``passaic_ldm``, the modes ``full``, ``partial`` and ``shift``, and the SDC clocks ``sys_clk``, ``smp_clk``, ``scan_clk`` and ``core_clk`` are used by the sign-off limits and must be kept.
+
+=============  ====================================================================  ===================
+level          contents                                                              cells (estimate)
+=============  ====================================================================  ===================
+ldm_channel    ldm_sorter, ldm_demapper, ldm_layer_store, ldm_clk_mux                16,000, placed 4 times
+passaic_ldm    ldm_clk_entry, ldm_clk_mux, ldm_clk_seq, 12 ldm_skid_fifo,             13,000
+               ldm_allocator, ldm_cfg_dec
+block          four partitions and the top                                           77,000
+=============  ====================================================================  ===================
+
+Channel partition
+-----------------
+
+The partition is a single pipeline in the core_clk domain. A carrier passes the input register, the sorter, the demapper and the layer store, and leaves as soft pairs from one output register per layer. The units are described here in pipeline order.
+
+Input register and sorter
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ldm_sorter`` registers every beat (10-bit I and Q, 6-bit CSI, 4-bit segment index, sof, cfg). In the next cycle it looks up the carrier's layer in the current parameter set and passes the carrier to the demapper with its layer and its sof mark. A carrier with a segment index above 12, or in a segment that no layer uses, is dropped there and sets ``err``.
+
+Beats with cfg high are configuration bytes. They are forwarded to the top over the configuration link and never enter a layer. The sorter reads the payload length from the header byte, so it knows which beat is the packet's last. It drops ``in_ready`` at the edge that accepts that byte and raises it again only when the top returns ``par_done``, which the top does for every packet type (see Configuration decoder). A new parameter set or scale is therefore in place before the first carrier that follows its packet.
+
+A sof beat that arrives while a set is pending starts the parameter-set swap (see Parameter-set swap below). The beat is held in the input register until the old layers have drained. The swap and the layer lookup in the new set then finish in one cycle, so the held carrier is the first one sorted with the new set.
+
+The sorter holds the channel's parameter state:
+
+==================  =====  =============================================  ===========================
+register            width  contents                                       written by
+==================  =====  =============================================  ===========================
+current set         41     layer code of 13 segments, modulation and      swap
+                           code rate of 3 layers (26 + 15 bits)
+pending set         41     as the current set                             par link (TMCC packet)
+pending             1      a pending set is waiting for sof               par link, cleared by swap
+scale               8      soft-bit scale                                 par link (scaling packet)
+err                 1      sticky discard flag                            sorter, cleared by reset
+==================  =====  =============================================  ===========================
+
+Reset values are those of the Passaic-LDM interface specification, Parameter sets.
+
+Soft demapper
+~~~~~~~~~~~~~
+
+``ldm_demapper`` computes the lane metrics, multiplies them by CSI and scale, rounds and saturates to 4 bits, as defined in the Passaic-LDM interface specification, Soft demapping. Differential segments arrive already detected and are demapped as QPSK. The metric fits 10 bits signed, the product of CSI and scale is at most 63 x 255 = 16,065 (14 bits), and the full product fits 24 bits signed. The product of CSI and scale is formed once per carrier and shared by the six lanes.
+
+The unit is pipelined over two or three stages, set by the timing of the first synthesis. The whole pipeline stalls when the layer store drops ``dm_ready``.
+
+Layer store
+~~~~~~~~~~~
+
+``ldm_layer_store`` contains the soft-bit buffer (``ldm_softbuf`` with its three ``ldm_sram_512x64`` banks), the rate-matching scheduler (``ldm_scheduler``), the three depuncturers (``ldm_depuncture``), the output registers and their credit counters. All its ports are in the core_clk domain.
+
+==========================  ===  =====  ==========================================================
+port                        dir  width  meaning
+==========================  ===  =====  ==========================================================
+clk, rst_n                  in   1      core_clk and its synchronized reset
+dm_valid                    in   1      a demapped carrier is offered
+dm_ready                    out  1      the carrier is taken at this edge, driven from registers only
+dm_layer                    in   2      0 A, 1 B, 2 C
+dm_soft                     in   24     lane k (b0 to b5) in [4k+3:4k], unused lanes 0
+dm_sof                      in   1      the carrier starts a frame of its layer
+mod_a, mod_b, mod_c         in   2      current modulation, 0 QPSK, 1 16QAM, 2 64QAM
+rate_a, rate_b, rate_c      in   3      current code rate, 0 to 4 for 1/2, 2/3, 3/4, 5/6, 7/8
+nseg_a, nseg_b, nseg_c      in   4      segments of each layer in the current set, for region sizes
+flush                       in   1      level, a sof is held with a set pending and the demapper is empty
+drained                     out  1      level, every layer is empty and its last pair has left
+swap                        in   1      one-cycle pulse while drained, the new set applies from the next cycle
+quiesce                     in   1      level, launch nothing and accept nothing
+out_L_data                  out  8      soft pair of layer L (a, b, c), X in [3:0], Y in [7:4]
+out_L_erase                 out  2      erasure flags
+out_L_sof                   out  1      the pair begins a frame
+out_L_valid                 out  1      one-cycle launch
+out_L_credit                in   1      one pulse per pop of the top's skid FIFO
+==========================  ===  =====  ==========================================================
+
+The modulation and rate inputs are already decoded and never carry an unused code. The partition's ``out_L_*`` ports connect straight to the layer store.
+
+**Soft-bit buffer.** The three banks (``RM_IHPSG13_1P_512x64_c2_bm_bist``, 512 x 64, single port) are shared by the three layers. Words are lane-major, so one 64-bit word holds 16 consecutive soft bits of one constellation bit lane of one layer. Each lane of each layer has its own ring, sized at the swap from the layer's modulation and segment count. The bit-deinterleave delays (0 to 120 carriers per lane) are thus read offsets into the lane rings, and a carrier costs at most one write per lane per 16 carriers. One write-assembly word per lane collects the soft bits, and partial words (at a flush) are written with the bit mask. Read data are registered at the macro pins inside the wrapper, two edges after the request, before any logic.
+
+**Scheduler.** ``ldm_scheduler`` keeps each layer's fill and credit, grants each bank's single port to writes or reads, and keeps two read-ahead words per lane filled, the one being consumed and the next. The second word is fetched while the first is used, so that the read latency of two edges and the wait for the port never stall the output. A layer starts reading as soon as its first output carrier is complete.
+
+The banks have ample access bandwidth. Writes need at most 6/16 of a word per cycle (one carrier of six lanes per cycle). Reads need at most 2/16 of a word per layer per cycle, because a layer leaves at most one pair, that is two soft bits at rate 1/2, per cycle. Even with every ring in one bank, the load is 6/16 + 3 x 2/16 = 0.75 accesses per cycle against one port.
+
+**Depuncturers.** Each ``ldm_depuncture`` cuts its layer's soft-bit stream into pairs by the rate's pattern (Passaic-LDM interface specification, Depuncturing) and emits at most one pair per cycle into its output register. The output register launches only while its credit count is above zero, and it is the only stage that waits for credit.
+
+Parameter-set swap
+~~~~~~~~~~~~~~~~~~
+
+A new set is applied only once the old layers are empty, so old and new geometry never share the buffer and the rings can be resized freely. The sequence is:
+
+1. The sorter holds the sof beat, keeps ``in_ready`` low and waits until the demapper pipeline is empty. It then raises ``flush``.
+2. Under ``flush`` the layer store emits every carrier it holds. The lanes of the last 120 carriers that have no delayed partner are emitted as erased soft bits, and a half-filled pair is completed with an erased position.
+3. When every layer is empty and its last pair has left its output register, the layer store raises ``drained``.
+4. The sorter pulses ``swap`` and copies the pending set into the current set. In the next cycle the layer store restarts carrier indices, ring regions and puncturing phase, and the held carrier is sorted with the new set.
+
+The outcome at the ports is given in the Passaic-LDM interface specification, Parameter-set swap and Bit deinterleaving. Note that ``drained`` needs the top to take the last pairs, so a swap waits for the decoders. A stream mapped to no decoder is drained by the allocator and never holds it up.
+
+Buffer capacity
+~~~~~~~~~~~~~~~
+
+The banks hold 3 x 512 x 64 / 4 = 24,576 soft values. A full-seg mode 3 symbol has 4,992 data carriers (13 segments of 384), which enter in 4,992 cycles. At the start of a symbol each layer holds the tail of the previous one. For 64QAM the lanes of its last 120 carriers with delays 120, 96, 72, 48, 24 and 0 have 0, 24, 48, 72, 96 and 120 values stored, 360 in all.
+
+===================================  ===========  ============  =======  ===========
+set                                  values in    values out    tail     peak
+===================================  ===========  ============  =======  ===========
+extreme, 13 segments 64QAM 7/8       29,952       5,705         360      24,607
+workload, layer B (segments 1-12)    27,648       6,144         360      21,864
+===================================  ===========  ============  =======  ===========
+
+* In the extreme set a layer leaves at most one pair per cycle, and at rate 7/8 a pair takes 8/7 soft values, so 4,992 x 8/7 = 5,705 leave during the symbol. The peak is 29,952 + 360 - 5,705 = 24,607 values, 31 above the banks. The staging words outside the banks close the gap: six write-assembly words and twelve read-ahead words of the layer hold 18 x 16 = 288 values. This holds only if reads start at once and no ring is rounded up beyond whole words. Counted per lane ring in whole words the set needs 1,542 words against 1,536 in the banks plus 18 staging words (1,554).
+* In the workload set layer B takes 4,608 x 6 = 27,648 values and leaves at most 4/3 values per cycle. With segment 0 first in the symbol, B leaves during 4,608 cycles and peaks at 27,648 + 360 - 6,144 = 21,864 values at the end of the symbol, while A holds only its own 120-value tail (21,984 in all). With A's segment last, B leaves during the whole symbol (6,656 values out) and A holds about 310 values at the end, about 21,700 in all. Either way at least 2,590 values stay free.
+
+Ring sizing for two or three layers at high rates is not settled. With layer A in segment 0, B in segments 1 to 6 and C in segments 7 to 12, all at 64QAM 7/8, fixed regions sized for each layer's own peak need 25,327 values, while only about 20,800 are held at once. The regions must therefore share the banks as they fill. Until that scheme is fixed, such sets can stall ``in_ready`` within a symbol.
+
+Top level
+---------
+
+The top holds the clock entry, the top's own ``ldm_clk_mux`` (u_clk_mux) and the sequencer ``ldm_clk_seq`` (u_clk_seq), all described under Clocks and modes, and the stream and configuration logic below.
+
+Skid FIFOs and credits
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the twelve streams enters the top through its own ``ldm_skid_fifo``, ``ldm_pkg::SKID_DEPTH`` entries deep (8 by default, 4 to 12 accepted). The partition's output register holds a credit count that starts at ``SKID_DEPTH``, a launch spends one credit and every pop of the FIFO returns one registered credit pulse. The FIFO can therefore never overflow.
+
+The credit loop is 3 cycles long:
+
+==========  ======================================================
+edge        event
+==========  ======================================================
+e           the FIFO pops an entry and sets its credit register
+e + 1       the partition's credit counter counts the credit
+e + 2       the output register launches a pair on that credit
+e + 3       the FIFO writes the pair into the freed entry
+==========  ======================================================
+
+A stream runs at one pair per cycle when its depth covers the loop, and depth D gives min(1, D / 3) pairs per cycle. Every depth from 4 to 12 gives one pair per cycle. A relay stage in each direction would lengthen the loop to 5 cycles and bring depth 4 down to 0.8 pair per cycle, so this link has no relay. Both ends take the depth from ``ldm_pkg``, and since the hardened partition is built with the default, a change of depth needs a new partition.
+
+Each FIFO entry moves the top by about 650 cells, so the top spans about 10,400 cells at depth 4 and about 15,600 at depth 12.
+
+Output latency
+~~~~~~~~~~~~~~
+
+A pair leaves the partition's output register at edge 0, crosses up to 2.1 mm to its skid FIFO at the top, which writes it at edge 1, and passes arbitration and the crossbar into the decoder port register at edge 2. The latency without contention is therefore 2 cycles against the 4 allowed. The spare 2 cycles cannot be spent on a relay, because of the credit loop above.
+
+Allocator and crossbar
+~~~~~~~~~~~~~~~~~~~~~~
+
+``ldm_allocator`` holds a table that maps each stream (3c + layer) to a decoder or to none, with a pending entry per stream. Each decoder takes one pair per cycle from its assigned streams, in round-robin order of stream number. An unassigned stream is popped at one pair per cycle and its pairs are discarded. A pending entry takes effect at the stream's next sof pair. The outcome at the ports is given in the Passaic-LDM interface specification, Decoder allocation.
+
+===================  =======  ===========================================
+register             width    contents
+===================  =======  ===========================================
+current table        12 x 3   decoder of each stream, 6 and 7 for none
+pending table        12 x 3   entries written by decoder-assignment packets
+pending flags        12       a pending entry waits for its stream's sof
+round-robin pointer  6 x 4    last stream served by each decoder
+===================  =======  ===========================================
+
+Configuration decoder
+~~~~~~~~~~~~~~~~~~~~~
+
+``ldm_cfg_dec`` takes one packet at a time from the four partitions' configuration links. TMCC parameter sets and scaling go back to their own partition over the parameter link, decoder assignments go to the allocator's pending table, and a rate-mode packet starts a clock switch. A rate-mode packet that asks for the current mode is answered with ``par_done`` at once, without raising ``quiesce``. For every packet the decoder returns ``par_done`` to the sending partition once the packet has taken effect.
+
+The decoder and the sequencer use a four-phase handshake: ``sw_req`` (core_clk level), ``sw_target`` (1 = full-seg, stable while ``sw_req`` is high) and ``sw_ack`` (smp_clk level), each synchronized by ``ldm_sync`` on the receiving side.
+
+Partition-to-top links
+----------------------
+
+Every link between a partition and the top is registered at both ends and gets one full cycle. The partition's ports are:
+
+========================  ======  =====  ============================================
+port                      dir     width  use
+========================  ======  =====  ============================================
+sys_clk, smp_clk          in      1      clock trunks
+clk_sel                   in      1      mux select from the sequencer (smp_clk)
+clk_ack                   out     2      sys gate open, smp gate open
+rst_n                     in      1      block reset
+test_mode, scan_en        in      1      test
+scan_in, scan_out         in/out  4      four chains
+in_i, in_q                in      10     carrier from the block pins
+in_csi                    in      6      channel state information
+in_seg                    in      4      segment index
+in_sof, in_cfg, in_valid  in      1      frame start, configuration byte, beat offered
+in_ready                  out     1      beat accepted
+err                       out     1      sticky discard flag to chC_err
+cfg_data                  out     8      configuration bytes toward the top
+cfg_last, cfg_valid       out     1      last byte of a packet, byte offered
+cfg_ready                 in      1      byte taken by the top
+par_data                  in      8      parameter bytes from the top
+par_last, par_valid       in      1      last byte of a set, byte offered
+par_done                  in      1      packet has taken effect
+quiesce                   in      1      clock switch in progress
+out_L_data                out     8      stream of layer L (a, b, c)
+out_L_erase               out     2      erasure flags
+out_L_sof, out_L_valid    out     1      frame start, one-cycle launch
+out_L_credit              in      1      one pulse per FIFO pop
+========================  ======  =====  ============================================
+
+The configuration and parameter links are byte-serial to keep the south band narrow (see Floorplan). After ``quiesce`` rises, the decoder waits a fixed count of cycles, longer than the round trip of every link, before it requests the switch, so that nothing is in flight when the muxes move.
+
+Link formats
+~~~~~~~~~~~~
+
+This section is to be filled in with the cycle-level formats of the configuration, parameter, quiesce, clock-select and stream links, and with the landing count used before a clock switch.
+
+Clocks and modes
+----------------
+
+===========  ==================================  ==============  =============================================
+clock        source                              period          drives
+===========  ==================================  ==============  =============================================
+sys_clk      pad, may stop in partial reception  8.695 ns        core_clk in full, sys side of the muxes
+smp_clk      pad, asynchronous, never stops      30.761 ns       core_clk in partial, sequencer in every mode
+scan_clk     pad                                 40 ns           every register in shift
+core_clk     glitch-free mux, five in the block  of its source   every datapath register
+===========  ==================================  ==============  =============================================
+
+=========  ==================  =========  ========  ==================================================
+mode       core_clk from       test_mode  scan_en   timed
+=========  ==================  =========  ========  ==================================================
+full       sys_clk             0          0         functional paths at 8.695 ns, smp_clk logic at 30.761 ns
+partial    smp_clk             0          0         functional paths at 30.761 ns, sys_clk logic at 8.695 ns
+shift      scan_clk            1          free      shift and capture at 40 ns
+=========  ==================  =========  ========  ==================================================
+
+All three modes run on one layout. At the block's clock entry (``ldm_clk_entry``) two test muxes replace sys_clk and smp_clk by scan_clk when ``test_mode`` is high, so scan_clk runs on the same two trunks in shift mode. Every register, the mux synchronizers and the sequencer included, is on a scan chain.
+
+Clock mux
+~~~~~~~~~
+
+Each ``ldm_clk_mux`` (one per partition, one at the top) gates each source with its own clearing clock gate, ORs the two gated clocks and ends in a test mux that selects the smp_clk input when ``test_mode`` is high. Each source side contains:
+
+* a two-stage ``ldm_sync`` of ``clk_sel`` into that source's domain
+* a two-stage ``ldm_sync`` of the other side's gate-open flag, reset to 1, so that neither gate opens until the other is seen closed
+* the enable, which is high when this source is selected and the other gate is seen closed
+* the gate ``ldm_clk_gate_clr``, a low-transparent latch with asynchronous clear (``sg13g2_dllrq_1``, D from the enable, GATE_N from the source clock, RESET_B from the side's reset) followed by ``sg13g2_and2_1`` of the source clock and the latch output
+* a falling-edge flop that reports the gate open, to the other side and as ``clk_ack``
+
+The gate-open flag is taken on the falling edge, after the gate has closed, rather than from the enable. With the enable itself, a partial-to-full switch at phase a (the sys_clk edge a ns after the smp_clk edge that clears the smp enable) would leave a low phase of (a + 17.39) - 15.38 = a + 2.01 ns, under 4.3 ns for a below 2.3 ns. With the flag taken after the gate closes, the incoming side opens at least two of its own periods after the outgoing gate's last high phase ends, which is 17.39 ns into full and 61.5 ns into partial. Every high phase at a mux output is a whole high phase of its source, 4.35 ns for sys_clk at 50% duty cycle, which is 0.05 ns above the 4.3 ns bound of the Passaic-LDM interface specification, Clock switch. The bound therefore also rests on sys_clk's duty cycle at the pin.
+
+Reset clears both latches, so both gated clocks are forced low whatever state the latches powered up in and whether or not the source runs, with sys_clk stopped high included. After reset the smp gate opens by itself once its side sees the sys gate closed, and the sys gate stays closed.
+
+Constraints
+~~~~~~~~~~~
+
+Each mode's SDC defines ``core_clk`` as a generated clock at every mux output, with an explicit master (sys_clk in ``full``, smp_clk in ``partial``, scan_clk in ``shift``). In ``full`` and ``partial`` the unused source is stopped at its gate by disabling the clock arc of that gate's AND, with a written reason. In ``shift`` the final test mux, fixed by the case analysis on ``test_mode``, passes the trunk directly. The gate enables get no case analysis, so the setup and hold checks from the enable flops to the latches stay timed in every mode. Case analysis is used only on ``test_mode``, and on ``scan_en`` in ``full`` and ``partial``. In ``shift`` scan_en is left free, so that capture and shift are both timed at 40 ns.
+
+The clock-domain crossings are:
+
+* ``clk_sel`` into both domains of each mux, and each mux's gate-open flags between its two sides
+* the five muxes' acknowledges and the two ``nbr_clk_ack`` bits into smp_clk
+* the sys_clk detector's Gray-coded edge counter into smp_clk
+* ``sw_req`` (with ``sw_target``, stable while it is high) into smp_clk, and ``sw_ack`` into core_clk
+* the release of ``rst_n`` in every domain
+
+Each has a ``set_max_delay`` of one destination period with ``-ignore_clock_latency`` and no hold check. No clock groups are used.
+
+Clock switch
+------------
+
+``ldm_clk_seq`` runs on smp_clk, the clock that never stops. It drives ``clk_sel`` to the five muxes, ``nbr_clk_sel`` to the equalizer and the Viterbi pool (the same level, 1 = sys_clk), and ``sys_clk_req``, which is low only while partial reception is in force. A switch to full-seg runs as follows:
+
+1. The configuration decoder raises ``quiesce`` to the partitions and the top. Every ``in_ready`` and every ``vdK_valid`` falls and the partitions stop launching.
+2. After the landing count, the decoder raises ``sw_req`` with ``sw_target`` high.
+3. The sequencer raises ``sys_clk_req`` and waits until its detector has seen 16 consecutive sys_clk edges. The detector is a 4-bit Gray counter on sys_clk, synchronized into smp_clk, and its count restarts whenever an smp_clk cycle passes without a sys_clk edge.
+4. It moves ``clk_sel`` and ``nbr_clk_sel`` to 1 and waits until all five muxes report the sys gate open and the smp gate closed, and both ``nbr_clk_ack`` bits (synchronized by ``ldm_sync``) equal ``nbr_clk_sel``.
+5. It raises ``sw_ack``. The decoder, by then on sys_clk, sees it, drops ``quiesce``, returns ``par_done`` and drops ``sw_req``, and the sequencer drops ``sw_ack``.
+
+A switch to partial reception moves ``clk_sel`` and ``nbr_clk_sel`` to 0 at once and waits for the same acknowledges. Only then does it drop ``sys_clk_req``, so sys_clk stops only after every mux and both neighbours have left it.
+
+No data are lost, because all state is held while a mux output is stopped, and nothing moves across an interface while the muxes or the neighbours are on different sources.
+
+Special cases:
+
+* A switch to full-seg while sys_clk stays stopped waits in step 3 with quiesce held and the block on smp_clk. A reset recovers it.
+* A neighbour that acknowledges late holds the switch in step 4.
+* A reset in the middle of a switch returns every mux and the sequencer to smp_clk, with ``nbr_clk_sel`` and ``sys_clk_req`` low.
+
+Resets
+------
+
+The block has one reset pin, ``rst_n``. It is asserted asynchronously in every domain and released through a two-stage ``ldm_rst_sync`` in each domain (sys_clk, smp_clk and each of the five core_clk domains). In test mode the synchronizers are bypassed. There is no way to reset one domain alone from the pins.
+
+Because assertion is asynchronous, every register is cleared as soon as ``rst_n`` is low, whether or not its clock runs. The gate latches are cleared with them, so every core_clk is held low. The reset must last at least 4 smp_clk cycles (4 x 30.761 = 123 ns, Passaic-LDM interface specification, Reset), which is far longer than the reset net needs across the strip. sys_clk is not needed to leave reset.
+
+After ``rst_n`` rises the domains leave reset in order:
+
+1. The smp_clk domains (sequencer and the smp side of each mux) two smp_clk edges later. The sys_clk domains follow two sys_clk edges after the rise, or when sys_clk starts.
+2. Each mux's smp side sees the sys gate closed, its enable rises and core_clk starts from smp_clk.
+3. Each core_clk domain two core_clk edges later. The five core_clk domains may leave reset one cycle apart.
+
+While a domain is in reset, no port behind it accepts or offers a transfer. The links between partition and top need no further guard against the one-cycle spread. Every valid, ready and credit signal on them resets to idle at both ends, the partition's credit count resets to match an empty FIFO, and a layer's first pair needs 121 carriers after reset.
+
+Floorplan
+---------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition is sized so that it reaches 52% utilization after the clock tree and repair have added 20% to the cells. Utilization counts the banks as placed area. From the first estimate of 0.351 mm2 of standard cells and three banks of 784.48 x 191.34 um (0.450 mm2):
+
+    (0.351 x 1.2 + 0.450) / 0.52 = 1.68 mm2
+
+We take 1,445 x 1,165 um (1.683 mm2). The height holds the stack of three banks (574 um) with the north, middle and south bands, and the width holds the 784 um banks with about 600 um beside them for the north-south traffic. The outline is corrected from the first synthesis:
+
+======================================  =================================
+first synthesis of ldm_channel          value
+======================================  =================================
+cells                                   to be entered
+standard-cell area                      to be entered
+outline for 52% after 20% growth        to be entered
+======================================  =================================
+
+Strip
+~~~~~
+
+The partitions run west to east in channel order, u_chan1 and u_chan3 mirrored (MY). Between u_chan1 and u_chan2 a centre column of 600 um holds all top logic. The pair channels u_chan0 | u_chan1 and u_chan2 | u_chan3 are 40 um wide, the limit for plain channels.
+
+==========================  =================================
+item                        x range (um)
+==========================  =================================
+u_chan0                     0 to 1,445
+pair channel                1,445 to 1,485
+u_chan1 (MY)                1,485 to 2,930
+centre column               2,930 to 3,530
+u_chan2                     3,530 to 4,975
+pair channel                4,975 to 5,015
+u_chan3 (MY)                5,015 to 6,460
+==========================  =================================
+
+* Width: 4 x 1,445 + 2 x 40 + 600 = 6,460 um.
+* Height: south band 100 um, partitions 1,165 um, north band 30 um, 1,295 um in all.
+* The ratio is 6,460 / 1,295 = 4.99, the 5:1 strip, and the block is 8.37 mm2.
+* The top's 13,000 cells at the partition's mean cell area (21.9 um2) take 0.285 mm2, 0.342 mm2 after 20% growth, which is 49% of the 600 x 1,165 um column (59% at depth 12).
+
+The column holds the clock entry, muxes and sequencer near the north, the configuration decoder in the middle, and the skid FIFOs, allocator and port registers near the south. The column's centre (3,230 um) is the middle of the strip, and both pair channels lie 1,765 um from it.
+
+Bands
+~~~~~
+
+The north band (30 um) holds the input port buffers and the clock trunks. The south band (100 um) carries the buses of u_chan0 and u_chan1 (and of u_chan3 and u_chan2) to the centre column. Only repeaters and port buffers are placed in it.
+
+================================================================  =====
+south band nets per partition                                     nets
+================================================================  =====
+streams, 3 x (8 + 2 + 1 + 1 + 1)                                  39
+configuration out (cfg_data, cfg_last, cfg_valid, cfg_ready)      11
+parameters back (par_data, par_last, par_valid, par_done)         11
+quiesce                                                           1
+scan chains in and out                                            8
+total                                                             70
+================================================================  =====
+
+At its busiest point, between u_chan1 and the column, the band carries both partitions' nets and the shared rst_n, test_mode and scan_en, 2 x 70 + 3 = 143 nets. We size it for 150, which leaves room for the link formats. The band runs east-west on Metal3 and Metal5, whose horizontal tracks are 0.48 um apart, so 150 nets need 75 tracks per layer, 36 um of raw tracks. About a third of the tracks are lost to the power via stacks and the global router's adjustment (168 usable of 250 tracks in 60 um), which brings this to 36 / 0.67 = 54 um, about half the band. The other 46 um hold 12 repeater rows of 3.78 um.
+
+Pins
+~~~~
+
+* Carrier pins of channel c lie on the north edge above partition c, with ``chC_err`` beside them.
+* Clock, reset, scan, ``sys_clk_req``, ``nbr_clk_sel`` and ``nbr_clk_ack`` pins lie mid-north.
+* The decoder ports lie on the south edge of the centre column.
+
+The partition has its carrier inputs and ``err`` on its north edge, and its streams, configuration, parameters, test and reset pins on its south edge. Its clock pins, with ``clk_sel`` and ``clk_ack``, sit on the east edge near the north corner, so that after mirroring each pair of partitions takes its clocks from the top of its shared channel.
+
+Inside the partition
+~~~~~~~~~~~~~~~~~~~~
+
+The three banks are stacked on the west side (east in the mirrored copies) and are never rotated. Bank 0 (MX) faces the north band, and banks 1 (R0) and 2 (MX) face a middle band between them. Their supply pins are upright Metal4 stripes, which only a horizontal Metal5 strap can cross. The sorter, demapper and write assembly lie in the north band, bank control and read capture at each pin edge, and the depuncturers and output registers in the south band. The banks block Metal1 to Metal4 across 784 um of the width, so the north-south traffic runs in the free part of about 600 um beside them.
+
+Clock structure
+---------------
+
+The sys_clk and smp_clk trunks leave the clock entry mid-north as a matched pair and run along the north band to the tops of the two pair channels. The trunk is built by script as an H-tree, so the four partitions' clock pins are equidistant, and the top's own mux gets a delay-matched branch. Each mux drives its own tree, and in shift mode scan_clk uses the same trunks and trees.
+
+The banks are clocked early by a planned offset of up to 0.8 ns, taken from the tree ahead of the register leaves. This offset is reported apart from the register skew. Functional clock gating of the datapath registers is inferred in synthesis (``sg13g2_slgcp_1``, with its scan enable pin on ``test_mode``), and the clock muxes hold the only clock gates in the RTL.
+
+=======================================  ==================
+insertion, slow corner (estimate)        ns
+=======================================  ==================
+clock entry and test mux                 0.3
+trunk                                    0.8
+partition pin to mux                     0.3
+mux                                      0.6
+tree                                     1.3
+total                                    3.3
+=======================================  ==================
+
+The estimate of 3.3 ns leaves 1.8 ns against the 5.1 ns limit. The two modes take the same trunks and differ only in the entry mux input and the gate cells of each mux, so they should lie well within 0.4 ns of each other. Skew is held to 0.6 ns inside a partition and 0.8 ns across the block.
+
+Power
+-----
+
+* Partitions: Metal1 rails, horizontal Metal5 straps (crossing the banks' Metal4 supply stripes in a macro grid) and TopMetal1 straps, with the supply pins on TopMetal1.
+* Top: the same grid in the centre column and the bands, and TopMetal2 straps over the whole block that reach the partitions' TopMetal1 pins.
+* No TopMetal2 line wider than 5 um runs beside another for more than 50 um closer than 5 um (the kit's TM2.bR), straps and rings included.
+* Signals route on Metal1 to Metal5 at both levels.
+
+The static IR drop is held within 3% per rail. The drops of the two levels add, since a cell in a partition sees the top's drop down to the partition's pins plus the partition's own. We share the limit as 2% inside the partition and 1% at the top. The larger share goes to the partition, whose grid has to reach around the banks on thinner metal.
+
+Budgets
+-------
+
+**Cells.** 16,000 per partition and 13,000 at the top, 4 x 16,000 + 13,000 = 77,000 placed. The locked ceilings are twice these.
+
+**SRAM read.** Clock to A_DOUT is 6.4 to 6.6 ns at the slow corner, 6.6 x 1.05 = 6.93 ns with the 5% derate, against 8.695 - 0.261 = 8.434 ns after setup uncertainty. This leaves 1.5 ns for the capture register at the pins, plus the banks' early clock.
+
+**SRAM hold.** At the slow corner the banks need 0.96 to 1.05 ns of hold on A_DIN and A_BM and 0.76 to 0.85 ns on A_ADDR. A launching flop gives about 0.35 ns (clock to Q), so with 0.05 ns of hold uncertainty the worst input is 1.05 + 0.05 - 0.35 = 0.75 ns short. The banks' early clock of up to 0.8 ns covers it, and hold buffers cover the rest. We budget up to 800 delay cells per partition for the 411 bank inputs (3 x (64 + 64 + 9)). The early clock costs the write and control paths into the banks up to 0.8 ns of their 8.434 ns.
+
+**Long haul.** u_chan0 and u_chan3 lie about 2.1 mm from the centre column, about 1 ns buffered on Metal3 to Metal5, within the one cycle each link gets.
+
+**Ports.** In ``full`` and ``partial`` every input takes 40% of its clock's period and every output 45%, and in ``shift`` every port 20 ns, all from the mean core_clk arrival at the port registers. Drivers are ``sg13g2_buf_4`` (clocks ``sg13g2_buf_8``) and loads 20 fF. In ``full`` this leaves 8.434 - 3.478 = 4.96 ns from an input pin to its register, which includes ``vdK_ready`` through the grant to the FIFO pop, and 8.434 - 3.913 = 4.52 ns from a port register to its output pin.
+
+**Clock.** See Clock structure: 3.3 ns estimated against 5.1 ns.
+
+**IR drop.** 2% in the partition and 1% at the top, 3% in all.
+
+Verification
+------------
+
+A Python reference model takes the testbench's carrier streams and gives the expected pairs of every stream. The self-checking top-level testbench runs:
+
+* the workload, three full-seg mode 3 symbols on each channel, with gaps long enough for the layers to drain, every decoder ready, the four B streams on a decoder each and the four A streams sharing two. It prints ``FIGURE symbol_cycles N``, the input cycles of the middle symbol on the slowest channel, and gives the activity for power.
+* the extreme single-layer set, which fails on any ``in_ready`` stall inside a symbol.
+* reconfiguration, clock switch, reset and traffic runs, and the same bench at skid depths 4 and 12 (``LDM_SKID_DEPTH``) with u_chan0 at full rate.
+
+The project's own scripts measure insertion, skew and the mode difference, the banks' clock offset, flat timing across the hierarchy, the mux-output phases over 200 random-phase switches each way, the scan shift through all 18 chains, four-state control outputs after reset, utilization and channel widths, TM2.bR spacing, and latency. The runs that check each review finding are listed in the Passaic-LDM design review.
