@@ -208,7 +208,49 @@ The configuration and parameter links are byte-serial to keep the south band nar
 Link formats
 ~~~~~~~~~~~~
 
-This section is to be filled in with the cycle-level formats of the configuration, parameter, quiesce, clock-select and stream links, and with the landing count used before a clock switch.
+Every signal below leaves a register and is captured by a register at the far end, except ``clk_sel`` and ``clk_ack``, which are crossings. All of them reset to idle at both ends.
+
+**Streams.** A pair leaves the partition's output register (``out_L_data``, ``out_L_erase``, ``out_L_sof``) with ``out_L_valid`` high for one cycle, and the skid FIFO of stream 3c + L (L = 0, 1, 2 for a, b, c) writes it at the next edge. There is no ready signal. The output register launches only on a credit, and ``out_L_credit`` is the FIFO's credit register, high for one cycle after every pop. The loop is given under Skid FIFOs and credits. The FIFO keeps its oldest pair in a head register, which counts as one of its ``SKID_DEPTH`` entries, so the arbiter reads the head from flops. A pair written into an empty FIFO goes straight to the head and can be popped at the next edge.
+
+**Configuration link.** Every cycle with ``cfg_valid`` high carries one byte in ``cfg_data``, and ``cfg_last`` marks the last byte of a packet (the header itself when its length is 0). There is no holding of a byte across cycles.
+
+* The partition sends a packet's header byte as soon as the byte reaches the head of its input queue.
+* ``cfg_ready`` is a level. The decoder raises it when it takes the header and drops it when it receives ``cfg_last``. The partition sends a payload byte only in a cycle after it has seen ``cfg_ready`` high in its input register.
+* The decoder keeps one header per partition until it serves that packet, in round-robin order of channel. A partition holds at most one packet at a time (its barrier), so the header is never overwritten.
+* While ``quiesce`` is high the partition sends nothing.
+
+A configuration byte that waits for the link holds up the carriers behind it in the partition's two-entry input queue.
+
+**Parameter link.** ``par_data`` and ``par_last`` are shared by the four partitions, and ``par_valid`` and ``par_done`` are one per partition. The decoder sends a message only for a TMCC packet of length 7 and for a scaling packet of length 1. The message repeats the packet unchanged, header byte first, one byte per cycle in consecutive cycles, with ``par_last`` on the last byte.
+
+====================  ===========================================================
+message byte          use in the partition
+====================  ===========================================================
+0                     header, selects TMCC (0x17) or scaling (0x21)
+1 to 4 (TMCC)         segment codes, written into the pending set
+5 to 7 (TMCC)         modulation and code rate of layers A, B and C, decoded as
+                      they are written (modulation 3 as 64QAM, rates 5 to 7 as 7/8)
+1 (scaling)           the scale
+====================  ===========================================================
+
+The pending flag is set with ``par_last`` of a TMCC message. ``par_done`` is a one-cycle pulse, sent in the cycle after ``par_last``, or alone for the other packet types, once the packet has taken effect. The partition captures it at edge d, and ``in_ready`` is high again from edge d + 1.
+
+A message is sent only after the packet's last byte has reached the decoder. Every beat ahead of that byte has then passed the sorter, and the barrier holds every beat behind it, so a message never meets a sof that is being held for a swap. For the same reason the scale changes only between the last carrier before the packet and the first after it, although the older carriers may still be in the demapper, because each carrier takes the scale with it from the sorter.
+
+**Quiesce.** One register in the decoder drives ``quiesce`` to the four partitions and to the allocator. With quiesce raised at edge q:
+
+=====  ===================================================================================
+edge   event
+=====  ===================================================================================
+q      last FIFO pop at the top, so the last credit reaches a partition at q + 1
+q + 1  partitions capture quiesce; last launch of a pair or a configuration byte;
+       last transfer on a decoder port, after which ``vdK_valid`` is low
+q + 2  last FIFO write and last configuration byte captured at the top; last carrier accepted
+=====  ===================================================================================
+
+The links are quiet from edge q + 2 on. The decoder raises ``sw_req`` ``QUIESCE_WAIT`` = 8 cycles after quiesce, and drops quiesce, drops ``sw_req`` and sends ``par_done`` in the cycle after it sees ``sw_ack`` high through its ``ldm_sync``. A following switch raises ``sw_req`` only after ``sw_ack`` has been seen low again. While quiesce is high each decoder port keeps its pair with ``vdK_valid`` low, and offers it again once quiesce falls. No FIFO is popped, so unassigned streams are not drained during the switch.
+
+**Clock select and acknowledge.** ``clk_sel`` comes from the sequencer's register in the smp_clk domain and goes to the five muxes unregistered, since each mux synchronizes it into both of its sources. ``clk_ack[1:0]`` of each mux (bit 1 sys gate open, bit 0 smp gate open) comes from its falling-edge flops and goes unregistered to the sequencer, which synchronizes each bit into smp_clk. In ``mux_ack[9:0]`` the top's own mux takes bits [1:0] and channel c bits [2c + 3:2c + 2].
 
 Clocks and modes
 ----------------
