@@ -63,8 +63,12 @@
    "+case=extreme",
    "+case=reconfig",
    "+case=clock",
-   "+case=resets",
-   "+case=traffic"
+   "+case=clock +seed=2",
+   "+case=resets +verilator+rand+reset+2 +verilator+seed+11 +seed=11",
+   "+case=resets +verilator+rand+reset+2 +verilator+seed+12 +seed=12",
+   "+case=traffic +seed=3",
+   "+case=traffic +seed=4",
+   "+case=skid"
   ]
  },
  "spec": "doc/interface.rst",

@@ -1,0 +1,690 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import ldm_model as m  # noqa: E402
+
+# CHANNEL OPS
+OP_BEAT, OP_SYNC, OP_DRAIN, OP_NOSTALL, OP_MEASURE, OP_EPOCH, OP_IDLE, OP_END, OP_JUMP = range(9)
+
+# CONTROL OPS
+(C_SYNC_WAIT, C_RELEASE, C_WAIT_PS, C_RESET, C_SYSCLK, C_ACKDELAY, C_READY,
+ C_CHECK_STUCK, C_WAIT_MODE, C_RESET_SWEEP, C_RATE, C_END) = range(1, 13)
+
+# PAIR FILE WORDS
+W_MARK, W_EPOCH, W_END, W_ROUTE = range(4)
+
+SYSCLK_RUN, SYSCLK_STOP_LOW, SYSCLK_STOP_HIGH, SYSCLK_FOLLOW = range(4)
+READY_ALL, READY_RANDOM, READY_HOLD, READY_RANDOM_SOME = range(4)
+
+HEADER_WORDS = 21
+BEAT_WORDS_MAX = 1 << 17
+PAIR_WORDS_MAX = 1 << 19
+RESET_MIN_PS = 123100
+CARRIERS_PER_SEGMENT = 384
+
+POINTS = {
+    m.QPSK: (-64, 64),
+    m.QAM16: (-192, -64, 64, 192),
+    m.QAM64: (-448, -320, -192, -64, 64, 192, 320, 448),
+}
+
+
+def packet_tmcc(segments, modulation_codes, rate_codes):
+    return [0x17] + m.tmcc_payload(segments, modulation_codes, rate_codes)
+
+
+def packet_rate_mode(full):
+    return [0x31, 1 if full else 0]
+
+
+def packet_scale(scale):
+    return [0x21, scale]
+
+
+def packet_assign(entries):
+    return [0x40 | len(entries)] + [(stream << 4) | decoder for stream, decoder in entries]
+
+
+class Case:
+    def __init__(self, name, seed, watchdog_us):
+        self.name = name
+        self.rng = random.Random("%s-%d" % (name, seed))
+        self.seed = seed
+        self.watchdog_us = watchdog_us
+        self.ops = [[("epoch", 0)] for _ in range(m.CHANNELS)]
+        self.control = []
+        self.epoch = 0
+        self.next_sync = 1
+        self.marks = [0] * m.CHANNELS
+        self.mode = m.MODE_PARTIAL
+        self.switches = 0
+        self.sets = [m.ParameterSet.default() for _ in range(m.CHANNELS)]
+        self.pending = [None] * m.CHANNELS
+
+    # BEATS
+    def beat(self, channel, cfg, sof, seg, in_i, in_q, csi, gap=0):
+        self.ops[channel].append(("beat", m.Beat(cfg, sof, seg, in_i, in_q, csi, gap)))
+
+    def packet(self, channel, data, gap=0, between=None):
+        """Configuration bytes, with other carrier fields random since they are ignored."""
+        for index, byte in enumerate(data):
+            if between and index > 0:
+                between(channel)
+            junk_i = (self.rng.randrange(4) << 8) | byte
+            self.beat(channel, 1, self.rng.randrange(2), self.rng.randrange(16),
+                      junk_i, self.rng.randrange(1024), self.rng.randrange(64),
+                      gap if index == 0 else self.rng.choice((0, 0, gap)))
+        kind = data[0] >> 4
+        if kind == m.PACKET_RATE_MODE and len(data) == 2 and (data[0] & 15) == 1:
+            if (data[1] & 1) != self.mode:
+                self.mode = data[1] & 1
+                self.switches += 1
+        if kind == m.PACKET_TMCC and len(data) == 8 and (data[0] & 15) == 7:
+            self.pending[channel] = m.ParameterSet.from_payload(data[1:])
+
+    def carrier(self, channel, seg, sof=0, gap=0, noise=24, csi=None):
+        if sof and self.pending[channel] is not None:
+            self.sets[channel] = self.pending[channel]
+            self.pending[channel] = None
+        layer = self.sets[channel].layer_of(seg) if seg < m.SEGMENTS else None
+        modulation = self.sets[channel].modulation[layer] if layer is not None else m.QPSK
+        points = POINTS[modulation]
+        in_i = self.clip(self.rng.choice(points) + int(self.rng.gauss(0, noise)))
+        in_q = self.clip(self.rng.choice(points) + int(self.rng.gauss(0, noise)))
+        if csi is None:
+            csi = self.rng.randrange(24, 64)
+        self.beat(channel, 0, sof, seg, in_i & 1023, in_q & 1023, csi, gap)
+
+    @staticmethod
+    def clip(value):
+        return max(-512, min(511, value))
+
+    def symbol(self, channel, segments=range(m.SEGMENTS), sof=True, gap=0, skip_first=False):
+        first = True
+        for seg in segments:
+            for _ in range(CARRIERS_PER_SEGMENT):
+                if not (first and skip_first):
+                    self.carrier(channel, seg, sof=int(first and sof), gap=gap)
+                first = False
+
+    def frame(self, channel, count, gap_choices=(0,), bad_segments=0.0, sof=True, sof_rate=0.004):
+        used = [s for s in range(m.SEGMENTS) if self.sets[channel].segments[s] != m.UNUSED] or [0]
+        for index in range(count):
+            seg = self.rng.choice(used)
+            if self.rng.random() < bad_segments:
+                seg = self.rng.choice([13, 14, 15] + [s for s in range(m.SEGMENTS) if s not in used])
+            self.carrier(channel, seg, sof=int(sof and index == 0) or int(self.rng.random() < sof_rate),
+                         gap=self.rng.choice(gap_choices))
+
+    # CHANNEL PACING
+    def op(self, channel, *op):
+        self.ops[channel].append(op)
+
+    def drain(self, channel):
+        self.marks[channel] += 1
+        self.ops[channel].append(("drain", (channel, self.marks[channel])))
+
+    def sync(self, actions=()):
+        number = self.next_sync
+        self.next_sync += 1
+        for channel in range(m.CHANNELS):
+            self.ops[channel].append(("sync", number))
+        self.control.append((C_SYNC_WAIT, number))
+        self.control.extend(actions)
+        self.control.append((C_RELEASE, number))
+
+    def drain_all(self, actions=()):
+        for channel in range(m.CHANNELS):
+            self.drain(channel)
+        self.sync(actions)
+
+    def reset(self, lossy, length_ps=RESET_MIN_PS, before=()):
+        self.epoch += 1
+        for channel in range(m.CHANNELS):
+            self.ops[channel].append(("epoch", self.epoch))
+        self.control.extend(before)
+        self.control.append((C_RESET, int(lossy), length_ps))
+        self.mode = m.MODE_PARTIAL
+        self.switches = 0
+        self.sets = [m.ParameterSet.default() for _ in range(m.CHANNELS)]
+        self.pending = [None] * m.CHANNELS
+
+    def end(self):
+        for channel in range(m.CHANNELS):
+            self.ops[channel].append(("end",))
+        self.control.append((C_END,))
+
+    # RANDOM SETS
+    def random_set(self, layers=3):
+        while True:
+            segments = [self.rng.choice(range(layers)) if self.rng.random() > 0.15 else m.UNUSED
+                        for _ in range(m.SEGMENTS)]
+            if any(code != m.UNUSED for code in segments):
+                break
+        modulation = [self.rng.randrange(4) for _ in range(3)]
+        rate = [self.rng.randrange(8) for _ in range(3)]
+        return segments, modulation, rate
+
+    # OUTPUT
+    def build(self):
+        streams, errors, block = m.run(self.ops)
+        self.streams = streams
+        self.errors = errors
+        self.held = sum(block.held_pairs(stream) for stream in range(m.STREAMS))
+        self.check_switches()
+        beat_words, pair_words = self.encode()
+        return beat_words, pair_words
+
+    def check_switches(self):
+        counted = sum(1 for ops in self.ops for op in ops if op[0] == "beat" and op[1].flags.switch)
+        planned = sum(1 for op in self.control if op[0] == C_RESET_SWEEP)
+        if planned and counted < planned:
+            raise m.ModelError("fewer switches than sweep points")
+
+    def drain_extra(self):
+        """Idle cycles after each drain point for drained (unassigned) pairs to leave."""
+        extra = {}
+        for stream in range(m.STREAMS):
+            count = 0
+            for item in self.streams[stream]:
+                if item[0] == "pair" and item[1].decoder is None:
+                    count += 1
+                elif item[0] == "mark":
+                    extra[item[1]] = max(extra.get(item[1], 0), count)
+                    count = 0
+                elif item[0] == "epoch":
+                    count = 0
+        return {mark: (count + 24 if count else 0) for mark, count in extra.items()}
+
+    def encode(self):
+        extra = self.drain_extra()
+        lists = [[self.encode_op(op, extra) for op in self.ops[channel]] for channel in range(m.CHANNELS)]
+
+        # Channels that end alike share their tail, so one copy is stored.
+        shared = 0
+        while (shared < min(len(l) for l in lists)
+               and len({l[len(l) - 1 - shared] for l in lists}) == 1):
+            shared += 1
+        words = [0] * HEADER_WORDS
+        channel_start = []
+        if shared > 64:
+            tail_start = HEADER_WORDS + sum(len(l) - shared + 1 for l in lists)
+            for l in lists:
+                channel_start.append(len(words))
+                words.extend(l[:len(l) - shared])
+                words.append((OP_JUMP << 40) | tail_start)
+            words.extend(lists[0][len(lists[0]) - shared:])
+        else:
+            for l in lists:
+                channel_start.append(len(words))
+                words.extend(l)
+        control_start = len(words)
+        words.extend(self.encode_control(op) for op in self.control)
+
+        pairs = []
+        pair_starts = {}
+        stream_start = []
+        defaults = m.Block.default_table()
+        for stream in range(m.STREAMS):
+            encoded = tuple(self.encode_stream(self.streams[stream], defaults[stream]))
+            if encoded not in pair_starts:
+                pair_starts[encoded] = len(pairs)
+                pairs.extend(encoded)
+            stream_start.append(pair_starts[encoded])
+        words[0] = 0x4C444D00002
+        words[1:5] = channel_start
+        words[5] = control_start
+        words[6:18] = stream_start
+        words[18] = self.watchdog_us * 1000
+        words[19] = len(words)
+        words[20] = len(pairs)
+        if len(words) > BEAT_WORDS_MAX or len(pairs) > PAIR_WORDS_MAX:
+            raise m.ModelError("%s does not fit the testbench arrays" % self.name)
+        return words, pairs
+
+    @staticmethod
+    def encode_op(op, extra):
+        kind = op[0]
+        if kind == "beat":
+            b = op[1]
+            f = b.flags
+            return ((OP_BEAT << 40) | (int(f.swap) << 39) | (int(f.packet_last) << 38)
+                    | (int(f.discard) << 37) | (int(f.switch) << 36) | (b.cfg << 35) | (b.sof << 34)
+                    | (b.seg << 30) | ((b.in_i & 1023) << 20) | ((b.in_q & 1023) << 10)
+                    | (b.csi << 4) | min(b.gap, 15))
+        if kind == "sync":
+            return (OP_SYNC << 40) | op[1]
+        if kind == "drain":
+            return (OP_DRAIN << 40) | (extra.get(op[1], 0) << 16) | (op[1][1] & 0xFF)
+        if kind == "nostall":
+            return (OP_NOSTALL << 40) | op[1]
+        if kind == "measure":
+            return (OP_MEASURE << 40) | op[1]
+        if kind == "epoch":
+            return (OP_EPOCH << 40) | (op[1] & 0xFF)
+        if kind == "idle":
+            return (OP_IDLE << 40) | op[1]
+        if kind == "end":
+            return OP_END << 40
+        raise ValueError(kind)
+
+    @staticmethod
+    def encode_control(op):
+        kind = op[0]
+        word = kind << 40
+        if kind in (C_SYNC_WAIT, C_RELEASE, C_SYSCLK, C_WAIT_MODE):
+            return word | op[1]
+        if kind in (C_WAIT_PS, C_CHECK_STUCK):
+            return word | op[1]
+        if kind == C_RESET:
+            return word | (op[1] << 39) | op[2]
+        if kind == C_ACKDELAY:
+            return word | (op[1] << 16) | op[2]
+        if kind == C_READY:
+            return word | (op[3] << 16) | (op[2] << 8) | op[1]
+        if kind == C_RESET_SWEEP:
+            return word | (op[1] << 20) | (op[2] << 16) | op[3]
+        if kind == C_RATE:
+            return word | (op[2] << 4) | op[1]
+        if kind == C_END:
+            return word
+        raise ValueError(kind)
+
+    @staticmethod
+    def encode_stream(items, default):
+        """Pair words: 0 sof erase[1:0] data[7:0], or 1 kind[2:0] argument[7:0].
+
+        A route word gives the decoder of the pairs that follow. Every epoch
+        starts from the default table, so a stream that keeps its default
+        decoder carries no route word.
+        """
+        decoder = default
+        words = []
+        for item in items:
+            if item[0] == "pair":
+                p = item[1]
+                if p.decoder != decoder:
+                    decoder = p.decoder
+                    words.append((1 << 11) | (W_ROUTE << 8) | (7 if decoder is None else decoder))
+                words.append((p.sof << 10) | (p.erase << 8) | p.data)
+            elif item[0] == "mark":
+                words.append((1 << 11) | (W_MARK << 8) | (item[1][1] & 0xFF))
+            else:
+                decoder = default
+                words.append((1 << 11) | (W_EPOCH << 8) | (item[1] & 0xFF))
+        words.append((1 << 11) | (W_END << 8))
+        return words
+
+    def write(self, folder):
+        beat_words, pair_words = self.build()
+        note = "// generated by model/gen_cases.py --seed %d (case %s)\n" % (self.seed, self.name)
+        with open(os.path.join(folder, "%s_beats.hex" % self.name), "w") as out:
+            out.write(note)
+            out.write("".join("%011x\n" % w for w in beat_words))
+        with open(os.path.join(folder, "%s_pairs.hex" % self.name), "w") as out:
+            out.write(note)
+            out.write("".join("%03x\n" % w for w in pair_words))
+        return len(beat_words), len(pair_words)
+
+    def summary(self):
+        pairs = [sum(1 for item in s if item[0] == "pair") for s in self.streams]
+        seen = [sum(1 for item in s if item[0] == "pair" and item[1].decoder is not None) for s in self.streams]
+        return pairs, seen
+
+
+# CASES
+
+def workload(seed):
+    case = Case("workload", seed, watchdog_us=2500)
+    case.packet(0, packet_rate_mode(True))
+    case.sync([(C_WAIT_MODE, 1)])
+    for number in range(3):
+        for channel in range(m.CHANNELS):
+            case.op(channel, "nostall", 1)
+            if number == 1:
+                case.op(channel, "measure", 1)
+            case.symbol(channel)
+            if number == 1:
+                case.op(channel, "measure", 0)
+            case.op(channel, "nostall", 0)
+            case.drain(channel)
+    case.end()
+    return case
+
+
+def extreme_set():
+    return packet_tmcc([m.LAYER_B] * m.SEGMENTS, [0, 2, 0], [0, 4, 0])
+
+
+def extreme(seed):
+    case = Case("extreme", seed, watchdog_us=3000)
+    case.packet(0, packet_rate_mode(True))
+    case.sync([(C_WAIT_MODE, 1)])
+    for number in range(2):
+        case.sync([(C_RATE, 3 * c + 1, c) for c in range(m.CHANNELS)])
+        state = case.rng.getstate()
+        for channel in range(m.CHANNELS):
+            case.rng.setstate(state)
+            if number == 0:
+                case.packet(channel, extreme_set())
+                case.carrier(channel, 0, sof=1)
+            case.op(channel, "nostall", 1)
+            case.symbol(channel, skip_first=(number == 0))
+            case.op(channel, "nostall", 0)
+            case.drain(channel)
+    case.end()
+    return case
+
+
+def skid(seed):
+    case = Case("skid", seed, watchdog_us=1500)
+    active = (0, 3)
+    case.packet(0, packet_rate_mode(True))
+    case.sync([(C_WAIT_MODE, 1)])
+    case.sync([(C_RATE, 3 * c + 1, c) for c in active])
+    for channel in active:
+        case.packet(channel, extreme_set())
+        case.carrier(channel, 0, sof=1)
+        case.op(channel, "nostall", 1)
+        for index in range(1199):
+            case.carrier(channel, index % m.SEGMENTS)
+        case.op(channel, "nostall", 0)
+        case.drain(channel)
+    case.sync([(C_READY, READY_RANDOM_SOME, 128, 0b001001)])
+    for channel in active:
+        for index in range(700):
+            case.carrier(channel, index % m.SEGMENTS, gap=case.rng.choice((0, 0, 0, 1, 3)))
+        case.packet(channel, packet_tmcc([m.LAYER_A] * 2 + [m.LAYER_B] * 11, [1, 1, 0], [1, 3, 0]))
+        case.carrier(channel, 0, sof=1)
+        case.frame(channel, 400, gap_choices=(0, 0, 1), sof=False)
+        case.drain(channel)
+    case.sync([(C_READY, READY_ALL, 0, 0)])
+    case.end()
+    return case
+
+
+def reconfig(seed):
+    case = Case("reconfig", seed, watchdog_us=3000)
+    rng = case.rng
+    case.packet(0, packet_rate_mode(True))
+    case.sync([(C_WAIT_MODE, 1)])
+
+    def misc_carrier(channel):
+        case.carrier(channel, rng.choice([s for s in range(m.SEGMENTS)
+                                          if case.sets[channel].segments[s] != m.UNUSED] or [0]))
+
+    def packet_then_carrier(channel, data, between=None):
+        case.packet(channel, data, between=between)
+        misc_carrier(channel)
+
+    # First change of every channel: the plan's example, B from 12 segments
+    # 64QAM 3/4 to 6 segments 16QAM 1/2, with the packet right before sof.
+    for channel in range(m.CHANNELS):
+        case.frame(channel, 700 + 37 * channel)
+        case.packet(channel, packet_tmcc([m.LAYER_A] + [m.LAYER_B] * 6 + [m.LAYER_C] * 6,
+                                         [1, 1, 2], [2, 0, 3]))
+        case.carrier(channel, 3, sof=1)
+        case.frame(channel, 300 + 50 * channel, sof=False)
+
+    for round_number in range(4):
+        for channel in range(m.CHANNELS):
+            segments, modulation, rate = case.random_set()
+            if round_number == 1:
+                first = case.random_set()
+                case.packet(channel, packet_tmcc(*first))
+                case.frame(channel, rng.randrange(20, 200), gap_choices=(0, 1), sof=False)
+            if round_number == 2:
+                case.packet(channel, packet_tmcc(segments, modulation, rate), between=misc_carrier)
+            else:
+                case.packet(channel, packet_tmcc(segments, modulation, rate))
+            case.carrier(channel, rng.randrange(m.SEGMENTS) if round_number == 3 else
+                         next(s for s in range(m.SEGMENTS) if segments[s] != m.UNUSED), sof=1)
+            case.frame(channel, rng.randrange(150, 450), gap_choices=(0, 0, 1, 2), bad_segments=0.02, sof=False)
+            # Every packet type mid-stream, each followed at once by a carrier.
+            packet_then_carrier(channel, packet_scale(rng.choice((0, 40, 128, 255, rng.randrange(256)))))
+            case.frame(channel, rng.randrange(20, 80), sof=False)
+            packet_then_carrier(channel, packet_rate_mode(True))
+            case.frame(channel, rng.randrange(20, 80), sof=False)
+            case.drain(channel)
+            own = [3 * channel + layer for layer in range(3)]
+            entries = [(stream, rng.choice((channel, 4, 5, 6, 7, rng.randrange(6)))) for stream in own]
+            if round_number == 1:
+                entries.append((12 + rng.randrange(4), rng.randrange(6)))
+            packet_then_carrier(channel, packet_assign(entries))
+            case.frame(channel, rng.randrange(20, 80), sof=False)
+            odd = [[0x00], [0x70 | 2, 1, 2], [0xF3, 9, 9, 9], [0x16] + [0] * 6, [0x22, 5, 6],
+                   [0x30], [0x32, 1, 1], [0x10], [0x40]]
+            packet_then_carrier(channel, odd[(round_number * 4 + channel) % len(odd)])
+            packet_then_carrier(channel, odd[(round_number * 4 + channel + 5) % len(odd)],
+                                between=misc_carrier)
+            case.frame(channel, rng.randrange(50, 200), gap_choices=(0, 1), bad_segments=0.02, sof=False)
+
+    # Clock switches sent mid-stream by single channels, each followed by a carrier.
+    case.sync()
+    case.packet(1, packet_rate_mode(False))
+    misc_carrier(1)
+    for channel in range(m.CHANNELS):
+        case.frame(channel, 120, gap_choices=(0, 1), sof=False)
+    case.sync()
+    case.packet(2, packet_rate_mode(True))
+    misc_carrier(2)
+    for channel in range(m.CHANNELS):
+        case.frame(channel, 120, gap_choices=(0, 1), sof=False)
+        case.packet(channel, packet_tmcc(*case.random_set()))
+        case.carrier(channel, 0, sof=1)
+        case.frame(channel, 200, sof=False)
+    case.drain_all()
+    case.end()
+    return case
+
+
+def traffic(seed):
+    case = Case("traffic", seed, watchdog_us=6000)
+    rng = case.rng
+
+    # Contention from the start: ch0's three layers share decoder 0, C of ch1
+    # joins B of ch1, C of ch3 joins the A streams of ch2 and ch3.
+    case.packet(0, packet_assign([(0, 0), (1, 0), (2, 0), (5, 1), (11, 5), (8, 7)]))
+    case.sync([(C_READY, READY_RANDOM, 150, 0)])
+
+    def frames(channel, count, full):
+        for _ in range(count):
+            segments, modulation, rate = case.random_set()
+            if not full:
+                modulation = [rng.choice((0, 0, 1)) for _ in range(3)]
+                rate = [rng.choice((1, 2, 3, 4, 5)) for _ in range(3)]
+            case.packet(channel, packet_tmcc(segments, modulation, rate))
+            case.carrier(channel, rng.randrange(16), sof=1)
+            case.frame(channel, rng.randrange(150, 400), gap_choices=(0, 0, 0, 1, 2, 5),
+                       bad_segments=0.03, sof=False)
+
+    # Partial reception on smp_clk, with carriers before the first sof.
+    for channel in range(m.CHANNELS):
+        case.frame(channel, 60 + 20 * channel, sof=False)
+        frames(channel, 3, full=False)
+    case.drain_all()
+    case.packet(2, packet_assign([(8, 2), (6, 2)]))
+    case.packet(1, packet_assign([(3, 7), (5, 3)]))
+    case.sync([(C_WAIT_PS, 2_000_000), (C_READY, READY_HOLD, 0, 0b000010)])
+    for channel in range(m.CHANNELS):
+        frames(channel, 2, full=False)
+    case.control.extend([(C_WAIT_PS, 40_000_000), (C_READY, READY_RANDOM, 170, 0)])
+    case.drain_all()
+
+    # Full-seg
+    case.packet(3, packet_rate_mode(True))
+    case.sync()
+    for channel in range(m.CHANNELS):
+        frames(channel, 3, full=True)
+    case.drain(0)
+    case.packet(0, packet_assign([(0, 4), (1, 0), (2, 7)]))
+    case.frame(0, 300, sof=False)
+    case.carrier(0, 0, sof=1)
+    case.frame(0, 300, sof=False)
+
+    # Frames much shorter than the deinterleave delay: a layer holds a dozen
+    # marked carriers that it has not emitted yet.
+    for index in range(360):
+        case.carrier(2, rng.choice((0, 1, 1, 1)), sof=int(index % 10 == 0))
+    case.drain_all([(C_READY, READY_ALL, 0, 0)])
+    case.end()
+    return case
+
+
+def clock(seed):
+    case = Case("clock", seed, watchdog_us=5000)
+    rng = case.rng
+    case.control.append((C_SYSCLK, SYSCLK_FOLLOW))
+    case.control.append((C_READY, READY_RANDOM, 180, 0))
+
+    def traffic_on(channels, count):
+        for channel in channels:
+            case.frame(channel, count, gap_choices=(0, 0, 1), sof=False, sof_rate=0.0)
+
+    for channel in range(m.CHANNELS):
+        case.carrier(channel, 0, sof=1)
+    traffic_on(range(m.CHANNELS), 200)
+
+    # Switches in mid-traffic, with the neighbours switching a few cycles later.
+    case.packet(1, packet_rate_mode(True))
+    traffic_on(range(m.CHANNELS), 400)
+    case.sync()
+    traffic_on(range(m.CHANNELS), 150)
+    case.packet(2, packet_rate_mode(False))
+    traffic_on(range(m.CHANNELS), 300)
+    case.sync([(C_ACKDELAY, 0b11, 400)])
+
+    # Late acknowledge from both neighbours, then from the equalizer alone.
+    traffic_on(range(m.CHANNELS), 100)
+    case.packet(3, packet_rate_mode(True))
+    traffic_on(range(m.CHANNELS), 300)
+    case.sync([(C_ACKDELAY, 0b10, 3), (C_ACKDELAY, 0b01, 250)])
+    traffic_on(range(m.CHANNELS), 100)
+    case.packet(0, packet_rate_mode(False))
+    traffic_on(range(m.CHANNELS), 200)
+    case.drain_all([(C_ACKDELAY, 0b11, 3), (C_READY, READY_ALL, 0, 0)])
+
+    # Switch to full with sys_clk stopped: the block must wait, idle, on smp_clk.
+    case.control.append((C_SYSCLK, SYSCLK_STOP_LOW))
+    case.packet(0, packet_rate_mode(True))
+    case.frame(1, 20, sof=False)
+    case.frame(2, 2000, sof=False)
+    case.reset(lossy=True, before=[(C_RESET_SWEEP, case.switches, 1, 0), (C_CHECK_STUCK, 4_000_000)])
+
+    # Partial reception after a reset with sys_clk stopped low.
+    for channel in range(m.CHANNELS):
+        case.carrier(channel, 0, sof=1)
+    traffic_on(range(m.CHANNELS), 250)
+    case.drain_all([(C_SYSCLK, SYSCLK_STOP_HIGH), (C_WAIT_PS, 300_000)])
+    case.reset(lossy=False)
+
+    # Partial reception after a reset with sys_clk stopped high.
+    for channel in range(m.CHANNELS):
+        case.carrier(channel, 0, sof=1)
+    traffic_on(range(m.CHANNELS), 250)
+    case.drain_all([(C_WAIT_PS, 100_000)])
+    case.reset(lossy=False)
+    for channel in range(m.CHANNELS):
+        case.carrier(channel, 0, sof=1)
+    traffic_on(range(m.CHANNELS), 250)
+    case.drain_all([(C_SYSCLK, SYSCLK_FOLLOW)])
+
+    # A recovered block still switches.
+    case.packet(2, packet_rate_mode(True))
+    traffic_on(range(m.CHANNELS), 300)
+    case.drain_all()
+    case.end()
+    return case
+
+
+def resets(seed):
+    case = Case("resets", seed, watchdog_us=8000)
+    rng = case.rng
+
+    # One channel at a time shows that the block works again after a reset.
+    def recovery(index=0):
+        channel = index % m.CHANNELS
+        case.carrier(channel, 0, sof=1)
+        for number in range(129):
+            case.carrier(channel, 1 if number % 16 == 5 else 0)
+
+    # Reset alone, with nothing in flight.
+    case.reset(lossy=False, before=[(C_WAIT_PS, 500_000)])
+
+    # Mid-traffic reset in partial reception.
+    for channel in range(m.CHANNELS):
+        case.frame(channel, 600, gap_choices=(0, 0, 1))
+    case.reset(lossy=True, before=[(C_WAIT_PS, 9_000_000 + rng.randrange(2_000_000))])
+
+    # Mid-traffic reset in full-seg.
+    case.packet(0, packet_rate_mode(True))
+    case.sync([(C_WAIT_MODE, 1)])
+    for channel in range(m.CHANNELS):
+        case.frame(channel, 1200)
+    case.reset(lossy=True, before=[(C_WAIT_PS, 6_000_000 + rng.randrange(1_000_000))])
+
+    # One full switch each way, which the sweeps take as the length of the crossing.
+    for channel in range(m.CHANNELS):
+        recovery(channel)
+    case.drain_all()
+    case.packet(0, packet_rate_mode(True))
+    case.sync([(C_WAIT_MODE, 1)])
+    case.packet(0, packet_rate_mode(False))
+    case.sync([(C_WAIT_MODE, 0)])
+
+    # Reset started in each part of a switch to full-seg, about one sys_clk
+    # cycle apart, then in each part of a switch to partial reception.
+    points = 128
+    for index in range(points):
+        case.packet(0, packet_rate_mode(True))
+        fraction = int((index + rng.random()) * 65536 / points) & 0xFFFF
+        case.reset(lossy=True, before=[(C_RESET_SWEEP, case.switches, 1, fraction)])
+        recovery(index)
+        case.drain_all()
+
+    points = 80
+    for index in range(points):
+        case.packet(0, packet_rate_mode(True))
+        case.packet(0, packet_rate_mode(False))
+        fraction = int((index + rng.random()) * 65536 / points) & 0xFFFF
+        case.reset(lossy=True, before=[(C_RESET_SWEEP, case.switches, 0, fraction)])
+        recovery(index + 1)
+        case.drain_all()
+
+    case.end()
+    return case
+
+
+CASES = {
+    "workload": workload,
+    "extreme": extreme,
+    "skid": skid,
+    "reconfig": reconfig,
+    "traffic": traffic,
+    "clock": clock,
+    "resets": resets,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases of Passaic-LDM.")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    parser.add_argument("cases", nargs="*", default=list(CASES))
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    for name in args.cases:
+        case = CASES[name](args.seed)
+        beats, pairs = case.write(args.out)
+        total, seen = case.summary()
+        print("%-9s beat words %6d  pair words %6d  pairs %6d  at decoders %6d  held at the end %5d  err %s"
+              % (name, beats, pairs, sum(total), sum(seen), case.held,
+                 "".join(str(int(e)) for e in case.errors[-1])))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,1233 @@
+module ldm_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // CASE FILES
+  localparam int BEAT_WORDS   = 1 << 17;
+  localparam int PAIR_WORDS   = 1 << 19;
+  localparam int HEADER_WORDS = 21;
+
+  localparam int OP_BEAT    = 0;
+  localparam int OP_SYNC    = 1;
+  localparam int OP_DRAIN   = 2;
+  localparam int OP_NOSTALL = 3;
+  localparam int OP_MEASURE = 4;
+  localparam int OP_EPOCH   = 5;
+  localparam int OP_IDLE    = 6;
+  localparam int OP_END     = 7;
+  localparam int OP_JUMP    = 8;
+
+  localparam int C_SYNC_WAIT   = 1;
+  localparam int C_RELEASE     = 2;
+  localparam int C_WAIT_PS     = 3;
+  localparam int C_RESET       = 4;
+  localparam int C_SYSCLK      = 5;
+  localparam int C_ACKDELAY    = 6;
+  localparam int C_READY       = 7;
+  localparam int C_CHECK_STUCK = 8;
+  localparam int C_WAIT_MODE   = 9;
+  localparam int C_RESET_SWEEP = 10;
+  localparam int C_RATE        = 11;
+  localparam int C_END         = 12;
+
+  localparam int W_MARK  = 0;
+  localparam int W_EPOCH = 1;
+  localparam int W_END   = 2;
+  localparam int W_ROUTE = 3;
+
+  localparam int SYSCLK_RUN       = 0;
+  localparam int SYSCLK_STOP_LOW  = 1;
+  localparam int SYSCLK_STOP_HIGH = 2;
+  localparam int SYSCLK_FOLLOW    = 3;
+
+  localparam int READY_ALL         = 0;
+  localparam int READY_RANDOM      = 1;
+  localparam int READY_HOLD        = 2;
+  localparam int READY_RANDOM_SOME = 3;
+
+  // TIMING
+  localparam realtime SMP_PERIOD  = 30.761;
+  localparam realtime SCAN_PERIOD = 40.0;
+  localparam realtime CLOCK_SKEW  = 0.010;     // DUT clock pins lag the bench's own edges
+  localparam realtime DRIVE_DELAY = 1.0;
+  localparam realtime RESET_MIN   = 123.1;     // 4 smp_clk cycles
+  localparam realtime STALL_LIMIT = 200000.0;  // ns without any transfer
+  localparam realtime QUIET_TIME  = 3000.0;
+  localparam int NEIGHBOUR_SWITCH_CYCLES = 3;
+  localparam int ERR_LATENCY     = 32;
+  localparam int STUCK_SYS_EDGES = 16;
+
+  logic [43:0] beats [BEAT_WORDS];
+  logic [11:0] pairs [PAIR_WORDS];
+  string case_name;
+  int channel_start [4];
+  int control_start;
+  int stream_start [12];
+  realtime watchdog_ns;
+  int seed;
+
+  // DUT PORTS
+  logic        tb_sys;
+  logic        tb_smp;
+  logic        sys_clk;
+  logic        smp_clk;
+  logic        scan_clk;
+  logic        rst_n;
+  logic [17:0] scan_out;
+  logic        sys_clk_req;
+  logic        nbr_clk_sel;
+  logic [1:0]  nbr_clk_ack;
+
+  logic [9:0]  in_i     [4];
+  logic [9:0]  in_q     [4];
+  logic [5:0]  in_csi   [4];
+  logic [3:0]  in_seg   [4];
+  logic        in_sof   [4];
+  logic        in_cfg   [4];
+  logic        in_valid [4];
+  logic        in_ready [4];
+  logic        err      [4];
+
+  logic [7:0]  vd_data   [6];
+  logic [1:0]  vd_erase  [6];
+  logic [3:0]  vd_stream [6];
+  logic        vd_sof    [6];
+  logic        vd_valid  [6];
+  logic        vd_ready  [6];
+
+  passaic_ldm dut (
+    .sys_clk      (sys_clk),
+    .smp_clk      (smp_clk),
+    .scan_clk     (scan_clk),
+    .rst_n        (rst_n),
+    .test_mode    (1'b0),
+    .scan_en      (1'b0),
+    .scan_in      (18'd0),
+    .scan_out     (scan_out),
+    .sys_clk_req  (sys_clk_req),
+    .nbr_clk_sel  (nbr_clk_sel),
+    .nbr_clk_ack  (nbr_clk_ack),
+    .ch0_in_i     (in_i[0]),
+    .ch0_in_q     (in_q[0]),
+    .ch0_in_csi   (in_csi[0]),
+    .ch0_in_seg   (in_seg[0]),
+    .ch0_in_sof   (in_sof[0]),
+    .ch0_in_cfg   (in_cfg[0]),
+    .ch0_in_valid (in_valid[0]),
+    .ch0_in_ready (in_ready[0]),
+    .ch0_err      (err[0]),
+    .ch1_in_i     (in_i[1]),
+    .ch1_in_q     (in_q[1]),
+    .ch1_in_csi   (in_csi[1]),
+    .ch1_in_seg   (in_seg[1]),
+    .ch1_in_sof   (in_sof[1]),
+    .ch1_in_cfg   (in_cfg[1]),
+    .ch1_in_valid (in_valid[1]),
+    .ch1_in_ready (in_ready[1]),
+    .ch1_err      (err[1]),
+    .ch2_in_i     (in_i[2]),
+    .ch2_in_q     (in_q[2]),
+    .ch2_in_csi   (in_csi[2]),
+    .ch2_in_seg   (in_seg[2]),
+    .ch2_in_sof   (in_sof[2]),
+    .ch2_in_cfg   (in_cfg[2]),
+    .ch2_in_valid (in_valid[2]),
+    .ch2_in_ready (in_ready[2]),
+    .ch2_err      (err[2]),
+    .ch3_in_i     (in_i[3]),
+    .ch3_in_q     (in_q[3]),
+    .ch3_in_csi   (in_csi[3]),
+    .ch3_in_seg   (in_seg[3]),
+    .ch3_in_sof   (in_sof[3]),
+    .ch3_in_cfg   (in_cfg[3]),
+    .ch3_in_valid (in_valid[3]),
+    .ch3_in_ready (in_ready[3]),
+    .ch3_err      (err[3]),
+    .vd0_data     (vd_data[0]),
+    .vd0_erase    (vd_erase[0]),
+    .vd0_stream   (vd_stream[0]),
+    .vd0_sof      (vd_sof[0]),
+    .vd0_valid    (vd_valid[0]),
+    .vd0_ready    (vd_ready[0]),
+    .vd1_data     (vd_data[1]),
+    .vd1_erase    (vd_erase[1]),
+    .vd1_stream   (vd_stream[1]),
+    .vd1_sof      (vd_sof[1]),
+    .vd1_valid    (vd_valid[1]),
+    .vd1_ready    (vd_ready[1]),
+    .vd2_data     (vd_data[2]),
+    .vd2_erase    (vd_erase[2]),
+    .vd2_stream   (vd_stream[2]),
+    .vd2_sof      (vd_sof[2]),
+    .vd2_valid    (vd_valid[2]),
+    .vd2_ready    (vd_ready[2]),
+    .vd3_data     (vd_data[3]),
+    .vd3_erase    (vd_erase[3]),
+    .vd3_stream   (vd_stream[3]),
+    .vd3_sof      (vd_sof[3]),
+    .vd3_valid    (vd_valid[3]),
+    .vd3_ready    (vd_ready[3]),
+    .vd4_data     (vd_data[4]),
+    .vd4_erase    (vd_erase[4]),
+    .vd4_stream   (vd_stream[4]),
+    .vd4_sof      (vd_sof[4]),
+    .vd4_valid    (vd_valid[4]),
+    .vd4_ready    (vd_ready[4]),
+    .vd5_data     (vd_data[5]),
+    .vd5_erase    (vd_erase[5]),
+    .vd5_stream   (vd_stream[5]),
+    .vd5_sof      (vd_sof[5]),
+    .vd5_valid    (vd_valid[5]),
+    .vd5_ready    (vd_ready[5])
+  );
+
+  // BENCH STATE
+  bit      failed;
+  int      failures;
+  int      max_fail;
+  bit      started;
+  bit      powerup;                   // first reset from an unknown state: nothing is judged
+  bit      in_reset;
+  realtime reset_time;
+  int      reset_gen;
+  int      epoch;
+  realtime last_progress;
+
+  // clocks
+  realtime sys_period;
+  realtime sys_phase;
+  bit      sys_run;
+  logic    sys_hold;
+  int      sys_mode;
+  int      sys_edges_requested;        // consecutive sys_clk edges while sys_clk_req is high
+  int      follow_count;
+  logic    follow_level;
+
+  // neighbours: 0 equalizer, 1 decoder pool
+  logic    nb_sel [2];
+  int      nb_wait [2];
+  int      nb_ack_count [2];
+  int      ack_delay [2];
+  logic    next_ack [2];
+  bit      pend [2];
+  realtime pend_time [2];
+  int      pend_gen [2];
+  realtime nb_time [2];
+  longint  eq_cycle;
+  longint  vd_cycle;
+
+  // channel drivers
+  int          pos [4];
+  bit          offer [4];
+  bit          gap_done [4];
+  int          idle_left [4];
+  bit          done [4];
+  int          parked [4];
+  int          released;
+  bit          next_valid [4];
+  logic [43:0] next_word [4];
+  int          barrier_low [4];          // 1 after a packet's last byte, 2 after a swap
+  bit          nostall_on [4];
+  bit          nostall_armed [4];
+  bit          measure_on [4];
+  bit          measure_started [4];
+  longint      measure_first [4];
+  longint      measure_last [4];
+  longint      symbol_cycles [4];
+  bit          discard_seen [4];
+  longint      discard_cycle [4];
+  bit          err_seen [4];
+  longint      accepted [4];
+  realtime     accept_time [4];
+
+  // streams
+  int     ptr [12];
+  int     cur_dec [12];
+  longint received [12];
+  bit     rate_on [12];
+  bit     rate_started [12];
+  int     rate_port [12];
+  longint rate_pairs [12];
+  longint rate_cycles [12];
+
+  // decoder ports
+  int          ready_mode;
+  int          ready_prob;
+  logic [5:0]  ready_mask;
+  bit          next_ready [6];
+  bit          held [6];
+  logic [14:0] held_bundle [6];
+  bit          withdrawn [6];
+  logic [14:0] withdrawn_bundle [6];
+  longint      port_pairs [6];
+  longint      withdrawals;
+  int          resets;
+  int          resets_in_switch;
+
+  // clock switches
+  bit      sw_active;                 // withdrawals allowed, sys_clk_req and nbr_clk_sel may move
+  bit      sw_measuring;
+  int      sw_target;
+  int      sw_channel;
+  realtime sw_time;
+  int      sw_count;
+  realtime sw_length [2];
+  logic    last_sel;
+  logic    last_req;
+
+  // FAILURE
+  // The first failure ends the run. A local diagnosis may go on past more with +max_fail=N.
+  function automatic void fail(string what);
+    failures++;
+    if (failed) return;
+    $display("BENCH FAIL: %s (case %s, %0.3f ns, epoch %0d)", what, case_name, $realtime, epoch);
+    if (failures > 1 && failures < max_fail) return;
+    for (int c = 0; c < 4; c++) begin
+      $display("  ch%0d op %0d word %011h offer %0d ready %0d accepted %0d", c, pos[c], beats[pos[c]],
+               offer[c], in_ready[c], accepted[c]);
+    end
+    for (int s = 0; s < 12; s++) begin
+      $display("  stream %0d received %0d next word %03h decoder %0d", s, received[s], pairs[ptr[s]], cur_dec[s]);
+    end
+    $display("  nbr_clk_sel %0d ack %b sys_clk_req %0d eq_sel %0d vd_sel %0d", nbr_clk_sel, nbr_clk_ack,
+             sys_clk_req, nb_sel[0], nb_sel[1]);
+    if (failures < max_fail) return;
+    failed = 1'b1;
+    $finish;
+  endfunction
+
+  // CLOCKS
+  initial begin
+    tb_sys = 1'b0;
+    sys_clk = 1'b0;
+    sys_run = 1'b1;
+    sys_hold = 1'b0;
+    if (!$value$plusargs("period_ns=%f", sys_period)) sys_period = 8.695;
+    #0.5;
+    wait (started);
+    #(2.0 + sys_phase);
+    forever begin
+      #(sys_period / 2.0 - CLOCK_SKEW);
+      if (sys_run || tb_sys != sys_hold) begin
+        tb_sys = ~tb_sys;
+      end else begin
+        sys_edges_requested = 0;
+      end
+      #(CLOCK_SKEW);
+      sys_clk = tb_sys;
+    end
+  end
+
+  initial begin
+    tb_smp = 1'b0;
+    smp_clk = 1'b0;
+    #0.5;
+    wait (started);
+    #2.0;
+    forever begin
+      #(SMP_PERIOD / 2.0 - CLOCK_SKEW);
+      tb_smp = ~tb_smp;
+      #(CLOCK_SKEW);
+      smp_clk = tb_smp;
+    end
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    forever #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
+  end
+
+  // EDGES
+  always @(posedge tb_sys) begin
+    if (sys_clk_req === 1'b1) sys_edges_requested++;
+    else sys_edges_requested = 0;
+    reset_checks();
+    if (nb_sel[0]) eq_edge();
+    if (nb_sel[1]) vd_edge();
+  end
+
+  always @(posedge tb_smp) begin
+    reset_checks();
+    smp_checks();
+    if (!nb_sel[0]) eq_edge();
+    if (!nb_sel[1]) vd_edge();
+  end
+
+  always @(posedge sys_clk) begin
+    #(DRIVE_DELAY - CLOCK_SKEW);
+    apply_due();
+  end
+
+  always @(posedge smp_clk) begin
+    #(DRIVE_DELAY - CLOCK_SKEW);
+    apply_due();
+  end
+
+  // DRIVE
+  task automatic apply_due();
+    for (int n = 0; n < 2; n++) begin
+      if (pend[n] && pend_gen[n] == reset_gen && $realtime >= pend_time[n] + DRIVE_DELAY - 0.0005) begin
+        pend[n] = 1'b0;
+        if (n == 0) apply_channels();
+        else apply_ports();
+        nbr_clk_ack[n] = next_ack[n];
+      end
+    end
+  endtask
+
+  task automatic apply_channels();
+    for (int c = 0; c < 4; c++) begin
+      in_valid[c] = next_valid[c];
+      in_cfg[c]   = next_word[c][35];
+      in_sof[c]   = next_word[c][34];
+      in_seg[c]   = next_word[c][33:30];
+      in_i[c]     = next_word[c][29:20];
+      in_q[c]     = next_word[c][19:10];
+      in_csi[c]   = next_word[c][9:4];
+    end
+  endtask
+
+  task automatic apply_ports();
+    for (int k = 0; k < 6; k++) vd_ready[k] = next_ready[k];
+  endtask
+
+  function automatic logic [43:0] junk_word();
+    logic [43:0] word;
+    word = {$urandom, $urandom};
+    return word;
+  endfunction
+
+  // A carrier that sets the error flag if it were ever taken.
+  function automatic logic [43:0] reset_beat();
+    logic [43:0] word;
+    word = junk_word();
+    word[35] = 1'b0;
+    word[34] = 1'b1;
+    word[33:30] = 4'd15;
+    return word;
+  endfunction
+
+  // IDLE RULE
+  // Ports stay idle while the block and its neighbours are not all on one source.
+  task automatic check_idle_rule();
+    logic mixed;
+    if (in_reset) return;
+    mixed = (nbr_clk_sel != nb_sel[0]) || (nbr_clk_sel != nb_sel[1])
+          || (nbr_clk_ack[0] != nbr_clk_sel) || (nbr_clk_ack[1] != nbr_clk_sel);
+    if (!mixed) return;
+    for (int c = 0; c < 4; c++) begin
+      if (in_ready[c] !== 1'b0) fail($sformatf("ch%0d_in_ready high while the clocks are not settled", c));
+    end
+    for (int k = 0; k < 6; k++) begin
+      if (vd_valid[k] !== 1'b0) fail($sformatf("vd%0d_valid high while the clocks are not settled", k));
+    end
+  endtask
+
+  // RESET CHECKS
+  task automatic reset_checks();
+    if (powerup || !in_reset || $realtime <= reset_time) return;
+    for (int c = 0; c < 4; c++) begin
+      if (in_ready[c] !== 1'b0) fail($sformatf("ch%0d_in_ready not low in reset", c));
+      if (err[c] !== 1'b0) fail($sformatf("ch%0d_err not low in reset", c));
+    end
+    for (int k = 0; k < 6; k++) begin
+      if (vd_valid[k] !== 1'b0) fail($sformatf("vd%0d_valid not low in reset", k));
+    end
+    if (sys_clk_req !== 1'b0) fail("sys_clk_req not low in reset");
+    if (nbr_clk_sel !== 1'b0) fail("nbr_clk_sel not low in reset");
+  endtask
+
+  // NEIGHBOUR CLOCK SOURCE
+  // A neighbour follows nbr_clk_sel a few of its own cycles later and reports
+  // the new source ack_delay cycles after it runs from it.
+  task automatic neighbour_step(int n);
+    if (nbr_clk_sel !== nb_sel[n]) begin
+      nb_wait[n]++;
+      if (nb_wait[n] >= NEIGHBOUR_SWITCH_CYCLES) begin
+        nb_sel[n] = nbr_clk_sel;
+        nb_wait[n] = 0;
+        nb_ack_count[n] = 0;
+      end
+    end else begin
+      nb_wait[n] = 0;
+      if (next_ack[n] != nb_sel[n]) begin
+        nb_ack_count[n]++;
+        if (nb_ack_count[n] >= ack_delay[n]) next_ack[n] = nb_sel[n];
+      end
+    end
+  endtask
+
+  // EQUALIZER SIDE
+  task automatic eq_edge();
+    if (!started || powerup || $realtime == nb_time[0]) return;
+    nb_time[0] = $realtime;
+    eq_cycle++;
+    check_idle_rule();
+    for (int c = 0; c < 4; c++) channel_edge(c);
+    switch_progress();
+    neighbour_step(0);
+    pend[0] = 1'b1;
+    pend_time[0] = $realtime;
+    pend_gen[0] = reset_gen;
+  endtask
+
+  task automatic channel_edge(int c);
+    logic ready;
+    ready = in_ready[c];
+    if (in_reset) begin
+      next_valid[c] = 1'b1;
+      next_word[c] = reset_beat();
+      return;
+    end
+    if (ready !== 1'b0 && ready !== 1'b1) fail($sformatf("ch%0d_in_ready unknown", c));
+    if (barrier_low[c] != 0) begin
+      if (ready) fail($sformatf("ch%0d_in_ready high at the edge after %s (beat %0d)", c,
+                                barrier_low[c] == 1 ? "a packet's last byte" : "a swap", accepted[c]));
+      barrier_low[c] = 0;
+    end
+    if (nostall_on[c] && nostall_armed[c] && offer[c] && !ready) begin
+      fail($sformatf("ch%0d_in_ready stall inside a symbol after %0d carriers", c, accepted[c]));
+    end
+    if (offer[c] && ready) begin
+      accept(c, beats[pos[c]]);
+      offer[c] = 1'b0;
+      gap_done[c] = 1'b0;
+      pos[c]++;
+    end
+    check_err(c);
+    advance(c);
+    next_valid[c] = offer[c];
+    next_word[c] = offer[c] ? beats[pos[c]] : junk_word();
+  endtask
+
+  task automatic accept(int c, logic [43:0] word);
+    accepted[c]++;
+    accept_time[c] = $realtime;
+    last_progress = $realtime;
+    if (word[38]) barrier_low[c] = 1;
+    if (word[39]) barrier_low[c] = 2;
+    if (word[37]) begin
+      discard_seen[c] = 1'b1;
+      discard_cycle[c] = eq_cycle;
+    end
+    if (word[36]) begin
+      sw_active = 1'b1;
+      sw_measuring = 1'b1;
+      sw_target = int'(word[20]);
+      sw_channel = c;
+      sw_time = $realtime;
+      sw_count++;
+    end
+    if (nostall_on[c]) nostall_armed[c] = 1'b1;
+    if (measure_on[c]) begin
+      if (!measure_started[c]) measure_first[c] = eq_cycle;
+      measure_started[c] = 1'b1;
+      measure_last[c] = eq_cycle;
+    end
+  endtask
+
+  task automatic check_err(int c);
+    if (err[c] !== 1'b0 && err[c] !== 1'b1) fail($sformatf("ch%0d_err unknown", c));
+    if (err[c] && !discard_seen[c]) fail($sformatf("ch%0d_err set with no carrier discarded", c));
+    if (err_seen[c] && !err[c]) fail($sformatf("ch%0d_err fell before reset", c));
+    if (err[c]) err_seen[c] = 1'b1;
+  endtask
+
+  task automatic advance(int c);
+    logic [43:0] word;
+    int op;
+    for (int steps = 0; steps < 64; steps++) begin
+      if (offer[c] || done[c]) return;
+      if (idle_left[c] > 0) begin
+        idle_left[c]--;
+        if (idle_left[c] > 0) return;
+      end
+      word = beats[pos[c]];
+      op = int'(word[43:40]);
+      case (op)
+        OP_BEAT: begin
+          if (word[3:0] != 0 && !gap_done[c]) begin
+            gap_done[c] = 1'b1;
+            idle_left[c] = int'(word[3:0]);
+            return;
+          end
+          offer[c] = 1'b1;
+          return;
+        end
+        OP_SYNC: begin
+          parked[c] = int'(word[15:0]);
+          if (released < parked[c]) return;
+          pos[c]++;
+        end
+        OP_DRAIN: begin
+          if (!drained(c, word[7:0])) return;
+          if (eq_cycle - discard_cycle[c] < ERR_LATENCY) return;
+          if (err[c] != discard_seen[c]) fail($sformatf("ch%0d_err is %0d at a drain point, expected %0d",
+                                                        c, err[c], discard_seen[c]));
+          for (int l = 0; l < 3; l++) begin
+            ptr[3 * c + l]++;
+            skip(3 * c + l);
+          end
+          idle_left[c] = int'(word[39:16]) + 1;
+          pos[c]++;
+        end
+        OP_NOSTALL: begin
+          nostall_on[c] = word[0];
+          nostall_armed[c] = 1'b0;
+          pos[c]++;
+        end
+        OP_MEASURE: begin
+          if (word[0]) begin
+            measure_on[c] = 1'b1;
+            measure_started[c] = 1'b0;
+          end else begin
+            measure_on[c] = 1'b0;
+            if (measure_started[c]) symbol_cycles[c] = measure_last[c] - measure_first[c] + 1;
+          end
+          pos[c]++;
+        end
+        OP_EPOCH: return;
+        OP_IDLE: begin
+          idle_left[c] = int'(word[31:0]) + 1;
+          pos[c]++;
+        end
+        OP_END: begin
+          done[c] = 1'b1;
+          return;
+        end
+        OP_JUMP: pos[c] = int'(word[31:0]);
+        default: fail($sformatf("unknown op %0d in channel %0d", op, c));
+      endcase
+    end
+  endtask
+
+  function automatic bit drained(int c, logic [7:0] mark);
+    for (int l = 0; l < 3; l++) begin
+      logic [11:0] word;
+      word = pairs[ptr[3 * c + l]];
+      if (!(word[11] && word[10:8] == 3'(W_MARK))) return 1'b0;
+      if (word[7:0] != mark) fail($sformatf("stream %0d at mark %0d, drain expects %0d", 3 * c + l, word[7:0], mark));
+    end
+    return 1'b1;
+  endfunction
+
+  // STREAMS
+  // Moves past routes and pairs of a drained stream, and stops at a pair
+  // that a decoder must take, or at a mark, epoch or end word.
+  task automatic skip(int s);
+    logic [11:0] word;
+    forever begin
+      word = pairs[ptr[s]];
+      if (!word[11]) begin
+        if (cur_dec[s] != 7) return;
+        ptr[s]++;
+      end else if (word[10:8] == 3'(W_ROUTE)) begin
+        cur_dec[s] = int'(word[2:0]);
+        ptr[s]++;
+      end else begin
+        return;
+      end
+    end
+  endtask
+
+  function automatic string stream_position(int s);
+    logic [11:0] word;
+    word = pairs[ptr[s]];
+    if (!word[11]) return "a pair";
+    case (int'(word[10:8]))
+      W_MARK: return "a drain point";
+      W_EPOCH: return "the end of the epoch";
+      default: return "the end";
+    endcase
+  endfunction
+
+  task automatic receive(int k, logic [14:0] bundle);
+    int s;
+    logic [11:0] word;
+    s = int'(bundle[14:11]);
+    if (s > 11) fail($sformatf("vd%0d_stream %0d out of range", k, s));
+    skip(s);
+    word = pairs[ptr[s]];
+    if (word[11]) fail($sformatf("extra pair %03h on vd%0d for stream %0d, which is at %s after %0d pairs",
+                                 bundle[10:0], k, s, stream_position(s), received[s]));
+    if (cur_dec[s] != k) fail($sformatf("pair %0d of stream %0d on vd%0d, expected on decoder %0d",
+                                        received[s], s, k, cur_dec[s]));
+    if (bundle[10:0] != word[10:0]) begin
+      fail($sformatf("pair %0d of stream %0d on vd%0d: got sof %0d erase %b data %02h, expected sof %0d erase %b data %02h",
+                     received[s], s, k, bundle[10], bundle[9:8], bundle[7:0], word[10], word[9:8], word[7:0]));
+    end
+    ptr[s]++;
+    received[s]++;
+    port_pairs[k]++;
+    last_progress = $realtime;
+    skip(s);
+    if (rate_on[s]) begin
+      rate_started[s] = 1'b1;
+      rate_pairs[s]++;
+      if (pairs[ptr[s]][11]) begin
+        rate_on[s] = 1'b0;
+        $display("stream %0d: %0d pairs at full rate in %0d cycles", s, rate_pairs[s], rate_cycles[s] + 1);
+      end
+    end
+  endtask
+
+  // DECODER SIDE
+  task automatic vd_edge();
+    logic [14:0] bundle [6];
+    if (!started || powerup || $realtime == nb_time[1]) return;
+    nb_time[1] = $realtime;
+    vd_cycle++;
+    check_idle_rule();
+    for (int k = 0; k < 6; k++) bundle[k] = {vd_stream[k], vd_sof[k], vd_erase[k], vd_data[k]};
+    if (!in_reset) begin
+      rate_checks(bundle);
+      for (int k = 0; k < 6; k++) port_edge(k, bundle[k]);
+    end
+    for (int k = 0; k < 6; k++) begin
+      case (ready_mode)
+        READY_RANDOM: next_ready[k] = ($urandom % 256) < ready_prob;
+        READY_HOLD: next_ready[k] = !ready_mask[k];
+        READY_RANDOM_SOME: next_ready[k] = ready_mask[k] ? (($urandom % 256) < ready_prob) : 1'b1;
+        default: next_ready[k] = 1'b1;
+      endcase
+    end
+    neighbour_step(1);
+    pend[1] = 1'b1;
+    pend_time[1] = $realtime;
+    pend_gen[1] = reset_gen;
+  endtask
+
+  task automatic port_edge(int k, logic [14:0] bundle);
+    logic valid;
+    logic ready;
+    valid = vd_valid[k];
+    ready = vd_ready[k];
+    if (valid !== 1'b0 && valid !== 1'b1) fail($sformatf("vd%0d_valid unknown", k));
+    if (held[k]) begin
+      if (valid) begin
+        if (bundle != held_bundle[k]) fail($sformatf("vd%0d changed its pair before it was taken", k));
+      end else if (sw_active) begin
+        withdrawn[k] = 1'b1;
+        withdrawn_bundle[k] = held_bundle[k];
+        withdrawals++;
+      end else begin
+        fail($sformatf("vd%0d_valid fell before its pair was taken", k));
+      end
+    end
+    if (valid && withdrawn[k]) begin
+      if (bundle != withdrawn_bundle[k]) fail($sformatf("vd%0d did not offer its withdrawn pair again first", k));
+      withdrawn[k] = 1'b0;
+    end
+    if (valid && ready) receive(k, bundle);
+    held[k] = valid && !ready;
+    held_bundle[k] = bundle;
+  endtask
+
+  // A stream with complete pairs, its decoder ready and not shared, must
+  // leave at one pair per cycle from its first pair on.
+  task automatic rate_checks(logic [14:0] bundle [6]);
+    for (int s = 0; s < 12; s++) begin
+      int k;
+      if (!rate_on[s] || !rate_started[s]) continue;
+      k = rate_port[s];
+      if (!vd_ready[k]) continue;
+      rate_cycles[s]++;
+      if (vd_valid[k] && int'(bundle[k][14:11]) == s) continue;
+      fail($sformatf("stream %0d left a cycle empty on vd%0d after %0d pairs at full rate", s, k, rate_pairs[s]));
+    end
+  endtask
+
+  function automatic string stall_summary();
+    string text;
+    text = "";
+    for (int c = 0; c < 4; c++) begin
+      if (offer[c] && !in_ready[c]) begin
+        text = {text, $sformatf(" ch%0d_in_ready low at beat %0d since %0.1f ns", c, accepted[c] + 1, accept_time[c])};
+      end
+    end
+    for (int s = 0; s < 12; s++) begin
+      if (!pairs[ptr[s]][11]) text = {text, $sformatf(" stream %0d waits for pair %0d on vd%0d", s, received[s], cur_dec[s])};
+    end
+    return text;
+  endfunction
+
+  // CLOCK SWITCH CHECKS
+  task automatic switch_progress();
+    if (!sw_active && !sw_measuring) return;
+    if (nbr_clk_sel !== 1'(sw_target) || nbr_clk_ack != {2{1'(sw_target)}}) return;
+    if (nb_sel[0] != 1'(sw_target) || nb_sel[1] != 1'(sw_target) || sys_clk_req !== 1'(sw_target)) return;
+    if (last_req != 1'(sw_target) || last_sel != 1'(sw_target)) return;
+    sw_active = 1'b0;
+    if (!sw_measuring || !in_ready[sw_channel]) return;
+    sw_measuring = 1'b0;
+    sw_length[sw_target] = $realtime - sw_time;
+  endtask
+
+  task automatic smp_checks();
+    if (!started || powerup) return;
+    if (!in_reset) begin
+      if (sys_clk_req !== 1'b0 && sys_clk_req !== 1'b1) fail("sys_clk_req unknown");
+      if (nbr_clk_sel !== 1'b0 && nbr_clk_sel !== 1'b1) fail("nbr_clk_sel unknown");
+      if (sys_clk_req && !last_req && !(sw_active && sw_target == 1)) fail("sys_clk_req rose outside a switch to full-seg");
+      if (!sys_clk_req && last_req && !(sw_active && sw_target == 0)) fail("sys_clk_req fell outside a switch to partial reception");
+      if (nbr_clk_sel != last_sel && !(sw_active && sw_target == int'(nbr_clk_sel))) fail("nbr_clk_sel moved outside a switch");
+      if (nbr_clk_sel && !last_sel && sys_edges_requested < STUCK_SYS_EDGES) begin
+        fail($sformatf("nbr_clk_sel rose after only %0d sys_clk edges with sys_clk_req high", sys_edges_requested));
+      end
+      if (!sys_clk_req && (nbr_clk_sel || nb_sel[0] || nb_sel[1] || nbr_clk_ack != 2'b00)) begin
+        fail("sys_clk_req low while sys_clk is in use");
+      end
+      last_sel = nbr_clk_sel;
+      last_req = sys_clk_req;
+      if ($realtime - last_progress > STALL_LIMIT) begin
+        fail({"no transfer for 200 us;", stall_summary()});
+        last_progress = $realtime;
+      end
+    end
+    if (sys_mode == SYSCLK_FOLLOW) begin
+      if (sys_clk_req !== 1'b1) begin
+        follow_count = (sys_run ? follow_count + 1 : 0);
+        if (sys_run && follow_count >= 4) begin
+          sys_run = 1'b0;
+          sys_hold = follow_level;
+          follow_level = ~follow_level;
+          follow_count = 0;
+        end
+      end else if (!sys_run) begin
+        follow_count++;
+        if (follow_count >= 8) begin
+          sys_run = 1'b1;
+          follow_count = 0;
+        end
+      end else begin
+        follow_count = 0;
+      end
+    end
+  endtask
+
+  // RESET
+  task automatic enter_reset();
+    resets++;
+    if (sw_active) resets_in_switch++;
+    rst_n = 1'b0;
+    in_reset = 1'b1;
+    reset_time = $realtime;
+    reset_gen++;
+    for (int n = 0; n < 2; n++) begin
+      nb_sel[n] = 1'b0;
+      nb_wait[n] = 0;
+      nb_ack_count[n] = 0;
+      next_ack[n] = 1'b0;
+      nbr_clk_ack[n] = 1'b0;
+      pend[n] = 1'b0;
+    end
+    sw_active = 1'b0;
+    sw_measuring = 1'b0;
+    sw_count = 0;
+    for (int c = 0; c < 4; c++) begin
+      in_valid[c] = 1'b1;
+      next_word[c] = reset_beat();
+      next_valid[c] = 1'b1;
+    end
+    apply_channels();
+    for (int k = 0; k < 6; k++) begin
+      vd_ready[k] = 1'b1;
+      next_ready[k] = 1'b1;
+      held[k] = 1'b0;
+      withdrawn[k] = 1'b0;
+      rate_on[k] = 1'b0;
+      rate_on[k + 6] = 1'b0;
+    end
+  endtask
+
+  // Every stream must be at the end of its epoch unless the reset is allowed to lose pairs.
+  task automatic leave_reset(bit lossy);
+    for (int s = 0; s < 12; s++) begin
+      logic [11:0] word;
+      skip(s);
+      word = pairs[ptr[s]];
+      if (!lossy && !(word[11] && word[10:8] == 3'(W_EPOCH))) begin
+        fail($sformatf("stream %0d at %s after %0d pairs when reset came", s, stream_position(s), received[s]));
+      end
+      while (!(pairs[ptr[s]][11] && pairs[ptr[s]][10:8] == 3'(W_EPOCH))) begin
+        if (pairs[ptr[s]][11] && pairs[ptr[s]][10:8] == 3'(W_END)) fail("stream ran out of epochs");
+        ptr[s]++;
+      end
+      if (pairs[ptr[s]][7:0] != 8'(epoch + 1)) fail($sformatf("stream %0d epoch marker out of step", s));
+      ptr[s]++;
+      cur_dec[s] = default_decoder(s);
+      skip(s);
+    end
+    for (int c = 0; c < 4; c++) begin
+      while (int'(beats[pos[c]][43:40]) != OP_EPOCH) begin
+        if (int'(beats[pos[c]][43:40]) == OP_JUMP) pos[c] = int'(beats[pos[c]][31:0]);
+        else pos[c]++;
+      end
+      if (beats[pos[c]][7:0] != 8'(epoch + 1)) fail($sformatf("ch%0d epoch op out of step", c));
+      pos[c]++;
+      offer[c] = 1'b0;
+      gap_done[c] = 1'b0;
+      idle_left[c] = 0;
+      done[c] = 1'b0;
+      parked[c] = 0;
+      barrier_low[c] = 0;
+      nostall_on[c] = 1'b0;
+      measure_on[c] = 1'b0;
+      discard_seen[c] = 1'b0;
+      discard_cycle[c] = -ERR_LATENCY;
+      err_seen[c] = 1'b0;
+    end
+    epoch++;
+    last_sel = 1'b0;
+    last_req = 1'b0;
+    reset_gen++;
+    rst_n = 1'b1;
+    in_reset = 1'b0;
+    last_progress = $realtime;
+
+    // The first beat is offered from the first cycle after reset.
+    for (int c = 0; c < 4; c++) begin
+      advance(c);
+      next_valid[c] = offer[c];
+      next_word[c] = offer[c] ? beats[pos[c]] : junk_word();
+    end
+    apply_channels();
+  endtask
+
+  function automatic int default_decoder(int s);
+    case (s)
+      0, 3: return 4;
+      6, 9: return 5;
+      1, 4, 7, 10: return s / 3;
+      default: return 7;
+    endcase
+  endfunction
+
+  task automatic do_reset(realtime length, bit lossy);
+    enter_reset();
+    #(DRIVE_DELAY + 0.1);
+    for (int n = 0; n < 2; n++) begin
+      next_ack[n] = 1'b0;
+      nbr_clk_ack[n] = 1'b0;
+    end
+    #(length - DRIVE_DELAY - 0.1);
+    leave_reset(lossy);
+  endtask
+
+  // CONTROL
+  task automatic wait_mode(int mode);
+    realtime limit;
+    limit = $realtime + 200000.0;
+    forever begin
+      @(posedge tb_smp);
+      if (nbr_clk_sel === 1'(mode) && nbr_clk_ack == {2{1'(mode)}} && nb_sel[0] == 1'(mode)
+          && nb_sel[1] == 1'(mode) && sys_clk_req === 1'(mode) && in_ready[0] && in_ready[1]
+          && in_ready[2] && in_ready[3]) begin
+        return;
+      end
+      if ($realtime > limit) fail($sformatf("the block did not reach mode %0d", mode));
+    end
+  endtask
+
+  // The quiesce of step 1 takes a few cycles, so the check starts 2 us after the packet.
+  task automatic check_stuck(realtime length);
+    realtime stop;
+    #2000.0;
+    stop = $realtime + length;
+    while ($realtime < stop) begin
+      @(posedge tb_smp);
+      for (int c = 0; c < 4; c++) begin
+        if (in_ready[c] !== 1'b0) fail($sformatf("ch%0d_in_ready high while the switch waits for sys_clk", c));
+      end
+      for (int k = 0; k < 6; k++) begin
+        if (vd_valid[k] !== 1'b0) fail($sformatf("vd%0d_valid high while the switch waits for sys_clk", k));
+      end
+      if (nbr_clk_sel !== 1'b0) fail("nbr_clk_sel moved to sys_clk that never ran");
+      if (sys_clk_req !== 1'b1) fail("sys_clk_req not high while the switch waits for sys_clk");
+    end
+    last_progress = $realtime;
+  endtask
+
+  task automatic finish_case();
+    realtime stop;
+    forever begin
+      bit all_done;
+      all_done = 1'b1;
+      for (int c = 0; c < 4; c++) all_done &= done[c];
+      for (int s = 0; s < 12; s++) begin
+        skip(s);
+        all_done &= pairs[ptr[s]][11] && pairs[ptr[s]][10:8] == 3'(W_END);
+      end
+      if (all_done) break;
+      @(posedge tb_smp);
+    end
+    stop = $realtime + QUIET_TIME;
+    while ($realtime < stop) @(posedge tb_smp);
+    for (int c = 0; c < 4; c++) begin
+      if (err[c] != discard_seen[c]) fail($sformatf("ch%0d_err is %0d at the end, expected %0d", c, err[c], discard_seen[c]));
+    end
+    for (int k = 0; k < 6; k++) begin
+      if (withdrawn[k]) fail($sformatf("vd%0d never offered its withdrawn pair again", k));
+    end
+    for (int s = 0; s < 12; s++) $display("stream %0d: %0d pairs", s, received[s]);
+    for (int k = 0; k < 6; k++) $display("vd%0d: %0d pairs", k, port_pairs[k]);
+    for (int c = 0; c < 4; c++) $display("ch%0d: %0d beats accepted", c, accepted[c]);
+    $display("withdrawn pairs %0d, switch lengths %0.1f ns to partial, %0.1f ns to full",
+             withdrawals, sw_length[0], sw_length[1]);
+    $display("%0d resets after power-up, %0d of them during a clock switch", resets, resets_in_switch);
+    if (symbol_cycles[0] + symbol_cycles[1] + symbol_cycles[2] + symbol_cycles[3] > 0) begin
+      longint slowest;
+      slowest = 0;
+      for (int c = 0; c < 4; c++) begin
+        $display("ch%0d: middle symbol entered in %0d cycles", c, symbol_cycles[c]);
+        if (symbol_cycles[c] > slowest) slowest = symbol_cycles[c];
+      end
+      $display("FIGURE symbol_cycles %0d", slowest);
+    end
+    if (failures > 0) begin
+      $display("%0d failures", failures);
+      failed = 1'b1;
+      $finish;
+      return;
+    end
+    failed = 1'b1;
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  task automatic run_control();
+    int at;
+    logic [43:0] word;
+    at = control_start;
+    forever begin
+      word = beats[at];
+      at++;
+      case (int'(word[43:40]))
+        C_SYNC_WAIT: begin
+          forever begin
+            bit all;
+            all = 1'b1;
+            for (int c = 0; c < 4; c++) all &= (parked[c] == int'(word[15:0]));
+            if (all) break;
+            @(posedge tb_smp);
+          end
+        end
+        C_RELEASE: released = int'(word[15:0]);
+        C_WAIT_PS: begin
+          #(real'(word[39:0]) / 1000.0);
+          last_progress = $realtime;
+        end
+        C_RESET: do_reset(real'(word[31:0]) / 1000.0, word[39]);
+        C_SYSCLK: begin
+          sys_mode = int'(word[1:0]);
+          case (sys_mode)
+            SYSCLK_STOP_LOW: begin
+              sys_run = 1'b0;
+              sys_hold = 1'b0;
+            end
+            SYSCLK_STOP_HIGH: begin
+              sys_run = 1'b0;
+              sys_hold = 1'b1;
+            end
+            default: sys_run = 1'b1;
+          endcase
+        end
+        C_ACKDELAY: begin
+          for (int n = 0; n < 2; n++) if (word[16 + n]) ack_delay[n] = int'(word[15:0]);
+        end
+        C_READY: begin
+          ready_mode = int'(word[1:0]);
+          ready_prob = int'(word[15:8]);
+          ready_mask = word[21:16];
+        end
+        C_CHECK_STUCK: check_stuck(real'(word[31:0]) / 1000.0);
+        C_WAIT_MODE: wait_mode(int'(word[0]));
+        C_RESET_SWEEP: begin
+          int count;
+          int direction;
+          realtime offset;
+          count = int'(word[31:20]);
+          direction = int'(word[16]);
+          while (sw_count < count) @(posedge tb_smp or posedge tb_sys);
+          if (word[15:0] != 0) begin
+            if (sw_length[direction] == 0.0) fail("no switch measured before the reset sweep");
+            offset = sw_length[direction] * real'(word[15:0]) / 65536.0;
+            if (sw_time + offset > $realtime) #(sw_time + offset - $realtime);
+          end
+        end
+        C_RATE: begin
+          int s;
+          s = int'(word[3:0]);
+          rate_on[s] = 1'b1;
+          rate_started[s] = 1'b0;
+          rate_port[s] = int'(word[6:4]);
+          rate_pairs[s] = 0;
+          rate_cycles[s] = 0;
+        end
+        C_END: begin
+          finish_case();
+          return;
+        end
+        default: fail($sformatf("unknown control op %0d", word[43:40]));
+      endcase
+    end
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #0.5;
+    wait (started);
+    #(watchdog_ns);
+    fail("watchdog");
+  end
+
+  task automatic clear_state();
+    failed = 1'b0;
+    failures = 0;
+    started = 1'b0;
+    powerup = 1'b1;
+    in_reset = 1'b0;
+    reset_time = 0.0;
+    reset_gen = 0;
+    epoch = -1;
+    last_progress = 0.0;
+    sys_edges_requested = 0;
+    follow_count = 0;
+    follow_level = 1'b0;
+    sys_mode = SYSCLK_RUN;
+    eq_cycle = 0;
+    vd_cycle = 0;
+    released = 0;
+    ready_mode = READY_ALL;
+    ready_prob = 0;
+    ready_mask = '0;
+    withdrawals = 0;
+    resets = 0;
+    resets_in_switch = 0;
+    sw_active = 1'b0;
+    sw_measuring = 1'b0;
+    sw_target = 0;
+    sw_channel = 0;
+    sw_time = 0.0;
+    sw_count = 0;
+    sw_length[0] = 0.0;
+    sw_length[1] = 0.0;
+    last_sel = 1'b0;
+    last_req = 1'b0;
+    for (int n = 0; n < 2; n++) begin
+      nb_sel[n] = 1'b0;
+      nb_wait[n] = 0;
+      nb_ack_count[n] = 0;
+      ack_delay[n] = 3;
+      next_ack[n] = 1'b0;
+      pend[n] = 1'b0;
+      pend_time[n] = 0.0;
+      pend_gen[n] = 0;
+      nb_time[n] = -1.0;
+    end
+    for (int c = 0; c < 4; c++) begin
+      pos[c] = 0;
+      offer[c] = 1'b0;
+      gap_done[c] = 1'b0;
+      idle_left[c] = 0;
+      done[c] = 1'b0;
+      parked[c] = 0;
+      next_valid[c] = 1'b0;
+      next_word[c] = '0;
+      barrier_low[c] = 0;
+      nostall_on[c] = 1'b0;
+      nostall_armed[c] = 1'b0;
+      measure_on[c] = 1'b0;
+      measure_started[c] = 1'b0;
+      measure_first[c] = 0;
+      measure_last[c] = 0;
+      symbol_cycles[c] = 0;
+      discard_seen[c] = 1'b0;
+      discard_cycle[c] = 0;
+      err_seen[c] = 1'b0;
+      accepted[c] = 0;
+      accept_time[c] = 0.0;
+    end
+    for (int s = 0; s < 12; s++) begin
+      ptr[s] = 0;
+      cur_dec[s] = default_decoder(s);
+      received[s] = 0;
+      rate_on[s] = 1'b0;
+      rate_started[s] = 1'b0;
+      rate_port[s] = 0;
+      rate_pairs[s] = 0;
+      rate_cycles[s] = 0;
+    end
+    for (int k = 0; k < 6; k++) begin
+      next_ready[k] = 1'b1;
+      held[k] = 1'b0;
+      held_bundle[k] = '0;
+      withdrawn[k] = 1'b0;
+      withdrawn_bundle[k] = '0;
+      port_pairs[k] = 0;
+    end
+  endtask
+
+  // MAIN
+  initial begin
+    string beat_file;
+    string pair_file;
+    clear_state();
+    rst_n = 1'b1;
+    nbr_clk_ack = 2'b00;
+    for (int c = 0; c < 4; c++) begin
+      in_valid[c] = 1'b0;
+      next_valid[c] = 1'b0;
+      next_word[c] = '0;
+    end
+    apply_channels();
+    for (int k = 0; k < 6; k++) begin
+      vd_ready[k] = 1'b1;
+      next_ready[k] = 1'b1;
+    end
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("max_fail=%d", max_fail)) max_fail = 1;
+    void'($urandom(seed));
+    if (!$value$plusargs("case=%s", case_name)) begin
+      $display("BENCH FAIL: no +case= given");
+      $finish;
+    end
+    beat_file = {"tests/cases/", case_name, "_beats.hex"};
+    pair_file = {"tests/cases/", case_name, "_pairs.hex"};
+    for (int i = 0; i < HEADER_WORDS; i++) beats[i] = '0;
+    $readmemh(beat_file, beats);
+    $readmemh(pair_file, pairs);
+    if (beats[0] != 44'h4C444D00002) begin
+      $display("BENCH FAIL: %s is not a case file of this testbench", beat_file);
+      $finish;
+    end
+    for (int c = 0; c < 4; c++) channel_start[c] = int'(beats[1 + c]);
+    control_start = int'(beats[5]);
+    for (int s = 0; s < 12; s++) stream_start[s] = int'(beats[6 + s]);
+    watchdog_ns = real'(beats[18]);
+    for (int c = 0; c < 4; c++) pos[c] = channel_start[c];
+    for (int s = 0; s < 12; s++) ptr[s] = stream_start[s];
+
+    sys_phase = real'($urandom % 8000) / 1000.0;
+    $display("case %s: %0d beat words, %0d pair words, watchdog %0.0f ns",
+             case_name, beats[19], beats[20], watchdog_ns);
+    started = 1'b1;
+
+    // Power-up from an unknown state. An event-driven simulation clears a
+    // register with an asynchronous reset only on a reset edge or on one of
+    // its clock edges, and core_clk is gated off in reset, so outputs are
+    // judged only from the second reset on. The inputs stay idle meanwhile.
+    for (int k = 0; k < 6; k++) vd_ready[k] = 1'b0;
+    #1.0;
+    rst_n = 1'b0;
+    #(RESET_MIN);
+    rst_n = 1'b1;
+    repeat (20) @(posedge tb_smp);
+    powerup = 1'b0;
+    enter_reset();
+    #(RESET_MIN);
+    leave_reset(1'b0);
+    run_control();
+  end
+
+endmodule
