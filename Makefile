@@ -1,0 +1,202 @@
+PROJECT_ROOT := $(CURDIR)
+RUN ?= base
+CORES ?= 6
+FLOW_BUILD = build/flow
+LEVELS = ldm_channel passaic_ldm
+STAGES = synth floorplan place cts grt route finish
+
+.PHONY: all FORCE
+all: place
+
+# RTL FILES
+# A level's sources are those of its design file (designs/ldm_channel.json, design.json) once it exists, else
+# every file under rtl/.
+design_files = $(shell test -f $(1) && python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+RTL_ldm_channel ?= $(or $(call design_files,designs/ldm_channel.json),$(sort $(wildcard rtl/*.sv)))
+RTL_passaic_ldm ?= $(or $(call design_files,design.json),$(sort $(wildcard rtl/*.sv)))
+
+# FLOW
+# Every level runs the flow in its own folder, build/flow/LEVEL/RUN.
+work = $(FLOW_BUILD)/$(1)/$(RUN)
+results = $(call work,$(1))/results/ihp-sg13g2/$(1)/base
+stamps = $(call work,$(1))/stamps
+abstract = $(FLOW_BUILD)/ldm_channel/$(RUN)/abstract
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(PROJECT_ROOT)/$(call work,$(1)) \
+  PROJECT_ROOT=$(PROJECT_ROOT) \
+  NUM_CORES=$(CORES) \
+  CHANNEL_RTL="$(addprefix $(PROJECT_ROOT)/,$(RTL_ldm_channel))" \
+  TOP_RTL="$(addprefix $(PROJECT_ROOT)/,$(RTL_passaic_ldm))" \
+  BLOCK_DIR=$(PROJECT_ROOT)/$(abstract) \
+  SRAM_LIB_DIR=$(PROJECT_ROOT)/$(SRAM_LIB_DIR)
+
+# SRAM VIEWS
+# The kit gives A_DOUT a limit of 6.4e-14 pF, meant as 64 fF, which stops the resizer. The flow reads copies
+# with 0.064 pF, where the pin's delay tables end.
+SRAM_LIB_DIR = $(FLOW_BUILD)/kit
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_VIEWS = $(addprefix $(SRAM_LIB_DIR)/$(SRAM)_,slow_1p08V_125C.lib typ_1p20V_25C.lib fast_1p32V_m55C.lib)
+
+$(SRAM_LIB_DIR)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	@mkdir -p $(SRAM_LIB_DIR)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $< > $@
+	grep -q 'max_capacitance  : "0.064"' $@
+
+# Own variables that each stage reads, beside the flow's.
+VARS_synth = SYNTH_SCRIPT CLOCK_GATE_CELL CLOCK_GATE_MIN_FLOPS BLOCK_LEF BLOCK_SLOW_LIB BLOCK_FAST_LIB
+VARS_floorplan = CORE_HEIGHT CORE_MARGIN UTILIZATION GROWTH SCAN_FLOP_MAP SRAM CHANNEL_GAP BAND_NORTH BAND_SOUTH \
+  LDM_SCAN_EN_FREE FLOW_SDC
+VARS_place = SCAN_CHAINS SCAN_FIRST_CHAIN SCAN_FLOP_MAP LOCKUP_LATCH LOCKUP_TIE CLOCK_GATE_CELL LDM_SCAN_EN_FREE FLOW_SDC
+VARS_cts = LDM_SCAN_EN_FREE FLOW_SDC
+VARS_grt =
+VARS_route =
+VARS_final =
+FILES_synth =
+FILES_floorplan = flow/scripts/floorplan_area.tcl flow/scripts/pins.tcl flow/passaic_ldm/layout.tcl
+FILES_place = flow/scripts/scan_stitch.tcl flow/passaic_ldm/unfence.tcl
+
+# The SDC is an input of the floorplan on, not of synthesis, which only copies it: an edit of the
+# constraints starts again at the floorplan.
+LEFT_OUT_synth = SDC_FILE
+PREPARE_floorplan = cp constraints/$(1)_full.sdc $(call results,$(1))/1_synth.sdc
+
+# The result that each stage leaves for the next.
+OUT_synth = 1_2_yosys.v
+OUT_floorplan = 2_floorplan.odb
+OUT_place = 3_place.odb
+OUT_cts = 4_cts.odb
+OUT_grt = 5_1_grt.odb
+OUT_route = 5_route.odb
+OUT_finish = 6_final.odb
+ORFS_ARGS_synth = clean_synth synth
+ORFS_ARGS_floorplan = do-floorplan
+ORFS_ARGS_place = do-place
+ORFS_ARGS_cts = do-cts
+ORFS_ARGS_grt = do-grt
+ORFS_ARGS_route = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+ORFS_ARGS_finish = do-finish do-gds
+ORFS_STAGE_synth = synth
+ORFS_STAGE_floorplan = floorplan
+ORFS_STAGE_place = place
+ORFS_STAGE_cts = cts
+ORFS_STAGE_grt = grt
+ORFS_STAGE_route = route
+ORFS_STAGE_finish = final
+
+previous_synth =
+previous_floorplan = synth
+previous_place = floorplan
+previous_cts = place
+previous_grt = cts
+previous_route = grt
+previous_finish = route
+
+# A stage's stamp is rewritten only when the content of its inputs changed, so a stage runs again only then.
+define stage_rules
+$(call stamps,$(1))/$(2).inputs: FORCE $(SRAM_VIEWS) $(if $(previous_$(2)),$(call stamps,$(1))/$(previous_$(2)).done) $(if $(filter passaic_ldm,$(1)),$(if $(filter synth,$(2)),abstract-ldm_channel))
+	@mkdir -p $(call stamps,$(1))
+	@ORFS_MAKE='$(call orfs,$(1))' tclsh flow/scripts/stamp.tcl $$@ $(ORFS_STAGE_$(2)) "$(VARS_$(2))" \
+	  "$(if $(previous_$(2)),$(call results,$(1))/$(OUT_$(previous_$(2))))" "$(FILES_$(2))" "$(LEFT_OUT_$(2))"
+
+$(call stamps,$(1))/$(2).done: $(call stamps,$(1))/$(2).inputs
+	$(PREPARE_$(2))
+	$(call orfs,$(1)) $(ORFS_ARGS_$(2))
+	@touch $$@
+
+.PHONY: $(2)-$(1)
+$(2)-$(1): $(call stamps,$(1))/$(2).done
+endef
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+
+# Both levels to a stage. Up to placement the top reads the views of the placed partition, from the clock tree
+# on those of the finished one.
+.PHONY: synth floorplan place cts grt route finish
+synth floorplan place:
+	$(MAKE) $@-ldm_channel
+	$(MAKE) ABSTRACT_STAGE=place $@-passaic_ldm
+cts grt route finish:
+	$(MAKE) finish-ldm_channel
+	$(MAKE) ABSTRACT_STAGE=finish $@-passaic_ldm
+
+# PARTITION ABSTRACT
+# The top reads the partition as a LEF and one Liberty file for each corner. Each view is written in a session
+# of its own, since with several corners loaded every view gets the slow corner's clock-to-output.
+# ABSTRACT_STAGE=place lets the top start from the placed partition.
+ABSTRACT_STAGE ?= finish
+ABSTRACT_ODB = $(call results,ldm_channel)/$(OUT_$(ABSTRACT_STAGE))
+.PHONY: abstract-ldm_channel
+abstract-ldm_channel: $(abstract)/ldm_channel.lef
+
+$(abstract)/ldm_channel.lef: $(call stamps,ldm_channel)/$(ABSTRACT_STAGE).done flow/ldm_channel/abstract.tcl flow/ldm_channel/abstract.sdc \
+  $(SRAM_VIEWS)
+	@mkdir -p $(abstract)
+	for corner in slow typ fast; do \
+	  ODB=$(ABSTRACT_ODB) SPEF=$(ABSTRACT_ODB:.odb=.spef) CORNER=$$corner OUT=$(abstract) VIEW_SDC=flow/ldm_channel/abstract.sdc \
+	  KIT=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_LIB_DIR=$(SRAM_LIB_DIR) \
+	  openroad -exit -no_init -threads $(CORES) flow/ldm_channel/abstract.tcl > $(abstract)/$$corner.log 2>&1 || exit 1; \
+	done
+
+# CHECKS
+.PHONY: check-floorplan signoff-early ci-flow
+# The placed database of each level, and the flow's settings as its make prints them.
+CHECK_STAGE ?= $(OUT_place)
+CHECK_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_PLACE_HALO UTILIZATION SCAN_CHAINS SCAN_FIRST_CHAIN \
+  SCAN_FLOP_MAP LOCKUP_LATCH
+define check_rules
+.PHONY: check-floorplan-$(1)
+check-floorplan-$(1):
+	@mkdir -p $(call work,$(1))
+	$(call orfs,$(1)) $(addprefix print-,$(CHECK_SETTINGS)) > $(call work,$(1))/floorplan_settings.txt
+	FLOORPLAN_LEVEL=$(1) FLOORPLAN_ODB=$(call results,$(1))/$(CHECK_STAGE) \
+	  FLOORPLAN_SETTINGS=$(call work,$(1))/floorplan_settings.txt \
+	  openroad -exit -no_init -no_splash scripts/check_floorplan
+endef
+$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
+
+check-floorplan: check-floorplan-ldm_channel check-floorplan-passaic_ldm
+
+# A known bad input: settings that route signals on TopMetal1 and ask for 40% utilization must fail.
+.PHONY: check-floorplan-bad
+check-floorplan-bad:
+	! FLOORPLAN_LEVEL=ldm_channel FLOORPLAN_ODB=$(call results,ldm_channel)/$(CHECK_STAGE) \
+	  FLOORPLAN_SETTINGS=tests/cases/floorplan_bad_settings.txt \
+	  openroad -exit -no_init -no_splash scripts/check_floorplan
+
+# Each level's constraints held to its limits on its placed database, before routing.
+signoff-early:
+	signoff run signoff/ldm_channel.toml -D run=$(RUN) --early $(call results,ldm_channel)/$(OUT_place)
+	signoff run signoff/passaic_ldm.toml -D run=$(RUN) -D views=$(abstract) --early $(call results,passaic_ldm)/$(OUT_place)
+
+# CONTINUOUS INTEGRATION
+# The partition's flow up to global placement on at most 8 threads, and the top's synthesized netlist with the
+# partition as a black box, each in the folder of run ci. The floorplan check and the early sign-off runs then
+# fail on an illegal macro, an open supply, an unconstrained endpoint or a constraint that matches nothing.
+CI_CORES ?= 8
+CI_PLACED = $(FLOW_BUILD)/ldm_channel/ci/results/ihp-sg13g2/ldm_channel/base/3_3_place_gp.odb
+CI_NETLIST = $(FLOW_BUILD)/passaic_ldm/ci/results/ihp-sg13g2/passaic_ldm/base/1_2_yosys.v
+.PHONY: ci-physical ci-flow ci-netlist ci-early global-place-ldm_channel netlist-passaic_ldm
+ci-physical: ci-flow ci-netlist
+	$(MAKE) RUN=ci check-floorplan-ldm_channel CHECK_STAGE=3_3_place_gp.odb
+	$(MAKE) ci-early
+
+ci-flow:
+	$(MAKE) RUN=ci CORES=$(CI_CORES) global-place-ldm_channel
+
+ci-netlist:
+	$(MAKE) RUN=ci CORES=$(CI_CORES) netlist-passaic_ldm
+
+ci-early:
+	signoff run signoff/ldm_channel.toml --early $(CI_PLACED)
+	signoff run signoff/passaic_ldm.toml -D views=$(FLOW_BUILD)/passaic_ldm/ci/no-views --early $(CI_NETLIST)
+
+global-place-ldm_channel: $(call stamps,ldm_channel)/floorplan.done
+	$(call orfs,ldm_channel) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Synthesis alone, without the partition's views, which the top reads only from its floorplan on.
+netlist-passaic_ldm: $(SRAM_VIEWS)
+	$(call orfs,passaic_ldm) BLOCK_LEF= BLOCK_SLOW_LIB= BLOCK_FAST_LIB= clean_synth do-yosys-canonicalize do-yosys
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(FLOW_BUILD)/*/$(RUN)

@@ -1,0 +1,43 @@
+set period 40.0
+
+# CLOCKS
+# In scan test the top's entry muxes put scan_clk on both clock trunks, so it arrives on both clock pins.
+create_clock -name scan_clk -period $period [get_ports {sys_clk smp_clk}]
+
+# The test mux passes the smp_clk pin to the mux output. Only combinational arcs are followed, so the latency
+# does not pass through the gate latches.
+create_generated_clock -name core_clk -combinational -source [get_ports smp_clk] -master_clock scan_clk \
+  [get_pins u_clk_mux.u_test_mux.u_mux2/X]
+
+set_clock_uncertainty -setup 1.2 [all_clocks]
+set_clock_uncertainty -hold 0.050 [all_clocks]
+
+# MODE
+# Scan test: test_mode high selects scan_clk at every mux and bypasses the reset synchronizers. scan_en is left
+# free, so that both shift and capture are timed.
+set_case_analysis 1 [get_ports test_mode]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {sys_clk smp_clk}]
+set_load 0.020 [all_outputs]
+
+# The kit's SRAM Liberty gives A_DOUT an unusable limit (6.4e-14 pF), so those pins are held to the design's
+# limit. 0.3 pF is the limit of the kit's unit-drive cells, and tightens only the stronger ones.
+set_max_capacitance 0.3 [current_design]
+
+source [file normalize [file join [auto_execok signoff] .. .. sdc.tcl]]
+set core [at_mean_arrival core_clk]
+
+# PORTS
+# Every block port has 20 ns outside the block in shift. The partition adds 2 ns for the wiring across the top.
+set_input_delay {*}$core -max 22.0 [all_inputs -no_clocks]
+set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$core -max 22.0 [all_outputs]
+set_output_delay {*}$core -min 0 [all_outputs]

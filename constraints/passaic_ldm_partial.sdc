@@ -1,0 +1,101 @@
+set period 30.761
+set sys_period 8.695
+
+# CLOCKS
+create_clock -name sys_clk -period $sys_period [get_ports sys_clk]
+create_clock -name smp_clk -period $period [get_ports smp_clk]
+
+# The top's mux output runs from smp_clk in partial reception. Only combinational arcs are followed, so the
+# latency does not pass through the gate latches.
+create_generated_clock -name core_clk -combinational -source [get_ports smp_clk] -master_clock smp_clk \
+  [get_pins u_clk_mux.u_test_mux.u_mux2/X]
+
+set_clock_uncertainty -setup 0.261 [get_clocks sys_clk]
+set_clock_uncertainty -setup 0.923 [get_clocks {smp_clk core_clk}]
+set_clock_uncertainty -hold 0.050 [all_clocks]
+
+# MODE
+# Functional mode: test_mode low makes the entry and test muxes pass the functional clocks, and bypasses no
+# reset synchronizer.
+set_case_analysis 0 [get_ports test_mode]
+
+# No chain shifts in a functional mode. The flow leaves scan_en free, so that the shift paths get hold repair.
+if {![info exists ::env(LDM_SCAN_EN_FREE)]} { set_case_analysis 0 [get_ports scan_en] }
+
+# The sys_clk gate is closed in partial reception. Its clock arc is cut, so that sys_clk does not reach core_clk,
+# while the gate's enable flops and latch stay timed against sys_clk.
+set_disable_timing -from A -to X [get_cells u_clk_mux.u_sys_gate.u_and]
+
+# The OR joins the two gated clocks, which the switch never opens at once. It gets no inferred gating check,
+# which would time one source's gate against the other, unrelated clock. Each gate's enable stays checked at its
+# own AND gate.
+set_disable_inferred_clock_gating [get_cells u_clk_mux.u_clk_or.u_or2]
+
+# PARTITIONS
+# The partitions' views carry arcs against both clock pins, since their muxes run from either source. In
+# partial reception they run from smp_clk, so sys_clk is stopped at their sys_clk pins: their port arcs against sys_clk belong
+# to the other mode, and their sys_clk side is signed off with the partition.
+set_sense -type clock -stop_propagation -clocks [get_clocks sys_clk] [get_pins {u_chan0/sys_clk u_chan1/sys_clk u_chan2/sys_clk u_chan3/sys_clk}]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {sys_clk smp_clk scan_clk}]
+set_load 0.020 [all_outputs]
+
+# The kit's SRAM Liberty gives A_DOUT an unusable limit (6.4e-14 pF), so those pins are held to the design's
+# limit. 0.3 pF is the limit of the kit's unit-drive cells, and tightens only the stronger ones.
+set_max_capacitance 0.3 [current_design]
+
+source [file normalize [file join [auto_execok signoff] .. .. sdc.tcl]]
+set core [at_mean_arrival core_clk]
+set smp [at_mean_arrival smp_clk]
+
+# CARRIERS
+set carrier_inputs [get_ports {ch*_in_i* ch*_in_q* ch*_in_csi* ch*_in_seg* ch*_in_sof ch*_in_cfg ch*_in_valid}]
+set_input_delay {*}$core -max [expr {0.40 * $period}] $carrier_inputs
+set_input_delay {*}$core -min 0 $carrier_inputs
+set_output_delay {*}$core -max [expr {0.45 * $period}] [get_ports {ch*_in_ready ch*_err}]
+set_output_delay {*}$core -min 0 [get_ports {ch*_in_ready ch*_err}]
+
+# DECODER PORTS
+set_input_delay {*}$core -max [expr {0.40 * $period}] [get_ports vd*_ready]
+set_input_delay {*}$core -min 0 [get_ports vd*_ready]
+set_output_delay {*}$core -max [expr {0.45 * $period}] [get_ports {vd*_data* vd*_erase* vd*_stream* vd*_sof vd*_valid}]
+set_output_delay {*}$core -min 0 [get_ports {vd*_data* vd*_erase* vd*_stream* vd*_sof vd*_valid}]
+
+# TEST
+set_input_delay {*}$core -max [expr {0.40 * $period}] [get_ports {test_mode scan_en scan_in*}]
+set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en scan_in*}]
+set_output_delay {*}$core -max [expr {0.45 * $period}] [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# CLOCK HANDSHAKE
+set_output_delay {*}$smp -max [expr {0.45 * $period}] [get_ports {sys_clk_req nbr_clk_sel}]
+set_output_delay {*}$smp -min 0 [get_ports {sys_clk_req nbr_clk_sel}]
+
+# Each neighbour reports its source from its own clock, and the sequencer synchronizes the report into
+# smp_clk. It is bounded by one smp_clk period, and has no hold check.
+set_max_delay $period -ignore_clock_latency -from [get_ports nbr_clk_ack*] -to [get_clocks smp_clk]
+set_false_path -hold -from [get_ports nbr_clk_ack*]
+
+# RESET
+# rst_n is asserted asynchronously and released through a synchronizer in each domain. Its release is bounded
+# by the period of the domain, and removal is not checked.
+set_max_delay $sys_period -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks sys_clk]
+set_max_delay $period -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks {smp_clk core_clk}]
+set_false_path -hold -from [get_ports rst_n]
+
+# CROSSINGS
+# The mux enables, the sequencer's request and acknowledges and the sys_clk detector cross between the source
+# clocks and core_clk through two-stage synchronizers. Each crossing is bounded by one period of the capturing
+# clock, and has no hold check.
+set_max_delay $period -ignore_clock_latency -from [get_clocks sys_clk] -to [get_clocks {smp_clk core_clk}]
+set_max_delay $sys_period -ignore_clock_latency -from [get_clocks {smp_clk core_clk}] -to [get_clocks sys_clk]
+set_false_path -hold -from [get_clocks sys_clk] -to [get_clocks {smp_clk core_clk}]
+set_false_path -hold -from [get_clocks {smp_clk core_clk}] -to [get_clocks sys_clk]

@@ -1,0 +1,38 @@
+export DESIGN_NAME = passaic_ldm
+export DESIGN_NICKNAME = passaic_ldm
+export BLOCK_LEF = $(BLOCK_DIR)/ldm_channel.lef
+export BLOCK_SLOW_LIB = $(BLOCK_DIR)/ldm_channel_slow.lib
+export BLOCK_FAST_LIB = $(BLOCK_DIR)/ldm_channel_fast.lib
+include $(PROJECT_ROOT)/flow/common.mk
+
+
+# SOURCES
+# The partitions are hardened: their RTL is read as a black box against the partition's timing view.
+export VERILOG_FILES = $(TOP_RTL)
+export SYNTH_BLACKBOXES = ldm_channel
+export SDC_FILE = $(PROJECT_ROOT)/constraints/passaic_ldm_full.sdc
+export FLOW_SDC = $(SDC_FILE)
+export LDM_SCAN_EN_FREE = 1
+
+# FLOORPLAN
+# Four partitions west to east, 40 um pair channels and the centre column between u_chan1 and u_chan2. The
+# column's width follows from the top's own cells at the partition's utilization and growth.
+export LEVEL_DIR = $(PROJECT_ROOT)/flow/passaic_ldm
+export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
+export CORE_MARGIN = 4.8
+export UTILIZATION = 0.52
+export GROWTH = 1.20
+export CHANNEL_GAP = 40.0
+export BAND_NORTH = 30.24
+export BAND_SOUTH = 102.06
+export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/blocks.tcl
+export MACRO_PLACE_HALO = 2 2
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/rows.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export SCAN_CHAINS = 2
+export SCAN_FIRST_CHAIN = 16
+
+# PLACEMENT
+export PLACE_DENSITY = 0.70
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl

@@ -1,0 +1,4 @@
+# Crowding Metal2 slows detailed routing most, so global routing leaves it the largest reserve.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
