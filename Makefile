@@ -200,3 +200,57 @@ netlist-passaic_ldm: $(SRAM_VIEWS)
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW_BUILD)/*/$(RUN)
+
+# FUNCTION
+# The bench on the RTL at both levels, with mutants, through signoff. Each run has its own folder.
+SIGNOFF_FUNCTION ?= lock,design,bench
+.PHONY: bench bench-ldm_channel bench-passaic_ldm
+bench: bench-passaic_ldm bench-ldm_channel
+bench-passaic_ldm:
+	signoff run signoff/passaic_ldm.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/function-passaic_ldm
+bench-ldm_channel:
+	signoff run signoff/ldm_channel.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/function-ldm_channel
+
+# OWN CHECKS
+.PHONY: unit-tests switch-sim switch-sim-bad fourstate fourstate-bad
+unit-tests:
+	tests/clk/run.sh
+	tests/front/run.sh
+	$(MAKE) -C tests/layer_store all
+
+switch-sim:
+	scripts/switch_sim/run.sh
+
+# The mux without its falling-edge flops must fail the switch simulation.
+switch-sim-bad:
+	! MUX_RTL=tests/faults/ldm_clk_mux_no_fall.sv OUT=build/switch_sim_bad scripts/switch_sim/run.sh
+
+fourstate:
+	scripts/fourstate/fourstate.sh
+
+fourstate-bad:
+	! scripts/fourstate/fourstate.sh --broken-reset
+
+# LAYOUT PICTURES
+IMAGE_STAGE ?= $(OUT_place)
+.PHONY: images
+images:
+	@mkdir -p build/images
+	for level in $(LEVELS); do \
+	  echo "read_db $(FLOW_BUILD)/$$level/$(RUN)/results/ihp-sg13g2/$$level/base/$(IMAGE_STAGE); write_def build/images/$$level.def" \
+	    | openroad -exit -no_init -no_splash > build/images/$$level.log 2>&1 || exit 1; \
+	  $(PYTHON_EXE) scripts/layout_image.py build/images/$$level.def doc/img/$$level.png 1200 \
+	    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(SRAM).lef $(abstract)/ldm_channel.lef || exit 1; \
+	done
+
+# CI
+# What every landing must pass, in about 20 minutes: the bench and its mutants, the own checks with their
+# known bad inputs, and the partition's flow through global placement with the early sign-off.
+.PHONY: ci
+ci:
+	signoff lock
+	$(MAKE) bench
+	$(MAKE) switch-sim switch-sim-bad fourstate fourstate-bad
+	$(MAKE) ci-physical
+	$(MAKE) RUN=ci check-floorplan-bad CHECK_STAGE=3_3_place_gp.odb

@@ -5,7 +5,7 @@ package ldm_pkg;
 `ifdef LDM_SKID_DEPTH
   localparam int SKID_DEPTH = `LDM_SKID_DEPTH;
 `else
-  localparam int SKID_DEPTH = 8;
+  localparam int SKID_DEPTH = 12;
 `endif
 
   localparam int NUM_CHANNELS = 4;

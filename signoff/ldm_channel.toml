@@ -109,17 +109,3 @@ hold = { scan_en = 0, "sg13g2_slgcp_1/SCE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added at the floorplan and after global placement, and the clock gates' test enables are taken to test_mode there"
-
-# SKID DEPTHS
-# The credit loop must give one pair per cycle at both ends of the accepted depth range.
-[[extra_bench]]
-top = "ldm_tb"
-files = ["rtl/ldm_clk_entry.sv", "rtl/ldm_clk_seq.sv", "rtl/ldm_skid_fifo.sv", "rtl/ldm_allocator.sv", "rtl/ldm_cfg_dec.sv", "rtl/passaic_ldm.sv", "tb/ldm_tb.sv"]
-defines = ["LDM_SKID_DEPTH=4"]
-plusargs = ["+case=skid", "+case=traffic +seed=5"]
-
-[[extra_bench]]
-top = "ldm_tb"
-files = ["rtl/ldm_clk_entry.sv", "rtl/ldm_clk_seq.sv", "rtl/ldm_skid_fifo.sv", "rtl/ldm_allocator.sv", "rtl/ldm_cfg_dec.sv", "rtl/passaic_ldm.sv", "tb/ldm_tb.sv"]
-defines = ["LDM_SKID_DEPTH=12"]
-plusargs = ["+case=skid"]

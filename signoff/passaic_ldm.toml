@@ -113,15 +113,10 @@ stage = "layout"
 reason = "scan flops and chains are added at the floorplan and after global placement, and the clock gates' test enables are taken to test_mode there"
 
 # SKID DEPTHS
-# The credit loop must give one pair per cycle at both ends of the accepted depth range.
+# The credit loop must give one pair per cycle at both ends of the accepted depth range. The main bench runs
+# the chosen depth, 12; this bench runs the smallest, 4.
 [[extra_bench]]
 top = "ldm_tb"
 files = ["tb/ldm_tb.sv"]
 defines = ["LDM_SKID_DEPTH=4"]
 plusargs = ["+case=skid", "+case=traffic +seed=5"]
-
-[[extra_bench]]
-top = "ldm_tb"
-files = ["tb/ldm_tb.sv"]
-defines = ["LDM_SKID_DEPTH=12"]
-plusargs = ["+case=skid"]

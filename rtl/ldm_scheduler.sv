@@ -1,0 +1,511 @@
+// Rate-matching scheduler: lane ring fill, read-ahead fetches and the single port of each bank.
+module ldm_scheduler (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  dm_valid,
+  input  logic [1:0]            dm_layer,
+  output logic                  dm_ready,
+  input  logic                  swap,
+  input  logic                  flush,
+  input  logic                  quiesce,
+  input  logic [2:0][3:0]       nseg,
+  input  logic [2:0][2:0]       lanes,
+  input  logic [2:0][5:0][6:0]  delay,
+  input  logic [2:0][5:0][3:0]  offset,
+  input  logic [2:0][5:0][3:0]  step,
+  input  logic [2:0]            sof_full,
+  input  logic [17:0]           take,
+  output logic [17:0]           lane_ready,
+  output logic [2:0]            carrier_in,
+  output logic                  busy,
+  output logic [17:0]           asm_write,
+  output logic [2:0][3:0]       first_slot,
+  output logic [1:0]            word_layer,
+  output logic [2:0]            word_lane,
+  output logic [2:0]            copy_first,
+  output logic [2:0]            bank_go,
+  output logic [2:0]            bank_write,
+  output logic [2:0][8:0]       bank_addr,
+  output logic [2:0]            land_load,
+  output logic [2:0][2:0]       land_bank,
+  output logic [17:0]           cur_load,
+  output logic [17:0][3:0]      read_slot,
+  output logic [2:0]            first_from_asm
+);
+
+  // Lane g = 6 * layer + k. Each lane has a ring of words in the banks, an
+  // assembly word that collects its values, and a read word that the
+  // depuncturer reads slot by slot. One landing word per layer takes the
+  // next word of the lane that crosses into a new word next, and lane 0 reads
+  // its assembly word directly while its read side is inside that word.
+
+  logic              init;
+  logic              region_busy;
+  logic [17:0]       lane_set;
+  logic [2:0][10:0]  lane_start;
+  logic [2:0]        placing;
+  logic [17:0][10:0] lane_base;
+  logic [2:0][10:0]  layer_end;
+
+  // LANE STATE
+  logic [17:0][3:0]  write_slot;
+  logic [17:0][3:0]  read_pos;
+  logic [17:0][10:0] write_ptr;
+  logic [17:0]       write_wrap;
+  logic [17:0][10:0] read_ptr;
+  logic [17:0]       read_wrap;
+  logic [17:0]       current_valid;
+  logic [17:0]       dirty;          // the assembly word holds values that no bank has
+
+  // LAYER STATE
+  logic [2:0][6:0]   warm;           // carriers since the last lane started
+  logic [2:0][5:0]   started;        // lanes past their deinterleave delay
+  logic [2:0][2:0]   next_cross;
+  logic [2:0]        land_valid;
+  logic [2:0][2:0]   land_lane;
+  logic [2:0]        fetch_issue;
+  logic [2:0]        fetch_macro;
+  logic [2:0]        fetch_data;
+  logic [2:0][2:0]   fetch_bank;     // one-hot
+
+  // DERIVED LANE FLAGS
+  logic [17:0]       lane_on;
+  logic [17:0]       active;
+  logic [17:0]       ring_empty;
+  logic [17:0]       ring_full;
+  logic [17:0]       complete;
+  logic [17:0]       crossing;
+  logic [17:0]       waiting;
+  logic [17:0]       pad;            // flush: shift a filler value into a partial word
+  logic [17:0]       push_want;
+
+  logic [2:0]        land_busy;
+  logic [2:0]        bypass;
+  logic [2:0]        complete_any;
+  logic [2:0][2:0]   complete_lane;
+  logic [2:0]        complete_full;
+  logic [2:0]        move;
+
+  logic              accept;
+  logic              word_go;
+  logic              copy;
+  logic              push_go;
+  logic [1:0]        push_layer;
+  logic [2:0]        push_lane;
+  logic              store_go;
+  logic [4:0]        store_index;
+  logic [10:0]       store_ptr;
+  logic [10:0]       store_next;
+  logic              store_turn;
+  logic [1:0]        store_bank;
+
+  logic [2:0]        request;
+  logic [2:0][2:0]   request_lane;
+  logic [2:0][10:0]  request_ptr;
+  logic [2:0][10:0]  request_next;
+  logic [2:0]        request_turn;
+  logic [2:0]        grant;
+
+  // REGION SIZING
+  // init resets high, so that the rings of the reset set are laid out in the
+  // first cycle after reset, as after a swap.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init <= 1'b1;
+    end else begin
+      init <= swap;
+    end
+  end
+
+  ldm_region u_region (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .start       (init),
+    .nseg        (nseg),
+    .lanes       (lanes),
+    .step        (step),
+    .busy        (region_busy),
+    .placing_any (placing),
+    .lane_set    (lane_set),
+    .lane_start  (lane_start),
+    .lane_base   (lane_base),
+    .layer_end   (layer_end)
+  );
+
+  assign busy = region_busy;
+
+  // Next word address of a lane ring, with the wrap to its base.
+  function automatic logic [11:0] ring_next(input logic [10:0] ptr, input logic [10:0] base, input logic [10:0] limit);
+    logic [10:0] sum;
+    sum = ptr + 11'd1;
+    if (sum == limit) begin
+      return {1'b1, base};
+    end
+    return {1'b0, sum};
+  endfunction
+
+  // LANE FLAGS
+  for (genvar g = 0; g < 18; g++) begin : g_flag
+    localparam int LAYER = g / 6;
+    localparam int LANE  = g % 6;
+
+    assign lane_on[g]    = 3'(LANE) < lanes[LAYER];
+    assign active[g]     = lane_on[g] & started[LAYER][LANE];
+    assign ring_empty[g] = (write_ptr[g] == read_ptr[g]) & (write_wrap[g] == read_wrap[g]);
+    assign ring_full[g]  = (write_ptr[g] == read_ptr[g]) & (write_wrap[g] != read_wrap[g]);
+    assign complete[g]   = active[g] & (write_slot[g] == 4'd15);
+    assign crossing[g]   = take[g] & (read_pos[g] == 4'd15);
+    assign waiting[g]    = lane_on[g] & ~current_valid[g] & ~ring_empty[g];
+
+    if (LANE == 0) begin : g_first
+      assign pad[g]        = 1'b0;
+      assign push_want[g]  = 1'b0;
+      assign lane_ready[g] = lane_on[g] & (current_valid[g] | bypass[LAYER]);
+    end else begin : g_other
+      assign pad[g]        = flush & dirty[g];
+      assign push_want[g]  = pad[g] & (write_slot[g] == 4'd15) & ~ring_full[g];
+      assign lane_ready[g] = lane_on[g] & current_valid[g];
+    end
+  end
+
+  assign read_slot = read_pos;
+
+  // LAYER FLAGS
+  for (genvar layer = 0; layer < 3; layer++) begin : g_layer_flag
+    assign first_slot[layer]     = write_slot[6 * layer];
+    assign land_busy[layer]      = land_valid[layer] | fetch_issue[layer] | fetch_macro[layer] | fetch_data[layer];
+    assign bypass[layer]         = ~current_valid[6 * layer] & ring_empty[6 * layer] & ~(land_busy[layer] & (land_lane[layer] == 3'd0));
+    assign first_from_asm[layer] = ~current_valid[6 * layer];
+    assign complete_any[layer]   = |complete[6 * layer +: 6];
+    assign complete_full[layer]  = |(complete[6 * layer +: 6] & ring_full[6 * layer +: 6]);
+
+    always_comb begin
+      complete_lane[layer] = 3'd0;
+      for (int lane = 5; lane >= 0; lane--) begin
+        if (complete[6 * layer + lane]) begin
+          complete_lane[layer] = 3'(lane);
+        end
+      end
+    end
+  end
+
+  // CARRIER ACCEPTANCE
+  // The lanes of a layer complete their words on different carriers, so a
+  // carrier completes at most one word. It is refused while that word would
+  // find its ring full. The first word of a layer completes with its 16th
+  // carrier, after its rings have been laid out.
+  assign dm_ready = ~quiesce & ~flush & ~init & ~(|sof_full) & ~(|complete_full);
+  assign accept   = dm_valid & dm_ready;
+
+  for (genvar layer = 0; layer < 3; layer++) begin : g_carrier
+    assign carrier_in[layer] = accept & (dm_layer == 2'(layer));
+  end
+
+  // WORD STORE
+  // A completed word goes to its bank in the next cycle, ahead of any read.
+  // A completed word of lane 0 whose read side is inside it becomes the read
+  // word of lane 0 instead. During flush the partial words of lanes 1 and up
+  // are filled up with filler values, which are never read, and then stored
+  // one a cycle, so that their values can be read.
+  assign word_go = accept & complete_any[dm_layer];
+  assign copy    = word_go & (complete_lane[dm_layer] == 3'd0) & bypass[dm_layer];
+
+  always_comb begin
+    push_layer = 2'd0;
+    push_lane  = 3'd0;
+    for (int g = 17; g >= 0; g--) begin
+      if (push_want[g]) begin
+        push_layer = 2'(g / 6);
+        push_lane  = 3'(g % 6);
+      end
+    end
+  end
+
+  assign push_go    = |push_want;
+  assign word_layer = word_go ? dm_layer : push_layer;
+  assign word_lane  = word_go ? complete_lane[dm_layer] : push_lane;
+  assign store_go   = (word_go & ~copy) | push_go;
+
+  for (genvar layer = 0; layer < 3; layer++) begin : g_copy
+    assign copy_first[layer] = copy & (dm_layer == 2'(layer));
+  end
+
+  // Each layer picks its lane first, then the layer is picked.
+  logic [2:0][10:0] layer_store_ptr;
+  logic [2:0][10:0] layer_store_base;
+  logic [2:0][10:0] layer_store_limit;
+
+  for (genvar layer = 0; layer < 3; layer++) begin : g_store
+    logic [5:0][10:0] pointers;
+    logic [5:0][10:0] bases;
+
+    assign pointers                 = write_ptr[6 * layer +: 6];
+    assign bases                    = lane_base[6 * layer +: 6];
+    assign layer_store_ptr[layer]   = pointers[word_lane];
+    assign layer_store_base[layer]  = bases[word_lane];
+    assign layer_store_limit[layer] = (word_lane == 3'd0) ? layer_end[layer] : bases[word_lane - 3'd1];
+  end
+
+  assign store_index = 5'(6 * word_layer) + 5'(word_lane);
+  assign store_ptr   = layer_store_ptr[word_layer];
+  assign {store_turn, store_next} = ring_next(store_ptr, layer_store_base[word_layer], layer_store_limit[word_layer]);
+
+  // The bank of the store is picked apart from the wide word select, from
+  // each layer's completing lane, to keep the read arbitration short.
+  logic [2:0][1:0] complete_bank;
+  logic [1:0]      push_bank;
+
+  for (genvar layer = 0; layer < 3; layer++) begin : g_store_bank
+    logic [5:0][10:0] pointers;
+
+    assign pointers             = write_ptr[6 * layer +: 6];
+    assign complete_bank[layer] = pointers[complete_lane[layer]][10:9];
+  end
+
+  always_comb begin
+    push_bank = 2'd0;
+    for (int g = 17; g >= 0; g--) begin
+      if (push_want[g]) begin
+        push_bank = write_ptr[g][10:9];
+      end
+    end
+  end
+
+  assign store_bank = word_go ? complete_bank[dm_layer] : push_bank;
+
+  // FETCH
+  // A lane whose read word is used up and whose next word is in its ring is
+  // served first. Otherwise the landing word takes the next word of the lane
+  // that crosses next. No lane then waits for its first word: that of lane 0
+  // completes last, and the crossings begin with lane 0.
+  for (genvar layer = 0; layer < 3; layer++) begin : g_fetch
+    logic             any_waiting;
+    logic [2:0]       first_waiting;
+    logic [2:0]       crosser;
+    logic [5:0][10:0] layer_read;
+    logic [5:0][10:0] layer_base;
+    logic [10:0]      limit;
+
+    assign any_waiting = |waiting[6 * layer +: 6];
+    assign crosser     = next_cross[layer];
+
+    always_comb begin
+      first_waiting = 3'd0;
+      for (int lane = 5; lane >= 0; lane--) begin
+        if (waiting[6 * layer + lane]) begin
+          first_waiting = 3'(lane);
+        end
+      end
+    end
+
+    assign request_lane[layer] = any_waiting ? first_waiting : crosser;
+    assign request[layer]      = ~land_busy[layer] & (any_waiting | (current_valid[6 * layer + crosser] & ~ring_empty[6 * layer + crosser]));
+    assign layer_read          = read_ptr[6 * layer +: 6];
+    assign layer_base          = lane_base[6 * layer +: 6];
+    assign limit               = (request_lane[layer] == 3'd0) ? layer_end[layer] : layer_base[request_lane[layer] - 3'd1];
+    assign request_ptr[layer]  = layer_read[request_lane[layer]];
+    assign {request_turn[layer], request_next[layer]} = ring_next(request_ptr[layer], layer_base[request_lane[layer]], limit);
+  end
+
+  // BANK ARBITRATION
+  // Writes first, then reads by layer order. A layer has one read in flight
+  // at most, so a later layer waits two cycles at most for the others.
+  always_comb begin
+    grant = '0;
+    for (int layer = 0; layer < 3; layer++) begin
+      grant[layer] = request[layer] & ~(store_go & (store_bank == request_ptr[layer][10:9]));
+      for (int other = 0; other < layer; other++) begin
+        if (grant[other] & (request_ptr[other][10:9] == request_ptr[layer][10:9])) begin
+          grant[layer] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 3; bank++) begin
+      bank_write[bank] = store_go & (store_bank == 2'(bank));
+      bank_go[bank]    = bank_write[bank];
+      bank_addr[bank]  = store_ptr[8:0];
+      for (int layer = 2; layer >= 0; layer--) begin
+        if (~bank_write[bank] & grant[layer] & (request_ptr[layer][10:9] == 2'(bank))) begin
+          bank_go[bank]   = 1'b1;
+          bank_addr[bank] = request_ptr[layer][8:0];
+        end
+      end
+    end
+  end
+
+  // LANE UPDATES
+  // A lane shifts at most one value a cycle into its assembly word, so no
+  // word is stored, flushed or fetched within 16 cycles of a new set, by
+  // which time every ring has been laid out. The pointer updates of a layer
+  // therefore share one bus with its layout.
+  logic [2:0][10:0] write_bus;
+  logic [2:0][10:0] read_bus;
+
+  for (genvar layer = 0; layer < 3; layer++) begin : g_bus
+    assign write_bus[layer] = placing[layer] ? lane_start[layer] : store_next;
+    assign read_bus[layer]  = placing[layer] ? lane_start[layer] : request_next[layer];
+  end
+
+  for (genvar g = 0; g < 18; g++) begin : g_lane
+    localparam int LAYER = g / 6;
+    localparam int LANE  = g % 6;
+
+    logic stored;
+    logic fetched;
+
+    assign stored       = store_go & (store_index == 5'(g));
+    assign fetched      = grant[LAYER] & (request_lane[LAYER] == 3'(LANE));
+    assign cur_load[g]  = move[LAYER] & (land_lane[LAYER] == 3'(LANE));
+    assign asm_write[g] = (carrier_in[LAYER] & active[g]) | (pad[g] & ((write_slot[g] != 4'd15) | stored));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_slot[g] <= '0;
+        read_pos[g]   <= '0;
+      end else if (init) begin
+        write_slot[g] <= offset[LAYER][LANE];
+        read_pos[g]   <= offset[LAYER][LANE];
+      end else begin
+        if (asm_write[g]) begin
+          write_slot[g] <= write_slot[g] + 4'd1;
+        end
+        if (take[g]) begin
+          read_pos[g] <= read_pos[g] + 4'd1;
+        end
+      end
+    end
+
+    // Lane 0 reads its assembly word directly and never stores a partial word.
+    if (LANE == 0) begin : g_clean
+      assign dirty[g] = 1'b0;
+    end else begin : g_dirty
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          dirty[g] <= 1'b0;
+        end else if (init) begin
+          dirty[g] <= 1'b0;
+        end else if (asm_write[g]) begin
+          dirty[g] <= ~complete[g];
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_ptr[g]  <= '0;
+        write_wrap[g] <= 1'b0;
+        read_ptr[g]   <= '0;
+        read_wrap[g]  <= 1'b0;
+      end else begin
+        if (stored | lane_set[g]) begin
+          write_ptr[g]  <= write_bus[LAYER];
+          write_wrap[g] <= (write_wrap[g] ^ store_turn) & ~lane_set[g];
+        end
+        if (fetched | lane_set[g]) begin
+          read_ptr[g]  <= read_bus[LAYER];
+          read_wrap[g] <= (read_wrap[g] ^ request_turn[LAYER]) & ~lane_set[g];
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        current_valid[g] <= 1'b0;
+      end else if (init) begin
+        current_valid[g] <= 1'b0;
+      end else if (cur_load[g]) begin
+        current_valid[g] <= 1'b1;
+      end else if ((LANE == 0) && copy_first[LAYER]) begin
+        current_valid[g] <= 1'b1;
+      end else if (crossing[g]) begin
+        current_valid[g] <= 1'b0;
+      end
+    end
+  end
+
+  // LAYER UPDATES
+  for (genvar layer = 0; layer < 3; layer++) begin : g_layer
+    logic [2:0] crossed;
+    logic [4:0] land_index;
+    logic [6:0] delay_step;
+
+    always_comb begin
+      crossed = 3'd0;
+      for (int lane = 5; lane >= 0; lane--) begin
+        if (crossing[6 * layer + lane]) begin
+          crossed = 3'(lane);
+        end
+      end
+    end
+
+    assign land_index       = 5'(6 * layer) + 5'(land_lane[layer]);
+    assign move[layer]      = land_valid[layer] & (~current_valid[land_index] | crossing[land_index]);
+    assign land_load[layer] = fetch_data[layer];
+    assign land_bank[layer] = fetch_bank[layer];
+
+    // Lane lanes-1 starts with the first carrier, and each lower lane one
+    // delay step later, the delay of lane lanes-2.
+    assign delay_step = delay[layer][lanes[layer] - 3'd2];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        warm[layer]       <= '0;
+        started[layer]    <= '0;
+        next_cross[layer] <= '0;
+      end else if (init) begin
+        warm[layer]       <= '0;
+        started[layer]    <= 6'd1 << (lanes[layer] - 3'd1);
+        next_cross[layer] <= '0;
+      end else begin
+        if (carrier_in[layer] & ~started[layer][0]) begin
+          if (warm[layer] + 7'd1 == delay_step) begin
+            warm[layer]    <= '0;
+            started[layer] <= started[layer] | (started[layer] >> 1);
+          end else begin
+            warm[layer] <= warm[layer] + 7'd1;
+          end
+        end
+        if (|crossing[6 * layer +: 6]) begin
+          next_cross[layer] <= (crossed + 3'd1 == lanes[layer]) ? 3'd0 : crossed + 3'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        land_valid[layer]  <= 1'b0;
+        fetch_issue[layer] <= 1'b0;
+        fetch_macro[layer] <= 1'b0;
+        fetch_data[layer]  <= 1'b0;
+      end else if (init) begin
+        land_valid[layer]  <= 1'b0;
+        fetch_issue[layer] <= 1'b0;
+        fetch_macro[layer] <= 1'b0;
+        fetch_data[layer]  <= 1'b0;
+      end else begin
+        fetch_issue[layer] <= grant[layer];
+        fetch_macro[layer] <= fetch_issue[layer];
+        fetch_data[layer]  <= fetch_macro[layer];
+        if (fetch_data[layer]) begin
+          land_valid[layer] <= 1'b1;
+        end else if (move[layer]) begin
+          land_valid[layer] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        land_lane[layer]  <= '0;
+        fetch_bank[layer] <= '0;
+      end else if (grant[layer]) begin
+        land_lane[layer]  <= request_lane[layer];
+        fetch_bank[layer] <= 3'd1 << request_ptr[layer][10:9];
+      end
+    end
+  end
+
+endmodule
