@@ -20,7 +20,13 @@ set_clock_uncertainty -hold 0.050 [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 
 # No chain shifts in a functional mode. The flow leaves scan_en free, so that the shift paths get hold repair.
-if {![info exists ::env(LDM_SCAN_EN_FREE)]} { set_case_analysis 0 [get_ports scan_en] }
+if {![info exists ::env(LDM_SCAN_EN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Shift setup is timed in its own mode at 40 ns. At this period the scan enable would only bind the repair
+  # to falling-edge flops that never shift here, so the flow keeps it for hold alone.
+  set_false_path -setup -from [get_ports scan_en]
+}
 
 # The smp_clk gate is closed in full-seg. Its clock arc is cut, so that smp_clk does not reach core_clk, while
 # the gate's enable flops and latch stay timed against smp_clk.

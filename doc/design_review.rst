@@ -16,27 +16,27 @@ The architecture was reviewed against the requirements before design work starte
      - Layer B goes from 12 segments 64QAM 3/4 to 6 segments 16QAM 1/2 at a sof. Swapped at once, the 360 values of B's last 120 carriers are read with the new lanes, offsets and pattern (540 wrong pairs), and a resized region of C can overwrite them.
      - serious
      - Changed by S2. The sof beat is held until every old layer has drained, and only then is the set swapped. This replaces the first fix, in which each ring kept the old geometry up to a recorded boundary.
-     - +test=reconfig
+     - +case=reconfig
    * - R2
      - One layer of 13 segments at 64QAM 7/8 takes 29,952 values in 4,992 cycles and at most 5,705 leave. With the previous 360-value tail, 24,607 values must be held against 24,576 (1,542 lane-ring words against 1,536), and ``in_ready`` stalls for tens of cycles.
      - serious
      - The staging words (write assembly and read-ahead, 288 values) count as capacity, reads start at once, and rings are sized in whole words only. To be checked again once S1 is fixed.
-     - +test=extreme, which fails on any ``in_ready`` stall inside a symbol
+     - +case=extreme, which fails on any ``in_ready`` stall inside a symbol
    * - R3
      - Each layer's last 120 carriers complete only with the next symbol, so a workload of one symbol per channel never finishes (540 pairs of B and 160 of A stay behind).
      - moderate
      - Three symbols per channel with gaps for draining, the middle one measured. The model produces the same delayed stream.
-     - +test=workload (``FIGURE symbol_cycles``)
+     - +case=workload (``FIGURE symbol_cycles``)
    * - R4
      - A decoder-assignment or rate-mode packet writes no parameters, so no ``par_done`` comes back and ``in_ready`` stays low for good.
      - moderate
      - ``par_done`` is returned for every packet type once the packet has taken effect.
-     - +test=traffic, each packet type mid-stream followed by a carrier
+     - +case=traffic, each packet type mid-stream followed by a carrier
    * - R5
      - In partial reception sys_clk is stopped and a switch to full-seg arrives. The smp gate closes, the sys gate never opens and core_clk stops in all five muxes. A reset that selects sys_clk never releases.
      - serious
      - Muxes and sequencer reset to smp_clk. The sequencer raises ``sys_clk_req`` and moves ``clk_sel`` only after 16 consecutive sys_clk edges. Extended by S3 and S4.
-     - +test=clock (switch with sys_clk stopped), +test=reset (reset in partial reception with sys_clk stopped)
+     - +case=clock (switch with sys_clk stopped), +case=resets (reset in partial reception with sys_clk stopped)
    * - R6
      - A partial-to-full switch at phase a: the smp gate's last high phase ends at r + 15.38 ns and the sys gate opens at r + a + 17.39 ns, a low phase of a + 2.0 ns. It is under 4.3 ns for a below 2.3 ns, about a quarter of random phases.
      - serious
@@ -51,12 +51,12 @@ The architecture was reviewed against the requirements before design work starte
      - ``in_ready`` is registered, so the edge after a packet's last byte still accepts a beat. If that beat is the sof carrier, no set is pending yet and the whole frame is sorted with the old set.
      - serious
      - The packet length comes from its header, ``in_ready`` falls at the edge that accepts the last byte, and the sorter holds a sof beat while a parameter write is outstanding.
-     - +test=reconfig, a packet just before sof on every channel
+     - +case=reconfig, a packet just before sof on every channel
    * - R9
      - A segment index of 13 to 15 reads an undefined map entry (X in simulation, an arbitrary layer in the netlist). That layer gets 4,609 carriers and slips its lanes and puncturing phase until the next sof.
      - moderate
      - Such carriers, and those of unused segments, are discarded and set ``chC_err``.
-     - +test=traffic, with indices 13 to 15 and unused segments
+     - +case=traffic, with indices 13 to 15 and unused segments
    * - R10
      - With 30-bit and 32-bit configuration buses the south band under u_chan1 needs 239 nets against 168 to 250 tracks on Metal3 and Metal5 in 60 um.
      - serious
@@ -80,23 +80,23 @@ The architecture was reviewed against the requirements before design work starte
    * - S1
      - Layer A in segment 0, B in segments 1 to 6 and C in segments 7 to 12, all at 64QAM 7/8. Regions fixed for each layer's own peak need 25,327 values, while only about 20,800 are held at once, so ``in_ready`` stalls although the banks have room. Two layers at this rate fail the same way.
      - serious
-     - Open. The fix is not settled.
-     - no-stall run of the two-layer and three-layer sets, still to be written
+     - Open. The rings stay in fixed regions per layer. A shared pool was worked through and not built: pages of P words waste up to 2P words a lane, which breaks the single-layer extreme case (2 to 4 words of margin), and one-word pages need about 17,000 flops of links. The interface specification promises no stall only for single-layer sets and the workload set.
+     - unit bench of the layer store, +test=known (441 stall cycles a symbol, peak 20,626 values) and +test=two_layer (251 cycles, peak 23,104); both fail and are listed in tb/pending
    * - S2
      - A new set resizes the rings at sof while the old layers still hold unread data, so carriers under the new set overwrite it.
      - serious
      - The sof beat is held until every old layer has drained, tails included. The rings are then resized and the set swapped (Passaic-LDM interface specification, Parameter-set swap).
-     - +test=reconfig
+     - +case=reconfig
    * - S3
      - The equalizer and the Viterbi pool switch with the block but take no part in its handshake, so the block can resume on the new clock while a neighbour still runs from the old one.
      - serious
      - Output ``nbr_clk_sel`` and input ``nbr_clk_ack[1:0]``. The switch ends, and ``sys_clk_req`` falls on a switch to partial, only when both acknowledges match.
-     - +test=clock with a late acknowledge
+     - +case=clock with a late acknowledge
    * - S4
      - sys_clk stops high while the sys gate's latch holds 1. core_clk then stays high through the OR, and reset cannot clear a plain latch, so the block cannot recover.
      - serious
      - The clearing clock gate ``ldm_clk_gate_clr`` (latch with asynchronous clear, then an AND), so reset forces both gated clocks low.
-     - +test=clock (reset with sys_clk stopped high), switch simulation
+     - +case=clock (reset with sys_clk stopped high), switch simulation
    * - S5
      - Case analysis on the gate enables fixes each mode's mux, and with it removes the setup and hold checks from the enable flops to the gate latches.
      - serious

@@ -207,7 +207,7 @@ Reset
 Scan
 ----
 
-With `test_mode` high, `scan_clk` clocks every register, and `scan_en` high shifts the chains. Chain i runs from `scan_in[i]` to `scan_out[i]`. Chains 0 to 15 lie in the partitions (four each, chain 4c to 4c + 3 in channel c) and chains 16 and 17 in the top. Outside scan test, `test_mode` and `scan_en` are low and `scan_out` has no meaning.
+With `test_mode` high, `scan_clk` clocks every register, and `scan_en` high shifts the chains. Chain i runs from `scan_in[i]` to `scan_out[i]`. Chains 0 to 15 lie in the partitions (four each, chain 4c to 4c + 3 in channel c) and chains 16 and 17 in the top. With `test_mode` high and `scan_en` low (capture), the block runs its normal function from `scan_clk`: every clock mux passes its smp_clk input, which the block's entry has replaced by `scan_clk`, so the block behaves as in partial reception at the scan clock. The reset synchronizers are bypassed, so `rst_n` acts on every register at once, assertion and release alike. Outside scan test, `test_mode` and `scan_en` are low and `scan_out` has no meaning.
 
 Requests that meet
 ------------------

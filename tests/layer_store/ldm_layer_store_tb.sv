@@ -654,14 +654,21 @@ module ldm_layer_store_tb;
     new_mods  = '{2'd2, 2'd2, 2'd2};
     new_rates = '{3'd4, 3'd4, 3'd4};
     change_set(map, new_mods, new_rates);
-    run_symbols("known", 1'b0, 3);
+    run_symbols("known", 1'b1, 3);
+  endtask
 
-    // Two layers at 64QAM 7/8: A segment 0, B segments 1 to 12
+  // Two layers at 64QAM 7/8: A segment 0, B segments 1 to 12
+  task automatic test_two_layer();
+    logic [1:0]      map [13];
+    logic [2:0][1:0] new_mods;
+    logic [2:0][2:0] new_rates;
     for (int segment = 0; segment < 13; segment++) begin
       map[segment] = (segment == 0) ? 2'd0 : 2'd1;
     end
+    new_mods  = '{2'd2, 2'd2, 2'd2};
+    new_rates = '{3'd4, 3'd4, 3'd4};
     change_set(map, new_mods, new_rates);
-    run_symbols("two_layer_7_8", 1'b0, 3);
+    run_symbols("two_layer", 1'b1, 3);
   endtask
 
   // A reset in mid-traffic, then the reset set from empty buffers.
@@ -856,6 +863,7 @@ module ldm_layer_store_tb;
       "extreme":  test_extreme();
       "workload": test_workload();
       "known":    test_known();
+      "two_layer": test_two_layer();
       "flush":    test_flush();
       "marks":    test_marks();
       "reset":    test_reset();

@@ -1,0 +1,125 @@
+Passaic-LDM physical flow and constraints
+=========================================
+
+Floorplan sizes
+---------------
+
+The partition's core height is fixed at 1,164.24 um (308 rows): three banks of 191.34 um, a north band of
+200.34 um above bank 0, a middle band of 170.10 um between banks 1 and 2, and about 220 um of south band. The
+width follows from the first synthesis: the core holds the cell area, with every register counted at its scan
+twin's area and ABC's buffers left out, grown by 20%, plus the three banks, at 52% utilization:
+
+    core area = (cell area x 1.20 + 450,307 um2) / 0.52,   width = core area / 1,164.24 um
+
+The PRE_FLOORPLAN hook prints both figures into the floorplan log ("Partition: ..."). The die adds 4.80 um in x
+and 7.56 um in y on each side.
+
+The block's height is the south band (102.06 um), the partition die and the north band (30.24 um). Its width is
+four partitions, two pair channels of 40 um and the centre column. The column holds the top's own cells, grown by
+20%, at 52% over the full block height. Its width therefore follows from the top's cell count and is printed
+into the top's floorplan log ("Top: ...").
+
+Partition port budgets
+----------------------
+
+The block's budgets count from the mean core_clk arrival at the port registers: inputs 40% and outputs 45% of
+the period in full and partial, 20 ns in shift. The partition's own budgets derive from them.
+
+======================================  ========  ========  ======================================================
+ports                                   input     output    reason
+======================================  ========  ========  ======================================================
+in_*, in_ready, err                     45%       50%       under the block's north pins, 5% for the north band
+cfg_*, par_*, quiesce, out_*            35%       65%       up to 2.1 mm of south band to the skid FIFOs and the
+                                                            configuration decoder, about 1 ns buffered
+test_mode, scan_en, scan_in, scan_out   40%       45%       the block's own figures in full and partial
+every port in shift                     22 ns     22 ns     the block's 20 ns plus 2 ns across the top
+clk_sel, clk_ack, rst_n                 bounded   bounded   asynchronous: set_max_delay of one capturing period
+======================================  ========  ========  ======================================================
+
+For a link to the top, the top needs clock-to-output of its launching register (0.5 ns), the south band wire
+(1.0 ns) and 5% derate, about 1.6 ns, against 35% (3.04 ns in full). For a partition output the top needs the
+wire, the FIFO's write logic and its setup, about 2.0 ns, against 65% (5.65 ns); inside the partition the
+output register at the pin needs under 1 ns of the remaining 2.78 ns. Both margins absorb the 0.8 ns of skew
+allowed across the block.
+
+Clocking in the constraints
+---------------------------
+
+- core_clk is a -combinational generated clock at the test mux output (u_clk_mux.u_test_mux.u_mux2/X), so its
+  latency follows only the AND, OR and mux arcs and not the gate latches.
+- In full the smp gate's AND loses its A to X arc (set_disable_timing), in partial the sys gate's. The latch and
+  enable flops of the closed gate stay timed against their own clock.
+- The OR of the two gated clocks gets set_disable_inferred_clock_gating. Without it the timer infers a gating
+  check between the two unrelated clocks at the OR, and a clock-pair set_max_delay then removes it, which the
+  crossing audit reports as an unbounded crossing.
+- Crossings are bounded by clock pairs (full: {sys_clk, core_clk} against smp_clk; partial: {smp_clk, core_clk}
+  against sys_clk), each at one capturing period with -ignore_clock_latency, plus set_false_path -hold. The
+  reset and the asynchronous ports are bounded the same way. There are no clock groups.
+- The flow times with the full SDC and LDM_SCAN_EN_FREE=1, which leaves scan_en free, so that the shift paths
+  get hold repair. test_mode stays at 0 in the flow.
+- The partition's timing views are written from flow/ldm_channel/abstract.sdc, where both source clocks reach
+  the registers through the mux. The views carry arcs against both clock pins, and the top's mode SDC picks
+  its source. In full, the partition's smp_clk arcs are covered by the top's core_clk to smp_clk bound, which
+  is loose. Clock pins get no driving cell in that SDC.
+
+Crossings at the top
+--------------------
+
+signoff's crossing search takes a partition's pins as a domain of both source clocks, because the views have
+arcs against both clock pins and both trunks reach them. Every link between the top and a partition therefore
+shows as a crossing (1,364 in full). They are listed as scheme "other" with the reason that both sides run from
+the same source in every mode; the partition's own run checks its synchronizers (clk_sel, rst_n), and the top's
+timing checks the links. signoff prints them as not verified. The mux handshake into the sequencer
+(u_chan*.clk_ack) is listed ahead of them as a synchroniser and is checked. The net names that the entries use
+(sw_req, sw_ack, sw_target, nbr_clk_sel, u_clk_seq.g_count_sync[*].u_sync.d) are those of the placed netlist;
+synthesis merged the sequencer's clk_sel and nbr_clk_sel registers into one.
+
+In full and partial each top SDC also stops the idle source's clock at the partitions' clock pins
+(set_sense -stop_propagation), so that the top's timing uses only the arcs of the running source.
+
+Scan
+----
+
+- Registers are swapped for their scan twins at the floorplan (flow/scripts/scan_swap.tcl), before the grid,
+  keeping instance names and nets. SCE goes to scan_en. The clock gates' SCE, tied low by synthesis, goes to
+  test_mode.
+- Chains are stitched right after global placement (flow/scripts/scan_stitch.tcl): four per partition on
+  scan_in/scan_out[3:0], two at the top on [17:16]. The core_clk registers are split into vertical strips of equal
+  count and ordered south to north in 30 um rows of alternating direction. The registers on the raw clock pins
+  (mux synchronizers and enables) lead chain 0, rising-edge groups first, each followed by its falling-edge
+  group. Every ldm_sync or ldm_rst_sync first stage is followed by its second stage, so no chain ends on a first
+  stage. The chain order is written to reports/.../scan_chains.txt with each register's edge.
+- A falling-edge register between two rising-edge ones shifts as a shadow of the one before it: the chain's
+  shift depth is the count of rising-edge registers. The scan shift simulation must count it so.
+- A lockup latch (sg13g2_dllrq_1, RESET_B tied high) is put only between rising-edge groups of different clock
+  roots. None was needed in the runs so far. If one appears, it needs an [[allow]] latch entry.
+
+Kit issues met
+--------------
+
+- The SRAM's Liberty (all three corners) gives A_DOUT max_capacitance "6.4e-14" in pF, 64 fF written in farads.
+  repair_design stops at it (RSZ-0169). The flow reads copies with 0.064 pF, made by the Makefile under
+  build/flow/kit. signoff reads the kit's file, so the pins are listed under [[timing.macro_pin]]; every SDC sets
+  a design-level set_max_capacitance of 0.3 pF, the limit of the kit's unit-drive cells.
+- OpenSTA has no set_disable_clock_gating_check; set_disable_inferred_clock_gating serves.
+
+Commands
+--------
+
+======================================  =====================================================================
+command                                 does
+======================================  =====================================================================
+make synth-ldm_channel ... finish-*     one stage of one level; place-ldm_channel, place-passaic_ldm and so on
+make place                              both levels to placement (the top from the partition's views)
+make abstract-ldm_channel               the partition's LEF and Liberty per corner, ABSTRACT_STAGE=place or
+                                        finish (default)
+make check-floorplan                    scripts/check_floorplan on both placed levels
+make check-floorplan-bad                the same check on tests/cases/floorplan_bad_settings.txt; must fail
+make signoff-early                      signoff --early on both placed levels
+make ci-physical                        the CI part: partition to global placement on 8 threads, the top's
+                                        netlist, the floorplan check and both early runs
+======================================  =====================================================================
+
+Every stage has a stamp (build/flow/LEVEL/RUN/stamps/STAGE.inputs) that holds the values of the flow variables
+the stage reads, the checksum of each file they name, and the checksum of the previous stage's result. The stamp
+is rewritten only when that content changes, and a stage runs again only then. RUN=name gives a separate folder.
