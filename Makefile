@@ -251,6 +251,27 @@ images:
 ci:
 	signoff lock
 	$(MAKE) bench
-	$(MAKE) switch-sim switch-sim-bad fourstate fourstate-bad
+	$(MAKE) switch-sim switch-sim-bad fourstate fourstate-bad check-tm2-bad
 	$(MAKE) ci-physical
 	$(MAKE) RUN=ci check-floorplan-bad CHECK_STAGE=3_3_place_gp.odb
+
+# TopMetal2 spacing (TM2.bR) on the top's straps, and on a known bad input, which must fail.
+TM2_STAGE ?= $(OUT_finish)
+.PHONY: check-tm2 check-tm2-bad
+check-tm2:
+	TM2_ODB=$(call results,passaic_ldm)/$(TM2_STAGE) openroad -exit -no_init -no_splash scripts/check_tm2.tcl
+
+check-tm2-bad:
+	! TM2_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef TM2_DEF=tests/cases/tm2_bad.def \
+	  openroad -exit -no_init -no_splash scripts/check_tm2.tcl
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, then the whole sign-off run of each level and the own checks on
+# the final layout. It takes hours and runs outside CI.
+.PHONY: signoff
+signoff:
+	$(MAKE) finish
+	$(MAKE) abstract-ldm_channel
+	signoff run signoff/ldm_channel.toml -D run=$(RUN)
+	signoff run signoff/passaic_ldm.toml -D run=$(RUN) -D views=$(abstract)
+	$(MAKE) switch-sim fourstate check-floorplan check-tm2

@@ -4,7 +4,7 @@ Passaic-LDM is the ISDB-T layer separator and soft demapper of a quad-channel fu
 
 ![Placed block](doc/img/passaic_ldm.png)
 
-The picture shows the block after placement (run r06). The design is **not signed off**: it has been taken through placement at both levels only, and the open items are listed in `signoff/pending` and `tb/pending`.
+The picture shows the block after placement (run r06). The design is **not signed off**: it has been taken through placement at both levels only, and the open items are listed in `signoff/pending`.
 
 ## Targets
 
@@ -43,7 +43,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the block testbench and its pending list |
+| `tb/` | the block testbench |
 | `model/` | the Python reference model and the generator of the bench's cases |
 | `tests/cases/` | generated stimulus and expected pairs, and bad inputs for the own checks |
 | `tests/` | unit benches and deliberately broken variants |
