@@ -13,7 +13,7 @@ module ldm_depuncture (
   input  logic [5:0][3:0]  lane_value,     // next soft bit of each lane
   input  logic [5:0]       lane_ready,     // lane_value holds data
   output logic [5:0]       take,           // the lane's next soft bit is consumed at this edge
-  output logic             sof_full,
+  output logic             sof_full,       // a carrier in the next cycle could push into a full queue
   output logic             empty,
   output logic [7:0]       out_data,
   output logic [1:0]       out_erase,
@@ -121,8 +121,15 @@ module ldm_depuncture (
   logic [2:0]                  sof_count;
   logic                        first_in_window;
   logic                        second_in_window;
-  logic [6:0]                  first_tap;
-  logic [6:0]                  second_tap;
+  logic                        first_mark;     // window bit lead - 1
+  logic                        second_mark;    // window bit lead - 2
+  logic [6:0]                  third_tap;
+  logic                        third_mark;
+  logic                        advance;
+  logic                        first_land;     // the new carrier lands on tap lead - 1
+  logic                        second_land;
+  logic                        first_mark_next;
+  logic                        second_mark_next;
   logic                        first_marked;
   logic                        second_marked;
   logic                        sof_first;
@@ -130,6 +137,8 @@ module ldm_depuncture (
   logic                        sof_pop;
   logic [13:0]                 lead_next;
   logic [2:0]                  lane_next;
+  logic                        lead_over;      // lead_next beyond WINDOW + 1
+  logic                        lead_at;        // lead_next at WINDOW + 1
   logic                        sof_push;
 
   assign two         = kind == 2'b11;
@@ -200,10 +209,8 @@ module ldm_depuncture (
   // WINDOW or less, and that of carrier j + 1 at bit lead - 2.
   assign first_in_window  = lead <= 14'(WINDOW);
   assign second_in_window = lead <= 14'(WINDOW + 1);
-  assign first_tap        = 7'(lead - 14'd1);
-  assign second_tap       = 7'(lead - 14'd2);
-  assign first_marked     = first_in_window ? window[first_tap] : (sof_count != 3'd0) & (sof_index[sof_read] == position);
-  assign second_marked    = second_in_window ? window[second_tap] : (sof_count != 3'd0) & (sof_index[sof_read] == position + 14'd1);
+  assign first_marked     = first_in_window ? first_mark : (sof_count != 3'd0) & (sof_index[sof_read] == position);
+  assign second_marked    = second_in_window ? second_mark : (sof_count != 3'd0) & (sof_index[sof_read] == position + 14'd1);
   assign sof_first        = (lane == 3'd0) & first_marked;
   assign sof_second       = second_used & wrap_lane & second_marked;
   assign pair_sof         = sof_first | sof_second;
@@ -213,13 +220,47 @@ module ldm_depuncture (
   // c = N' - WINDOW - 1 of the N' received by the end of the cycle. Its pair
   // has not gone while the read side ends the cycle before carrier c, or at
   // its bit 0.
-  assign lead_next = lead + 14'(carrier_in) - 14'(launch & next_carrier);
+  //
+  // A push comes with a carrier, so lead_next is lead + 1 - advance. The
+  // compares are made on lead and selected by advance, to keep the adder off
+  // the launch path.
+  assign advance   = launch & next_carrier;
+  assign lead_next = lead + 14'(carrier_in) - 14'(advance);
   assign lane_next = launch ? next_lane : lane;
-  assign sof_push  = carrier_in & window[WINDOW-1] & ((lead_next > 14'(WINDOW + 1)) | ((lead_next == 14'(WINDOW + 1)) & (lane_next == 3'd0)));
+  assign lead_over = advance ? (lead > 14'(WINDOW + 1)) : (lead > 14'(WINDOW));
+  assign lead_at   = advance ? (lead == 14'(WINDOW + 1)) : (lead == 14'(WINDOW));
+  assign sof_push  = carrier_in & window[WINDOW-1] & (lead_over | (lead_at & (lane_next == 3'd0)));
 
   // A carrier could push into a full queue: refuse carriers until a mark
-  // leaves the queue.
-  assign sof_full = (sof_count == 3'(SOF_DEPTH)) & window[WINDOW-1] & (lead >= 14'(WINDOW));
+  // leaves the queue. The test is made a cycle ahead for the registered
+  // dm_ready, so a carrier in this cycle is counted as a push.
+  assign sof_full = carrier_in ? ((sof_count >= 3'(SOF_DEPTH - 1)) & window[WINDOW-2] & (lead >= 14'(WINDOW - 1))) : ((sof_count == 3'(SOF_DEPTH)) & window[WINDOW-1] & (lead >= 14'(WINDOW)));
+
+  // WINDOW TAPS
+  // The window bits at lead - 1 and lead - 2 are kept in flops, to keep the
+  // wide window select off the launch path. A step of the read side moves
+  // them down by one bit, a carrier up by one, and a carrier that lands on a
+  // tap brings its own mark. Only bit lead - 3 is selected from the window.
+  assign third_tap  = 7'(lead - 14'd3);
+  assign third_mark = window[third_tap];
+
+  assign first_land       = carrier_in & (advance ? (lead == 14'd1) : (lead == 14'd0));
+  assign second_land      = carrier_in & (advance ? (lead == 14'd2) : (lead == 14'd1));
+  assign first_mark_next  = first_land ? carrier_sof : (advance ? second_mark : first_mark);
+  assign second_mark_next = second_land ? carrier_sof : (advance ? third_mark : second_mark);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_mark  <= 1'b0;
+      second_mark <= 1'b0;
+    end else if (swap) begin
+      first_mark  <= 1'b0;
+      second_mark <= 1'b0;
+    end else begin
+      first_mark  <= first_mark_next;
+      second_mark <= second_mark_next;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

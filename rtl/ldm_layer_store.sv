@@ -39,10 +39,15 @@ module ldm_layer_store (
 
   logic [2:0][1:0]      modulation;
   logic [2:0][2:0]      rate;
+  logic [2:0][2:0]      set_lanes;
+  logic [2:0][5:0][6:0] set_delay;
+  logic [2:0][5:0][3:0] set_offset;
+  logic [2:0][5:0][3:0] set_step;
+
+  logic                 init;
   logic [2:0][3:0]      nseg;
   logic [2:0][2:0]      lanes;
   logic [2:0][5:0][6:0] delay;
-  logic [2:0][5:0][3:0] offset;
   logic [2:0][5:0][3:0] step;
 
   logic [2:0]           sof_full;
@@ -82,11 +87,36 @@ module ldm_layer_store (
   for (genvar layer = 0; layer < 3; layer++) begin : g_geometry
     ldm_lane_geometry u_geometry (
       .modulation (modulation[layer]),
-      .lanes      (lanes[layer]),
-      .delay      (delay[layer]),
-      .offset     (offset[layer]),
-      .step       (step[layer])
+      .lanes      (set_lanes[layer]),
+      .delay      (set_delay[layer]),
+      .offset     (set_offset[layer]),
+      .step       (set_step[layer])
     );
+  end
+
+  // The geometry is registered in the cycle after the swap (init), when the
+  // new set is at the inputs, so that the fill, fetch and bank logic start
+  // from flops. The lane slots and start flags are loaded in that cycle from
+  // the decoded geometry. init resets high to take the reset set, so the
+  // rings of the reset set are laid out in the first cycle after reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init <= 1'b1;
+    end else begin
+      init <= swap;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lanes  <= '0;
+      delay  <= '0;
+      step   <= '0;
+    end else if (init) begin
+      lanes  <= set_lanes;
+      delay  <= set_delay;
+      step   <= set_step;
+    end
   end
 
   // SCHEDULER
@@ -97,12 +127,14 @@ module ldm_layer_store (
     .dm_layer       (dm_layer),
     .dm_ready       (dm_ready),
     .swap           (swap),
+    .init           (init),
+    .set_lanes      (set_lanes),
+    .set_offset     (set_offset),
     .flush          (flush),
     .quiesce        (quiesce),
     .nseg           (nseg),
     .lanes          (lanes),
     .delay          (delay),
-    .offset         (offset),
     .step           (step),
     .sof_full       (sof_full),
     .take           (take),

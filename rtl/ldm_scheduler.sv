@@ -6,12 +6,14 @@ module ldm_scheduler (
   input  logic [1:0]            dm_layer,
   output logic                  dm_ready,
   input  logic                  swap,
+  input  logic                  init,           // the set's geometry is registered at this edge
+  input  logic [2:0][2:0]       set_lanes,      // geometry of the new set while init
+  input  logic [2:0][5:0][3:0]  set_offset,
   input  logic                  flush,
   input  logic                  quiesce,
   input  logic [2:0][3:0]       nseg,
   input  logic [2:0][2:0]       lanes,
   input  logic [2:0][5:0][6:0]  delay,
-  input  logic [2:0][5:0][3:0]  offset,
   input  logic [2:0][5:0][3:0]  step,
   input  logic [2:0]            sof_full,
   input  logic [17:0]           take,
@@ -39,7 +41,7 @@ module ldm_scheduler (
   // next word of the lane that crosses into a new word next, and lane 0 reads
   // its assembly word directly while its read side is inside that word.
 
-  logic              init;
+  logic              ready_q;
   logic              region_busy;
   logic [17:0]       lane_set;
   logic [2:0][10:0]  lane_start;
@@ -78,12 +80,13 @@ module ldm_scheduler (
   logic [17:0]       waiting;
   logic [17:0]       pad;            // flush: shift a filler value into a partial word
   logic [17:0]       push_want;
+  logic [17:0]       full_next;      // the next carrier would complete a word into a full ring
 
   logic [2:0]        land_busy;
   logic [2:0]        bypass;
   logic [2:0]        complete_any;
+  logic [2:0]        complete_full;  // the layer's next carrier would be refused
   logic [2:0][2:0]   complete_lane;
-  logic [2:0]        complete_full;
   logic [2:0]        move;
 
   logic              accept;
@@ -99,6 +102,11 @@ module ldm_scheduler (
   logic              store_turn;
   logic [1:0]        store_bank;
 
+  logic [2:0]        want;
+  logic [2:0][2:0]   want_lane;
+  logic [2:0][10:0]  want_ptr;
+  logic [2:0][10:0]  want_next;
+  logic [2:0]        want_turn;
   logic [2:0]        request;
   logic [2:0][2:0]   request_lane;
   logic [2:0][10:0]  request_ptr;
@@ -107,16 +115,6 @@ module ldm_scheduler (
   logic [2:0]        grant;
 
   // REGION SIZING
-  // init resets high, so that the rings of the reset set are laid out in the
-  // first cycle after reset, as after a swap.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      init <= 1'b1;
-    end else begin
-      init <= swap;
-    end
-  end
-
   ldm_region u_region (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -145,6 +143,8 @@ module ldm_scheduler (
   endfunction
 
   // LANE FLAGS
+  // Only an active lane moves its write slot, and the slot offsets are below
+  // 14, so slot 15 marks a completing word without the lane count.
   for (genvar g = 0; g < 18; g++) begin : g_flag
     localparam int LAYER = g / 6;
     localparam int LANE  = g % 6;
@@ -153,9 +153,10 @@ module ldm_scheduler (
     assign active[g]     = lane_on[g] & started[LAYER][LANE];
     assign ring_empty[g] = (write_ptr[g] == read_ptr[g]) & (write_wrap[g] == read_wrap[g]);
     assign ring_full[g]  = (write_ptr[g] == read_ptr[g]) & (write_wrap[g] != read_wrap[g]);
-    assign complete[g]   = active[g] & (write_slot[g] == 4'd15);
+    assign complete[g]   = write_slot[g] == 4'd15;
     assign crossing[g]   = take[g] & (read_pos[g] == 4'd15);
     assign waiting[g]    = lane_on[g] & ~current_valid[g] & ~ring_empty[g];
+    assign full_next[g]  = ring_full[g] & (asm_write[g] ? (write_slot[g] == 4'd14) : (write_slot[g] == 4'd15));
 
     if (LANE == 0) begin : g_first
       assign pad[g]        = 1'b0;
@@ -177,7 +178,7 @@ module ldm_scheduler (
     assign bypass[layer]         = ~current_valid[6 * layer] & ring_empty[6 * layer] & ~(land_busy[layer] & (land_lane[layer] == 3'd0));
     assign first_from_asm[layer] = ~current_valid[6 * layer];
     assign complete_any[layer]   = |complete[6 * layer +: 6];
-    assign complete_full[layer]  = |(complete[6 * layer +: 6] & ring_full[6 * layer +: 6]);
+    assign complete_full[layer]  = |full_next[6 * layer +: 6];
 
     always_comb begin
       complete_lane[layer] = 3'd0;
@@ -194,7 +195,19 @@ module ldm_scheduler (
   // carrier completes at most one word. It is refused while that word would
   // find its ring full. The first word of a layer completes with its 16th
   // carrier, after its rings have been laid out.
-  assign dm_ready = ~quiesce & ~flush & ~init & ~(|sof_full) & ~(|complete_full);
+  // The test is made a cycle ahead on the slots after this edge, so dm_ready
+  // leaves a flop. A lane whose slot reaches 15 stores nothing in this cycle,
+  // and a read can only free its ring, so the ring is full next cycle at most
+  // if it is full now. After a new set no slot is near 15.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ~swap & ~(|sof_full) & (init | ~(|complete_full));
+    end
+  end
+
+  assign dm_ready = ready_q & ~quiesce & ~flush;
   assign accept   = dm_valid & dm_ready;
 
   for (genvar layer = 0; layer < 3; layer++) begin : g_carrier
@@ -298,13 +311,35 @@ module ldm_scheduler (
       end
     end
 
-    assign request_lane[layer] = any_waiting ? first_waiting : crosser;
-    assign request[layer]      = ~land_busy[layer] & (any_waiting | (current_valid[6 * layer + crosser] & ~ring_empty[6 * layer + crosser]));
-    assign layer_read          = read_ptr[6 * layer +: 6];
-    assign layer_base          = lane_base[6 * layer +: 6];
-    assign limit               = (request_lane[layer] == 3'd0) ? layer_end[layer] : layer_base[request_lane[layer] - 3'd1];
-    assign request_ptr[layer]  = layer_read[request_lane[layer]];
-    assign {request_turn[layer], request_next[layer]} = ring_next(request_ptr[layer], layer_base[request_lane[layer]], limit);
+    assign want_lane[layer] = any_waiting ? first_waiting : crosser;
+    assign want[layer]      = ~land_busy[layer] & (any_waiting | (current_valid[6 * layer + crosser] & ~ring_empty[6 * layer + crosser]));
+    assign layer_read       = read_ptr[6 * layer +: 6];
+    assign layer_base       = lane_base[6 * layer +: 6];
+    assign limit            = (want_lane[layer] == 3'd0) ? layer_end[layer] : layer_base[want_lane[layer] - 3'd1];
+    assign want_ptr[layer]  = layer_read[want_lane[layer]];
+    assign {want_turn[layer], want_next[layer]} = ring_next(want_ptr[layer], layer_base[want_lane[layer]], limit);
+  end
+
+  // The fetch of a layer is picked a cycle ahead of its grant, so that the
+  // bank arbitration starts from flops. A layer granted in this cycle has
+  // its landing word busy in the next one and picks nothing for it. Until
+  // then the picked lane keeps its read pointer and its word in the ring.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request      <= '0;
+      request_lane <= '0;
+      request_ptr  <= '0;
+      request_next <= '0;
+      request_turn <= '0;
+    end else if (init) begin
+      request      <= '0;
+    end else begin
+      request      <= want & ~grant;
+      request_lane <= want_lane;
+      request_ptr  <= want_ptr;
+      request_next <= want_next;
+      request_turn <= want_turn;
+    end
   end
 
   // BANK ARBITRATION
@@ -366,8 +401,8 @@ module ldm_scheduler (
         write_slot[g] <= '0;
         read_pos[g]   <= '0;
       end else if (init) begin
-        write_slot[g] <= offset[LAYER][LANE];
-        read_pos[g]   <= offset[LAYER][LANE];
+        write_slot[g] <= set_offset[LAYER][LANE];
+        read_pos[g]   <= set_offset[LAYER][LANE];
       end else begin
         if (asm_write[g]) begin
           write_slot[g] <= write_slot[g] + 4'd1;
@@ -457,7 +492,7 @@ module ldm_scheduler (
         next_cross[layer] <= '0;
       end else if (init) begin
         warm[layer]       <= '0;
-        started[layer]    <= 6'd1 << (lanes[layer] - 3'd1);
+        started[layer]    <= 6'd1 << (set_lanes[layer] - 3'd1);
         next_cross[layer] <= '0;
       end else begin
         if (carrier_in[layer] & ~started[layer][0]) begin
