@@ -355,9 +355,9 @@ We take 1,445 x 1,165 um (1.683 mm2). The height holds the stack of three banks 
 ======================================  =================================
 first synthesis of ldm_channel          value
 ======================================  =================================
-cells                                   26,717 (ABC buffers removed)
-standard-cell area                      509,070 um2 (registers as scan flops)
-outline for 52% after 20% growth        1,752.96 x 1,164.24 um core (2.04 mm2)
+cells                                   26,665 (ABC buffers removed, run r07)
+standard-cell area                      514,117 um2 (registers as scan flops)
+outline for 52% after 20% growth        1,763.04 x 1,164.24 um core (2.05 mm2)
 ======================================  =================================
 
 Strip
@@ -382,7 +382,7 @@ u_chan3 (MY)                5,015 to 6,460
 * The ratio is 6,460 / 1,295 = 4.99, the 5:1 strip, and the block is 8.37 mm2.
 * The top's 13,000 cells at the partition's mean cell area (21.9 um2) take 0.285 mm2, 0.342 mm2 after 20% growth, which is 49% of the 600 x 1,165 um column (59% at depth 12).
 
-The first layout (run r06) keeps the height and the bands but is wider, because the partition came out at 26,717 cells against 16,000. Its partition die is 1,762.56 x 1,179.36 um, the top's 8,654 cells at skid depth 12 take a centre column of 348.48 um, and the block's core is 7,478.88 x 1,311.66 um, a ratio of 5.7 rather than 5. A 5:1 strip at this area needs partitions of about 1,626 x 1,254 um; that change of outline is open.
+The first layouts (runs r06 and r07) keep the height and the bands but are wider, because the partition came out at about 26,700 cells against 16,000. In r07 its die is 1,773.12 x 1,179.36 um, the top's 8,654 cells at skid depth 12 take a centre column of 348.48 um, and the block's core is 7,521.12 x 1,311.66 um, a ratio of 5.7 rather than 5. A 5:1 strip at this area needs partitions of about 1,626 x 1,254 um; that change of outline is open.
 
 The column holds the clock entry, muxes and sequencer near the north, the configuration decoder in the middle, and the skid FIFOs, allocator and port registers near the south. The column's centre (3,230 um) is the middle of the strip, and both pair channels lie 1,765 um from it.
 

@@ -17,7 +17,9 @@ r05    d5f7215+      ldm_channel  placement           -2.12      -1,278     -0.7
 r05    d5f7215+      passaic_ldm  placement           +0.08      0          +0.19      n/a       n/a  n/a           r05_both_levels_placed
 r06    fa854b9       ldm_channel  placement           -1.46      -200.5     n/a        n/a       n/a  509,070       r06_skid12_store_window
 r06    fa854b9       passaic_ldm  placement           +0.07      0          n/a        n/a       n/a  198,020       r06_skid12_store_window
+r07    7f26c7b       ldm_channel  placement           -0.12      -0.84      -0.71      n/a       n/a  514,117       r07_registered_store
+r07    7f26c7b       passaic_ldm  placement           +0.19      0          n/a        n/a       n/a  198,020       r07_registered_store
 =====  ============  ===========  ==================  =========  =========  =========  ========  ===  ============  ================================
 
-A commit with ``+`` ran with RTL files of the work tree that were not committed yet. The r06 figures come from
+A commit with ``+`` ran with RTL files of the work tree that were not committed yet. The r06 and r07 figures come from
 OpenSTA on the placed database with the sign-off SDC; the others are the flow's own.

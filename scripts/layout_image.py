@@ -6,7 +6,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 def_file, png_file, pixels = sys.argv[1], sys.argv[2], int(sys.argv[3])
-lefs = sys.argv[4:]
+lefs = [os.path.abspath(path) for path in sys.argv[4:]]
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 
 options = db.LoadLayoutOptions()

@@ -4,25 +4,25 @@ Passaic-LDM is the ISDB-T layer separator and soft demapper of a quad-channel fu
 
 ![Placed block](doc/img/passaic_ldm.png)
 
-The picture shows the block after placement (run r06). The design is **not signed off**: it has been taken through placement at both levels only, and the open items are listed in `signoff/pending`.
+The picture shows the block after placement (run r07): four partitions, the centre column with the top's logic, and the bands. The design is **not signed off**: it has been taken through placement at both levels only, and the open items are listed in `signoff/pending`.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| symbol input, full-seg mode 3 | at most 4,992 cycles | RESULT_SYMBOL | bench `+case=workload`, commit COMMIT |
-| setup slack, `full`, slow corner, partition | 0 at sign-off (milestone: -0.43 ns at placement) | RESULT_CH_WNS | r06 placement |
-| setup slack, `full`, slow corner, top | 0 at sign-off (milestone: -0.43 ns at placement) | RESULT_TOP_WNS | r06 placement |
-| partition cells | planned 16,000, locked ceiling 32,000 | RESULT_CH_CELLS | r06 synthesis |
-| top cells (own logic) | planned 13,000, locked ceiling 26,000 | RESULT_TOP_CELLS | r06 synthesis |
-| partition utilization | 52% | RESULT_UTIL | r06 placement |
-| plain channels between partitions | at most 40 um | 40 um | r06 floorplan |
+| symbol input, full-seg mode 3 | at most 4,992 cycles | 4,992 cycles | bench `+case=workload`, commit 7f26c7b |
+| setup slack, `full`, slow corner, partition | 0 at sign-off (milestone: -0.43 ns at placement) | -0.12 ns (TNS -0.84 ns) at placement | r07 placement |
+| setup slack, `full`, slow corner, top | 0 at sign-off (milestone: -0.43 ns at placement) | +0.19 ns at placement | r07 placement |
+| partition cells | planned 16,000, locked ceiling 32,000 | 26,665 (ABC buffers removed) | r07 synthesis |
+| top cells (own logic) | planned 13,000, locked ceiling 26,000 | 8,654 at skid depth 12 | r07 synthesis |
+| partition utilization | 52% | 49.1% at placement, before the clock tree and repair | r07 placement |
+| plain channels between partitions | at most 40 um | 40.0 and 40.0 um | r07 floorplan |
 | clock insertion, `full` and `partial` | at most 5.1 ns, within 0.4 ns | not measured (no clock tree yet) | |
 | clock skew | 0.6 ns in a partition, 0.8 ns across the block | not measured (no clock tree yet) | |
 | output latency, partition register to port | at most 4 cycles | 2 cycles by design, 3 at a table change (not measured on the layout) | |
 | static IR drop | 3% per rail (2% partition, 1% top) | not measured (no routed grid yet) | |
-| mux output phases, 200 switches each way | no phase under 4.3 ns | RESULT_SWITCH | switch simulation, clock-logic netlist |
-| line and branch coverage | 90% | RESULT_COV | `signoff --only coverage`, commit COMMIT |
+| mux output phases, 200 switches each way | no phase under 4.3 ns | shortest high 4.347 ns, low 4.348 ns (the source clock's own half periods) | switch simulation, clock-logic netlist |
+| line and branch coverage | 90% | lines 99.6%, branches 99.0% | `signoff --only coverage` at the top, commit fa854b9 |
 
 Figures that rest on the SRAM's Liberty views come from the kit's slow, typical and fast views of `RM_IHPSG13_1P_512x64_c2_bm_bist`; no figure here comes from a routed layout.
 
