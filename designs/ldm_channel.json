@@ -59,7 +59,7 @@
    "+case=extreme",
    "+case=reconfig",
    "+case=clock",
-   "+case=clock +seed=2",
+   "+case=capture",
    "+case=resets +verilator+rand+reset+2 +verilator+seed+11 +seed=11",
    "+case=resets +verilator+rand+reset+2 +verilator+seed+12 +seed=12",
    "+case=traffic +seed=3",

@@ -101,4 +101,4 @@ The architecture was reviewed against the requirements before design work starte
      - Case analysis on the gate enables fixes each mode's mux, and with it removes the setup and hold checks from the enable flops to the gate latches.
      - serious
      - ``core_clk`` is a generated clock at each mux output with an explicit master, the unused source is cut at its gate's clock arc with a written reason, and the enables get no case analysis.
-     - timing sign-off of each mode (signoff slack, setup and hold on the enable-to-latch paths)
+     - timing sign-off of each mode (signoff slack, setup and hold on the enable-to-latch paths); at placement (r07, full) both latches' D pins are timed, the sys_clk gate's against sys_clk and the idle smp_clk gate's against smp_clk

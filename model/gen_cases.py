@@ -12,7 +12,7 @@ OP_BEAT, OP_SYNC, OP_DRAIN, OP_NOSTALL, OP_MEASURE, OP_EPOCH, OP_IDLE, OP_END, O
 
 # CONTROL OPS
 (C_SYNC_WAIT, C_RELEASE, C_WAIT_PS, C_RESET, C_SYSCLK, C_ACKDELAY, C_READY,
- C_CHECK_STUCK, C_WAIT_MODE, C_RESET_SWEEP, C_RATE, C_END) = range(1, 13)
+ C_CHECK_STUCK, C_WAIT_MODE, C_RESET_SWEEP, C_RATE, C_END, C_CLOCK, C_CAPTURE) = range(1, 15)
 
 # PAIR FILE WORDS
 W_MARK, W_EPOCH, W_END, W_ROUTE = range(4)
@@ -22,7 +22,7 @@ READY_ALL, READY_RANDOM, READY_HOLD, READY_RANDOM_SOME = range(4)
 
 HEADER_WORDS = 21
 BEAT_WORDS_MAX = 1 << 17
-PAIR_WORDS_MAX = 1 << 19
+PAIR_WORDS_MAX = 1 << 20
 RESET_MIN_PS = 123100
 CARRIERS_PER_SEGMENT = 384
 
@@ -290,7 +290,9 @@ class Case:
             return word | (op[1] << 20) | (op[2] << 16) | op[3]
         if kind == C_RATE:
             return word | (op[2] << 4) | op[1]
-        if kind == C_END:
+        if kind == C_CLOCK:
+            return word | (op[1] << 16) | (op[3] << 8) | op[2]
+        if kind in (C_END, C_CAPTURE):
             return word
         raise ValueError(kind)
 
@@ -356,26 +358,35 @@ def workload(seed):
     return case
 
 
-def extreme_set():
-    return packet_tmcc([m.LAYER_B] * m.SEGMENTS, [0, 2, 0], [0, 4, 0])
+def extreme_set(layer=m.LAYER_B):
+    modulation = [2 if code == layer else 0 for code in range(3)]
+    rate = [4 if code == layer else 0 for code in range(3)]
+    return packet_tmcc([layer] * m.SEGMENTS, modulation, rate)
 
 
 def extreme(seed):
-    case = Case("extreme", seed, watchdog_us=3000)
+    # Every layer of every channel holds the extreme set in turn, each for two
+    # symbols so that the second starts with the first one's tail. Each
+    # channel's streams go to its own decoder.
+    case = Case("extreme", seed, watchdog_us=6000)
     case.packet(0, packet_rate_mode(True))
+    for channel in range(m.CHANNELS):
+        case.packet(channel, packet_assign([(3 * channel + layer, channel) for layer in (0, 2)]))
     case.sync([(C_WAIT_MODE, 1)])
-    for number in range(2):
-        case.sync([(C_RATE, 3 * c + 1, c) for c in range(m.CHANNELS)])
-        state = case.rng.getstate()
-        for channel in range(m.CHANNELS):
-            case.rng.setstate(state)
-            if number == 0:
-                case.packet(channel, extreme_set())
-                case.carrier(channel, 0, sof=1)
-            case.op(channel, "nostall", 1)
-            case.symbol(channel, skip_first=(number == 0))
-            case.op(channel, "nostall", 0)
-            case.drain(channel)
+    for turn in range(3):
+        layers = [(channel + turn) % 3 for channel in range(m.CHANNELS)]
+        for number in range(2):
+            case.sync([(C_RATE, 3 * c + layers[c], c) for c in range(m.CHANNELS)])
+            state = case.rng.getstate()
+            for channel in range(m.CHANNELS):
+                case.rng.setstate(state)
+                if number == 0:
+                    case.packet(channel, extreme_set(layers[channel]))
+                    case.carrier(channel, 0, sof=1)
+                case.op(channel, "nostall", 1)
+                case.symbol(channel, skip_first=(number == 0))
+                case.op(channel, "nostall", 0)
+                case.drain(channel)
     case.end()
     return case
 
@@ -597,6 +608,15 @@ def clock(seed):
     case.packet(2, packet_rate_mode(True))
     traffic_on(range(m.CHANNELS), 300)
     case.drain_all()
+
+    # sys_clk stops in full-seg mid-traffic and a reset follows. The block
+    # must leave reset on smp_clk alone.
+    traffic_on(range(m.CHANNELS), 600)
+    case.reset(lossy=True, before=[(C_WAIT_PS, 2_500_000), (C_SYSCLK, SYSCLK_STOP_HIGH), (C_WAIT_PS, 400_000)])
+    for channel in range(m.CHANNELS):
+        case.carrier(channel, 0, sof=1)
+    traffic_on(range(m.CHANNELS), 250)
+    case.drain_all([(C_SYSCLK, SYSCLK_FOLLOW)])
     case.end()
     return case
 
@@ -659,6 +679,62 @@ def resets(seed):
     return case
 
 
+def capture(seed):
+    case = Case("capture", seed, watchdog_us=4000)
+    rng = case.rng
+    case.control.append((C_CAPTURE,))
+    case.control.append((C_READY, READY_RANDOM, 200, 0))
+
+    # Partial reception at scan_clk, every packet type and swaps. The
+    # rate-mode packet asks for the current mode.
+    for channel in range(m.CHANNELS):
+        case.carrier(channel, 0, sof=1)
+        case.frame(channel, 150, gap_choices=(0, 0, 1), sof=False)
+        for _ in range(2):
+            case.packet(channel, packet_tmcc(*case.random_set()))
+            case.carrier(channel, rng.randrange(m.SEGMENTS), sof=1)
+            case.frame(channel, rng.randrange(150, 300), gap_choices=(0, 0, 1, 2), bad_segments=0.02, sof=False)
+        case.packet(channel, packet_scale(rng.randrange(256)))
+        case.frame(channel, 60, sof=False)
+        case.packet(channel, packet_rate_mode(False))
+        case.frame(channel, 60, sof=False)
+    case.drain_all()
+    for channel in range(m.CHANNELS):
+        case.packet(channel, packet_assign([(3 * channel + 2, channel)]))
+        case.carrier(channel, 0, sof=1)
+        case.frame(channel, 300, gap_choices=(0, 0, 1), sof=False)
+    case.drain_all()
+
+    # Mid-traffic reset with scan_clk running.
+    for channel in range(m.CHANNELS):
+        case.frame(channel, 600, gap_choices=(0, 0, 1))
+    case.reset(lossy=True, before=[(C_WAIT_PS, 8_000_000 + rng.randrange(4_000_000))])
+
+    # Reset on the credit pulses of busy streams. The skid FIFOs fill while
+    # every decoder is held, then every stream leaves at one pair a cycle and
+    # scan_clk is held low after the third pair of stream 9. Channels 1 and 2
+    # send layer B alone, so that streams 0 and 9 have a decoder each.
+    def fill():
+        for channel in range(m.CHANNELS):
+            case.carrier(channel, 0 if channel in (0, 3) else 1, sof=1)
+            for index in range(400):
+                a_carrier = channel in (0, 3) and index % 2 == 0
+                case.carrier(channel, 0 if a_carrier else 1 + rng.randrange(12))
+        case.sync([(C_WAIT_PS, 4_000_000), (C_READY, READY_ALL, 0, 0)])
+
+    case.control.append((C_READY, READY_HOLD, 0, 0b111111))
+    fill()
+    case.reset(lossy=True, before=[(C_CLOCK, 0, 9, 3)])
+    case.control.append((C_CLOCK, 1, 0, 0))
+
+    # A stream given an extra credit by that reset overflows its FIFO here.
+    case.control.append((C_READY, READY_HOLD, 0, 0b111111))
+    fill()
+    case.drain_all()
+    case.end()
+    return case
+
+
 CASES = {
     "workload": workload,
     "extreme": extreme,
@@ -667,6 +743,7 @@ CASES = {
     "traffic": traffic,
     "clock": clock,
     "resets": resets,
+    "capture": capture,
 }
 
 

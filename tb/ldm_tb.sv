@@ -4,7 +4,7 @@ module ldm_tb;
 
   // CASE FILES
   localparam int BEAT_WORDS   = 1 << 17;
-  localparam int PAIR_WORDS   = 1 << 19;
+  localparam int PAIR_WORDS   = 1 << 20;
   localparam int HEADER_WORDS = 21;
 
   localparam int OP_BEAT    = 0;
@@ -29,6 +29,8 @@ module ldm_tb;
   localparam int C_RESET_SWEEP = 10;
   localparam int C_RATE        = 11;
   localparam int C_END         = 12;
+  localparam int C_CLOCK       = 13;
+  localparam int C_CAPTURE     = 14;
 
   localparam int W_MARK  = 0;
   localparam int W_EPOCH = 1;
@@ -73,6 +75,7 @@ module ldm_tb;
   logic        smp_clk;
   logic        scan_clk;
   logic        rst_n;
+  logic        test_mode;
   logic [17:0] scan_out;
   logic        sys_clk_req;
   logic        nbr_clk_sel;
@@ -100,7 +103,7 @@ module ldm_tb;
     .smp_clk      (smp_clk),
     .scan_clk     (scan_clk),
     .rst_n        (rst_n),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_en      (1'b0),
     .scan_in      (18'd0),
     .scan_out     (scan_out),
@@ -194,6 +197,11 @@ module ldm_tb;
   realtime last_progress;
 
   // clocks
+  bit      capture;                   // test_mode high and scan_en low: the block runs from scan_clk
+  realtime smp_period;                // the bench's sample clock, smp_clk or in capture scan_clk
+  bit      smp_run;
+  int      hold_stream;               // hold the sample clock after this stream's next pairs
+  int      hold_count;
   realtime sys_period;
   realtime sys_phase;
   bit      sys_run;
@@ -305,6 +313,11 @@ module ldm_tb;
     if (!$value$plusargs("period_ns=%f", sys_period)) sys_period = 8.695;
     #0.5;
     wait (started);
+    if (capture) begin
+      sys_run = 1'b0;
+      sys_hold = 1'b0;
+      sys_mode = SYSCLK_STOP_LOW;
+    end
     #(2.0 + sys_phase);
     forever begin
       #(sys_period / 2.0 - CLOCK_SKEW);
@@ -318,23 +331,29 @@ module ldm_tb;
     end
   end
 
+  // In capture the sample clock drives scan_clk and the two source pins stay low. It can be held
+  // low between two cycles.
   initial begin
     tb_smp = 1'b0;
     smp_clk = 1'b0;
     #0.5;
     wait (started);
+    smp_period = capture ? SCAN_PERIOD : SMP_PERIOD;
     #2.0;
     forever begin
-      #(SMP_PERIOD / 2.0 - CLOCK_SKEW);
-      tb_smp = ~tb_smp;
+      #(smp_period / 2.0 - CLOCK_SKEW);
+      if (smp_run || tb_smp) tb_smp = ~tb_smp;
       #(CLOCK_SKEW);
-      smp_clk = tb_smp;
+      if (capture) scan_clk = tb_smp;
+      else smp_clk = tb_smp;
     end
   end
 
   initial begin
     scan_clk = 1'b0;
-    forever #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
+    #0.5;
+    wait (started);
+    if (!capture) forever #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
   end
 
   // EDGES
@@ -361,6 +380,13 @@ module ldm_tb;
   always @(posedge smp_clk) begin
     #(DRIVE_DELAY - CLOCK_SKEW);
     apply_due();
+  end
+
+  always @(posedge scan_clk) begin
+    if (capture) begin
+      #(DRIVE_DELAY - CLOCK_SKEW);
+      apply_due();
+    end
   end
 
   // DRIVE
@@ -660,6 +686,13 @@ module ldm_tb;
     received[s]++;
     port_pairs[k]++;
     last_progress = $realtime;
+    if (s == hold_stream) begin
+      hold_count--;
+      if (hold_count <= 0) begin
+        smp_run = 1'b0;
+        hold_stream = -1;
+      end
+    end
     skip(s);
     if (rate_on[s]) begin
       rate_started[s] = 1'b1;
@@ -903,9 +936,11 @@ module ldm_tb;
     endcase
   endfunction
 
+  // The reset acts at once, so the ports are judged before any clock edge.
   task automatic do_reset(realtime length, bit lossy);
     enter_reset();
     #(DRIVE_DELAY + 0.1);
+    reset_checks();
     for (int n = 0; n < 2; n++) begin
       next_ack[n] = 1'b0;
       nbr_clk_ack[n] = 1'b0;
@@ -1064,6 +1099,19 @@ module ldm_tb;
           rate_pairs[s] = 0;
           rate_cycles[s] = 0;
         end
+        C_CLOCK: begin
+          if (word[16]) begin
+            smp_run = 1'b1;
+          end else begin
+            hold_count = int'(word[15:8]);
+            hold_stream = int'(word[3:0]);
+            wait (!smp_run);
+            @(negedge tb_smp);
+            #(DRIVE_DELAY + 0.5);
+          end
+          last_progress = $realtime;
+        end
+        C_CAPTURE: ;
         C_END: begin
           finish_case();
           return;
@@ -1091,6 +1139,9 @@ module ldm_tb;
     reset_gen = 0;
     epoch = -1;
     last_progress = 0.0;
+    smp_run = 1'b1;
+    hold_stream = -1;
+    hold_count = 0;
     sys_edges_requested = 0;
     follow_count = 0;
     follow_level = 1'b0;
@@ -1174,6 +1225,7 @@ module ldm_tb;
     string pair_file;
     clear_state();
     rst_n = 1'b1;
+    test_mode = 1'b0;
     nbr_clk_ack = 2'b00;
     for (int c = 0; c < 4; c++) begin
       in_valid[c] = 1'b0;
@@ -1207,6 +1259,8 @@ module ldm_tb;
     watchdog_ns = real'(beats[18]);
     for (int c = 0; c < 4; c++) pos[c] = channel_start[c];
     for (int s = 0; s < 12; s++) ptr[s] = stream_start[s];
+    capture = (int'(beats[control_start][43:40]) == C_CAPTURE);
+    test_mode = capture;
 
     sys_phase = real'($urandom % 8000) / 1000.0;
     $display("case %s: %0d beat words, %0d pair words, watchdog %0.0f ns",
