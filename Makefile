@@ -202,8 +202,8 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)/*/$(RUN)
 
 # FUNCTION
-# The bench on the RTL at both levels, with mutants, through signoff. Each run has its own folder.
-SIGNOFF_FUNCTION ?= lock,design,bench
+# The bench and its mutants on the RTL at both levels, through signoff. Each run has its own folder.
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
 .PHONY: bench bench-ldm_channel bench-passaic_ldm
 bench: bench-passaic_ldm bench-ldm_channel
 bench-passaic_ldm:

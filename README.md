@@ -59,7 +59,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 | target | does |
 |---|---|
 | `make ci` | what every landing runs |
-| `make bench` | `signoff --only lock,design,bench` at both levels |
+| `make bench` | `signoff --only lock,design,bench,mutants` at both levels |
 | `make place` | both levels through placement; `make synth-ldm_channel`, `make place-passaic_ldm` and the like run one stage |
 | `make check-floorplan` | the floorplan and scan check on both placed levels |
 | `make signoff-early` | `signoff --early` on both placed levels |
