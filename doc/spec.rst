@@ -471,7 +471,9 @@ Verification
 A Python reference model takes the testbench's carrier streams and gives the expected pairs of every stream. The self-checking top-level testbench runs:
 
 * the workload, three full-seg mode 3 symbols on each channel, with gaps long enough for the layers to drain, every decoder ready, the four B streams on a decoder each and the four A streams sharing two. It prints ``FIGURE symbol_cycles N``, the input cycles of the middle symbol on the slowest channel, and gives the activity for power.
-* the extreme single-layer set, which fails on any ``in_ready`` stall inside a symbol.
-* reconfiguration, clock switch, reset and traffic runs, and the same bench at skid depths 4 and 12 (``LDM_SKID_DEPTH``) with u_chan0 at full rate.
+* the extreme single-layer set on every layer of every channel, two symbols each, which fails on any ``in_ready`` stall inside a symbol.
+* reconfiguration, clock switch, reset and traffic runs, a capture-mode run at ``scan_clk`` (resets that land on credit pulses, then skid FIFOs filled to their depth), and the skid run at depth 12 and, as a second bench, at depth 4 (``LDM_SKID_DEPTH``) with u_chan0 at full rate.
+
+The layer store also has a unit bench (tests/layer_store), whose two- and three-layer 64QAM 7/8 runs fail and are listed as open.
 
 The project's own scripts measure insertion, skew and the mode difference, the banks' clock offset, flat timing across the hierarchy, the mux-output phases over 200 random-phase switches each way, the scan shift through all 18 chains, four-state control outputs after reset, utilization and channel widths, TM2.bR spacing, and latency. The runs that check each review finding are listed in the Passaic-LDM design review.

@@ -26,7 +26,7 @@ The worst paths left are the fetch choice into ``u_scheduler/request_next`` (-0.
 misses are the banks' input hold times at the slow corner (the design review's R13), which the clock tree's
 early bank clock and hold buffers are planned to cover; no clock tree has been built yet.
 
-The milestone's bar for the trial netlist, -0.43 ns at placement, is met at the partition.
+The trial netlist's bar, -0.43 ns at placement, is met at the partition.
 
 The top was placed again from this partition's views (build/flow/passaic_ldm/base): 8,654 cells, centre column
 348.48 um, core 7,521.12 x 1,311.66 um, setup WNS +0.19 ns in full at the slow corner. The floorplan check

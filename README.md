@@ -11,8 +11,8 @@ The picture shows the block after placement (run r07): four partitions, the cent
 | target | specification | measured | run |
 |---|---|---|---|
 | symbol input, full-seg mode 3 | at most 4,992 cycles | 4,992 cycles | bench `+case=workload`, commit 7f26c7b |
-| setup slack, `full`, slow corner, partition | 0 at sign-off (milestone: -0.43 ns at placement) | -0.12 ns (TNS -0.84 ns) at placement | r07 placement |
-| setup slack, `full`, slow corner, top | 0 at sign-off (milestone: -0.43 ns at placement) | +0.19 ns at placement | r07 placement |
+| setup slack, `full`, slow corner, partition | 0 at sign-off (trial netlist: -0.43 ns at placement) | -0.12 ns (TNS -0.84 ns) at placement | r07 placement |
+| setup slack, `full`, slow corner, top | 0 at sign-off (trial netlist: -0.43 ns at placement) | +0.19 ns at placement | r07 placement |
 | partition cells | planned 16,000, locked ceiling 32,000 | 26,665 (ABC buffers removed) | r07 synthesis |
 | top cells (own logic) | planned 13,000, locked ceiling 26,000 | 8,654 at skid depth 12 | r07 synthesis |
 | partition utilization | 52% | 49.1% at placement, before the clock tree and repair | r07 placement |
