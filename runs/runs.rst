@@ -19,6 +19,7 @@ r06    fa854b9       ldm_channel  placement           -1.46      -200.5     n/a 
 r06    fa854b9       passaic_ldm  placement           +0.07      0          n/a        n/a       n/a  198,020       r06_skid12_store_window
 r07    7f26c7b       ldm_channel  placement           -0.12      -0.84      -0.71      n/a       n/a  514,117       r07_registered_store
 r07    7f26c7b       passaic_ldm  placement           +0.19      0          n/a        n/a       n/a  198,020       r07_registered_store
+r08    6deb8c0       ldm_channel  clock tree (stop)   -0.511     -63.8      n/a        n/a       n/a  n/a           r08_first_clock_tree
 =====  ============  ===========  ==================  =========  =========  =========  ========  ===  ============  ================================
 
 A commit with ``+`` ran with RTL files of the work tree that were not committed yet. The r06 and r07 figures come from
