@@ -251,7 +251,7 @@ images:
 ci:
 	signoff lock
 	$(MAKE) bench
-	$(MAKE) switch-sim switch-sim-bad fourstate fourstate-bad check-tm2-bad
+	$(MAKE) switch-sim switch-sim-bad fourstate fourstate-bad check-tm2-bad latency latency-bad
 	$(MAKE) ci-physical
 	$(MAKE) RUN=ci check-floorplan-bad CHECK_STAGE=3_3_place_gp.odb
 
@@ -274,4 +274,12 @@ signoff:
 	$(MAKE) abstract-ldm_channel
 	signoff run signoff/ldm_channel.toml -D run=$(RUN)
 	signoff run signoff/passaic_ldm.toml -D run=$(RUN) -D views=$(abstract)
-	$(MAKE) switch-sim fourstate check-floorplan check-tm2
+	$(MAKE) switch-sim fourstate latency check-floorplan check-tm2
+
+# Output latency from a partition's output register to the decoder port, and a limit that must fail.
+.PHONY: latency latency-bad
+latency:
+	scripts/latency/run.sh
+
+latency-bad:
+	! LATENCY_MAX=1 OUT=build/latency/bad scripts/latency/run.sh

@@ -19,7 +19,7 @@ The picture shows the block after placement (run r07): four partitions, the cent
 | plain channels between partitions | at most 40 um | 40.0 and 40.0 um | r07 floorplan |
 | clock insertion, `full` and `partial` | at most 5.1 ns, within 0.4 ns | not measured (no clock tree yet) | |
 | clock skew | 0.6 ns in a partition, 0.8 ns across the block | not measured (no clock tree yet) | |
-| output latency, partition register to port | at most 4 cycles | 2 cycles by design, 3 at a table change (not measured on the layout) | |
+| output latency, partition register to port | at most 4 cycles | 3 cycles largest (67,247 of 67,255 pairs at 2, 8 at 3 behind table changes) | latency check on the RTL of commit 7f26c7b |
 | static IR drop | 3% per rail (2% partition, 1% top) | not measured (no routed grid yet) | |
 | mux output phases, 200 switches each way | no phase under 4.3 ns | shortest high 4.347 ns, low 4.348 ns (the source clock's own half periods) | switch simulation, clock-logic netlist |
 | line and branch coverage | 90% | lines 99.6%, branches 99.0% | `signoff --only coverage` at the top, commit fa854b9 |
@@ -63,7 +63,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 | `make place` | both levels through placement; `make synth-ldm_channel`, `make place-passaic_ldm` and the like run one stage |
 | `make check-floorplan` | the floorplan and scan check on both placed levels |
 | `make signoff-early` | `signoff --early` on both placed levels |
-| `make switch-sim`, `make fourstate` | own checks; the `-bad` targets show each one failing on a known bad input |
+| `make switch-sim`, `make fourstate`, `make latency`, `make check-tm2` | own checks; the `-bad` targets show each one failing on a known bad input |
 | `make images` | the layout pictures in `doc/img/` |
 
 ## Own checks
@@ -75,4 +75,6 @@ These stand beside `signoff` for what it does not measure. Each fails when it ca
 | switch simulation (`scripts/switch_sim`) | runs on a zero-delay netlist of the clock logic synthesized from the RTL; not yet on the block's final netlist |
 | four-state simulation (`scripts/fourstate`) | runs on the RTL; not yet on a netlist |
 | floorplan and scan check (`scripts/check_floorplan`) | runs on the placed databases |
-| scan shift through all 18 chains, insertion and skew, flat timing, latency, TM2.bR spacing, clock-tree slew | not written yet: they need a clock tree and a routed layout |
+| output latency (`scripts/latency`) | runs on the RTL, where the cycle count is decided |
+| TopMetal2 spacing (`scripts/check_tm2.tcl`) | runs on the placed top; fails on `tests/cases/tm2_bad.def` |
+| scan shift through all 18 chains, insertion and skew, flat timing | not written yet: they need a clock tree and a routed layout |
