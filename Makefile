@@ -54,7 +54,8 @@ VARS_route =
 VARS_final =
 FILES_synth =
 FILES_floorplan = flow/scripts/floorplan_area.tcl flow/scripts/pins.tcl flow/passaic_ldm/layout.tcl
-FILES_place = flow/scripts/scan_stitch.tcl flow/passaic_ldm/unfence.tcl
+FILES_place = flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/passaic_ldm/unfence.tcl
+FILES_cts = flow/scripts/post_cts.tcl
 
 # The SDC is an input of the floorplan on, not of synthesis, which only copies it: an edit of the
 # constraints starts again at the floorplan.
@@ -274,7 +275,7 @@ signoff:
 	$(MAKE) abstract-ldm_channel
 	signoff run signoff/ldm_channel.toml -D run=$(RUN)
 	signoff run signoff/passaic_ldm.toml -D run=$(RUN) -D views=$(abstract)
-	$(MAKE) switch-sim fourstate latency check-floorplan check-tm2
+	$(MAKE) switch-sim fourstate latency scan-shift check-floorplan check-tm2
 
 # Output latency from a partition's output register to the decoder port, and a limit that must fail.
 .PHONY: latency latency-bad
@@ -283,3 +284,12 @@ latency:
 
 latency-bad:
 	! LATENCY_MAX=1 OUT=build/latency/bad scripts/latency/run.sh
+
+# Scan shift through every chain of each placed level, and a chain cut short, which must fail.
+.PHONY: scan-shift scan-shift-bad
+scan-shift:
+	scripts/scan_shift/run.sh ldm_channel
+	scripts/scan_shift/run.sh passaic_ldm
+
+scan-shift-bad:
+	! scripts/scan_shift/run.sh ldm_channel --broken

@@ -63,7 +63,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 | `make place` | both levels through placement; `make synth-ldm_channel`, `make place-passaic_ldm` and the like run one stage |
 | `make check-floorplan` | the floorplan and scan check on both placed levels |
 | `make signoff-early` | `signoff --early` on both placed levels |
-| `make switch-sim`, `make fourstate`, `make latency`, `make check-tm2` | own checks; the `-bad` targets show each one failing on a known bad input |
+| `make switch-sim`, `make fourstate`, `make latency`, `make scan-shift`, `make check-tm2` | own checks; the `-bad` targets show each one failing on a known bad input |
 | `make images` | the layout pictures in `doc/img/` |
 
 ## Own checks
@@ -77,4 +77,5 @@ These stand beside `signoff` for what it does not measure. Each fails when it ca
 | floorplan and scan check (`scripts/check_floorplan`) | runs on the placed databases |
 | output latency (`scripts/latency`) | runs on the RTL, where the cycle count is decided |
 | TopMetal2 spacing (`scripts/check_tm2.tcl`) | runs on the placed top; fails on `tests/cases/tm2_bad.def` |
-| scan shift through all 18 chains, insertion and skew, flat timing | not written yet: they need a clock tree and a routed layout |
+| scan shift (`scripts/scan_shift`) | runs on the placed databases: every chain's depth equals its rising-edge registers; fails on a chain cut short |
+| insertion and skew, flat timing | not written yet: they need a clock tree and a routed layout |
