@@ -20,7 +20,8 @@ r06    fa854b9       passaic_ldm  placement           +0.07      0          n/a 
 r07    7f26c7b       ldm_channel  placement           -0.12      -0.84      -0.71      n/a       n/a  514,117       r07_registered_store
 r07    7f26c7b       passaic_ldm  placement           +0.19      0          n/a        n/a       n/a  198,020       r07_registered_store
 r08    6deb8c0       ldm_channel  clock tree (stop)   -0.511     -63.8      n/a        n/a       n/a  n/a           r08_first_clock_tree
+r09    71f4f18+      ldm_channel  clock tree          -1.47      -34.9      +0.14      n/a       n/a  n/a           r09_capped_tree_repair
 =====  ============  ===========  ==================  =========  =========  =========  ========  ===  ============  ================================
 
-A commit with ``+`` ran with RTL files of the work tree that were not committed yet. The r06 and r07 figures come from
-OpenSTA on the placed database with the sign-off SDC; the others are the flow's own.
+A commit with ``+`` ran with RTL files of the work tree that were not committed yet. The r06, r07 and r09 figures come
+from OpenSTA on the database with the sign-off SDC (r09 with propagated clocks); the others are the flow's own.

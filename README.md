@@ -4,7 +4,7 @@ Passaic-LDM is the ISDB-T layer separator and soft demapper of a quad-channel fu
 
 ![Placed block](doc/img/passaic_ldm.png)
 
-The picture shows the block after placement (run r07): four partitions, the centre column with the top's logic, and the bands. The design is **not signed off**: it has been taken through placement at both levels only, and the open items are listed in `signoff/pending`.
+The picture shows the block after placement (run r07): four partitions, the centre column with the top's logic, and the bands. The design is **not signed off**: both levels have been placed and the partition has a first clock tree (run r09, which misses the insertion and skew targets); nothing is routed yet, and the open items are listed in `signoff/pending`.
 
 ## Targets
 
@@ -17,14 +17,14 @@ The picture shows the block after placement (run r07): four partitions, the cent
 | top cells (own logic) | planned 13,000, locked ceiling 26,000 | 8,654 at skid depth 12 | r07 synthesis |
 | partition utilization | 52% | 49.1% at placement, before the clock tree and repair | r07 placement |
 | plain channels between partitions | at most 40 um | 40.0 and 40.0 um | r07 floorplan |
-| clock insertion, `full` and `partial` | at most 5.1 ns, within 0.4 ns | not measured (no clock tree yet) | |
-| clock skew | 0.6 ns in a partition, 0.8 ns across the block | not measured (no clock tree yet) | |
+| clock insertion, `full` and `partial` | at most 5.1 ns, within 0.4 ns | partition alone 5.54 to 6.56 ns (full), 6.23 to 7.33 ns (partial): missed | r09, first tree of the partition |
+| clock skew | 0.6 ns in a partition, 0.8 ns across the block | partition 1.02 ns (full), 1.10 ns (partial): missed | r09, first tree of the partition |
 | output latency, partition register to port | at most 4 cycles | 3 cycles largest (67,247 of 67,255 pairs at 2, 8 at 3 behind table changes) | latency check on the RTL of commit 7f26c7b |
 | static IR drop | 3% per rail (2% partition, 1% top) | not measured (no routed grid yet) | |
 | mux output phases, 200 switches each way | no phase under 4.3 ns | shortest high 4.347 ns, low 4.348 ns (the source clock's own half periods) | switch simulation, clock-logic netlist |
 | line and branch coverage | 90% | lines 99.6%, branches 99.0% | `signoff --only coverage` at the top, commit fa854b9 |
 
-Figures that rest on the SRAM's Liberty views come from the kit's slow, typical and fast views of `RM_IHPSG13_1P_512x64_c2_bm_bist`; no figure here comes from a routed layout.
+Figures that rest on the SRAM's Liberty views come from the kit's slow, typical and fast views of `RM_IHPSG13_1P_512x64_c2_bm_bist`; no figure here comes from a routed layout, and the clock-tree figures come from placement parasitics.
 
 ## Test command
 
