@@ -22,7 +22,8 @@ The picture shows the block after placement (run r07): four partitions, the cent
 | output latency, partition register to port | at most 4 cycles | 3 cycles largest (67,247 of 67,255 pairs at 2, 8 at 3 behind table changes) | latency check on the RTL of commit 7f26c7b |
 | static IR drop | 3% per rail (2% partition, 1% top) | not measured (no routed grid yet) | |
 | mux output phases, 200 switches each way | no phase under 4.3 ns | shortest high 4.347 ns, low 4.348 ns (the source clock's own half periods) | switch simulation, clock-logic netlist |
-| line and branch coverage | 90% | lines 99.6%, branches 99.0% | `signoff --only coverage` at the top, commit fa854b9 |
+| line and branch coverage | 90% | lines 99.6%, branches 99.3% (top); 100% and 100% (partition) | `signoff --only coverage`, RTL of 7f26c7b with the bench of c3cbb8c |
+| mutants caught | 26 of 30, and 14 of 20 in control | top 30 of 30 and 17 of 20; partition 25 of 30 (missed, listed) and 18 of 20 | `signoff --only mutants`, same run |
 
 Figures that rest on the SRAM's Liberty views come from the kit's slow, typical and fast views of `RM_IHPSG13_1P_512x64_c2_bm_bist`; no figure here comes from a routed layout, and the clock-tree figures come from placement parasitics.
 
