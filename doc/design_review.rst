@@ -81,7 +81,7 @@ The architecture was reviewed against the requirements before design work starte
      - Layer A in segment 0, B in segments 1 to 6 and C in segments 7 to 12, all at 64QAM 7/8. Regions fixed for each layer's own peak need 25,327 values, while only about 20,800 are held at once, so ``in_ready`` stalls although the banks have room. Two layers at this rate fail the same way.
      - serious
      - Open. The rings stay in fixed regions per layer. A shared pool was worked through and not built: pages of P words waste up to 2P words a lane, which breaks the single-layer extreme case (2 to 4 words of margin), and one-word pages need about 17,000 flops of links. The interface specification promises no stall only for single-layer sets and the workload set.
-     - unit bench of the layer store, +test=known (441 stall cycles a symbol, peak 20,626 values) and +test=two_layer (251 cycles, peak 23,104); both fail and are listed in signoff/pending
+     - unit bench of the layer store, +test=known (447 stall cycles a symbol, peak 20,622 values) and +test=two_layer (253 cycles, peak 23,104); both fail and are listed in signoff/pending
    * - S2
      - A new set resizes the rings at sof while the old layers still hold unread data, so carriers under the new set overwrite it.
      - serious
