@@ -203,8 +203,8 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)/*/$(RUN)
 
 # FUNCTION
-# The bench and its mutants on the RTL at both levels, through signoff. Each run has its own folder.
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+# The bench, its mutants and its coverage on the RTL at both levels, through signoff. Each run has its own folder.
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 .PHONY: bench bench-ldm_channel bench-passaic_ldm
 bench: bench-passaic_ldm bench-ldm_channel
 bench-passaic_ldm:

@@ -4,13 +4,13 @@
 #   tclsh stamp.tcl STAMP STAGE "OWN VARIABLES" "UPSTREAM FILES" "EXTRA FILES" ["LEFT OUT"]
 #
 # The flow's own make is asked for the values, so that they are read exactly as the stage will see them.
-package require sha256
 package require yaml
 
 lassign $argv stamp stage own upstream extra left_out
 
+# coreutils' sha256sum: the same digest as tcllib's, which in plain Tcl takes about a minute for a database.
 proc digest {file} {
-  return [sha2::sha256 -hex -filename $file]
+  return [lindex [exec sha256sum -- $file] 0]
 }
 
 # VARIABLES OF THE STAGE

@@ -33,7 +33,7 @@ Figures that rest on the SRAM's Liberty views come from the kit's slow, typical 
 make ci
 ```
 
-CI runs `.ci/run`, which installs what it needs and calls `make ci`. It runs the bench and its checks through `signoff` at both levels, the own checks with their known bad inputs, the partition's flow through global placement, the floorplan check, and `signoff run --early` on both levels.
+CI runs `.ci/run`, which installs what it needs and calls `make ci`. It runs the bench, its mutants and its coverage through `signoff` at both levels, the own checks with their known bad inputs, the partition's flow through global placement, the floorplan check, and `signoff run --early` on both levels.
 
 ## Tools
 
@@ -60,7 +60,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 | target | does |
 |---|---|
 | `make ci` | what every landing runs |
-| `make bench` | `signoff --only lock,design,bench,mutants` at both levels |
+| `make bench` | `signoff --only lock,design,bench,mutants,coverage` at both levels |
 | `make place` | both levels through placement; `make synth-ldm_channel`, `make place-passaic_ldm` and the like run one stage |
 | `make check-floorplan` | the floorplan and scan check on both placed levels |
 | `make signoff-early` | `signoff --early` on both placed levels |
