@@ -22,19 +22,14 @@ module switch_tb;
   logic       smp_clk = 1'b0;
   logic       sys_clk_trunk = 1'b0;
   logic       smp_clk_trunk = 1'b0;
-  logic       rst_n = 1'b0;
-  logic       sw_req = 1'b0;
-  logic       sw_target = 1'b0;
+  logic       rst_n = 1'b1;
   logic [1:0] nbr_clk_ack = 2'b00;
   logic       sys_osc_on = 1'b1;
   logic       sys_stop_high = 1'b0;
   logic       measuring = 1'b0;
 
-  wire        sw_ack;
-  wire        clk_sel;
   wire        nbr_clk_sel;
   wire        sys_clk_req;
-  wire [9:0]  mux_ack;
   wire [4:0]  core_clk;
 
   int switches_each_way;
@@ -42,6 +37,111 @@ module switch_tb;
   int errors;
 
   // DESIGN
+`ifdef BLOCK
+  // The block's final netlist, partitions included. Switches are asked for by rate-mode packets on channel 0,
+  // and each mux output is watched at its test mux cell.
+  logic [9:0] cfg_byte = '0;
+  logic       cfg_beat = 1'b0;
+  wire  [3:0] in_ready;
+
+  passaic_ldm dut (
+    .sys_clk      (sys_clk),
+    .smp_clk      (smp_clk),
+    .scan_clk     (1'b0),
+    .rst_n        (rst_n),
+    .test_mode    (1'b0),
+    .scan_en      (1'b0),
+    .scan_in      (18'd0),
+    .scan_out     (),
+    .sys_clk_req  (sys_clk_req),
+    .nbr_clk_sel  (nbr_clk_sel),
+    .nbr_clk_ack  (nbr_clk_ack),
+    .ch0_in_i     (cfg_byte),
+    .ch0_in_q     (10'd0),
+    .ch0_in_csi   (6'd0),
+    .ch0_in_seg   (4'd0),
+    .ch0_in_sof   (1'b0),
+    .ch0_in_cfg   (cfg_beat),
+    .ch0_in_valid (cfg_beat),
+    .ch0_in_ready (in_ready[0]),
+    .ch0_err      (),
+    .ch1_in_i     (10'd0),
+    .ch1_in_q     (10'd0),
+    .ch1_in_csi   (6'd0),
+    .ch1_in_seg   (4'd0),
+    .ch1_in_sof   (1'b0),
+    .ch1_in_cfg   (1'b0),
+    .ch1_in_valid (1'b0),
+    .ch1_in_ready (in_ready[1]),
+    .ch1_err      (),
+    .ch2_in_i     (10'd0),
+    .ch2_in_q     (10'd0),
+    .ch2_in_csi   (6'd0),
+    .ch2_in_seg   (4'd0),
+    .ch2_in_sof   (1'b0),
+    .ch2_in_cfg   (1'b0),
+    .ch2_in_valid (1'b0),
+    .ch2_in_ready (in_ready[2]),
+    .ch2_err      (),
+    .ch3_in_i     (10'd0),
+    .ch3_in_q     (10'd0),
+    .ch3_in_csi   (6'd0),
+    .ch3_in_seg   (4'd0),
+    .ch3_in_sof   (1'b0),
+    .ch3_in_cfg   (1'b0),
+    .ch3_in_valid (1'b0),
+    .ch3_in_ready (in_ready[3]),
+    .ch3_err      (),
+    .vd0_data     (),
+    .vd0_erase    (),
+    .vd0_stream   (),
+    .vd0_sof      (),
+    .vd0_valid    (),
+    .vd0_ready    (1'b1),
+    .vd1_data     (),
+    .vd1_erase    (),
+    .vd1_stream   (),
+    .vd1_sof      (),
+    .vd1_valid    (),
+    .vd1_ready    (1'b1),
+    .vd2_data     (),
+    .vd2_erase    (),
+    .vd2_stream   (),
+    .vd2_sof      (),
+    .vd2_valid    (),
+    .vd2_ready    (1'b1),
+    .vd3_data     (),
+    .vd3_erase    (),
+    .vd3_stream   (),
+    .vd3_sof      (),
+    .vd3_valid    (),
+    .vd3_ready    (1'b1),
+    .vd4_data     (),
+    .vd4_erase    (),
+    .vd4_stream   (),
+    .vd4_sof      (),
+    .vd4_valid    (),
+    .vd4_ready    (1'b1),
+    .vd5_data     (),
+    .vd5_erase    (),
+    .vd5_stream   (),
+    .vd5_sof      (),
+    .vd5_valid    (),
+    .vd5_ready    (1'b1)
+  );
+
+  assign core_clk[0] = dut.u_chan0.\u_clk_mux.u_test_mux.u_mux2 .X;
+  assign core_clk[1] = dut.u_chan1.\u_clk_mux.u_test_mux.u_mux2 .X;
+  assign core_clk[2] = dut.u_chan2.\u_clk_mux.u_test_mux.u_mux2 .X;
+  assign core_clk[3] = dut.u_chan3.\u_clk_mux.u_test_mux.u_mux2 .X;
+  assign core_clk[TOP_MUX] = dut.\u_clk_mux.u_test_mux.u_mux2 .X;
+`else
+  logic       sw_req = 1'b0;
+  logic       sw_target = 1'b0;
+  wire        sw_ack;
+  wire        clk_sel;
+  wire [9:0]  mux_ack;
+
   ldm_clk_seq u_clk_seq (
     .smp_clk     (smp_clk),
     .sys_clk     (sys_clk),
@@ -78,6 +178,8 @@ module switch_tb;
     .clk_ack   (mux_ack[9:8]),
     .core_clk  (core_clk[TOP_MUX])
   );
+
+`endif
 
   // CLOCKS
   // smp_clk never stops. The sys_clk oscillator may be stopped, high or low,
@@ -276,6 +378,66 @@ module switch_tb;
   end
 
   // SWITCHES
+  longint progress_ps = 0;
+
+`ifdef BLOCK
+  // A rate-mode packet (header 0x31, then 1 for full-seg or 0 for partial) is offered on core_clk. in_ready is
+  // registered, so it is read at the falling edge before the edge that takes the byte.
+  logic [3:0] ready_seen = 4'd0;
+
+  always @(negedge core_clk[TOP_MUX]) begin
+    ready_seen = in_ready;
+  end
+
+  task automatic send_byte(input logic [7:0] value);
+    @(posedge core_clk[TOP_MUX]);
+    #(1);
+    cfg_byte = {2'b00, value};
+    cfg_beat = 1'b1;
+    do begin
+      @(negedge core_clk[TOP_MUX]);
+      @(posedge core_clk[TOP_MUX]);
+    end while (!ready_seen[0]);
+    ready_seen = 4'd0;
+    #(1);
+    cfg_beat = 1'b0;
+  endtask
+
+  task automatic switch_to(input logic target, input int number);
+    longint waited;
+    send_byte(8'h31);
+    send_byte({7'd0, target});
+    waited = 0;
+    while (!(ready_seen == 4'hf && nbr_clk_sel === target && sys_clk_req === target) && waited < SWITCH_TIMEOUT_PS) begin
+      #(1000);
+      waited += 1000;
+    end
+    if (ready_seen != 4'hf) begin
+      $display("SWITCH_SIM FAIL: switch %0d to %b, in_ready %b after %0d us", number, target, ready_seen,
+               SWITCH_TIMEOUT_PS / 1_000_000);
+      errors++;
+    end
+    if (nbr_clk_sel !== target || sys_clk_req !== target) begin
+      $display("SWITCH_SIM FAIL: switch %0d to %b, nbr_clk_sel %b sys_clk_req %b", number, target, nbr_clk_sel,
+               sys_clk_req);
+      errors++;
+    end
+    if ({dut.u_chan3.clk_ack, dut.u_chan2.clk_ack, dut.u_chan1.clk_ack, dut.u_chan0.clk_ack} !== {4{target, ~target}}) begin
+      $display("SWITCH_SIM FAIL: switch %0d to %b, partition clk_ack %b %b %b %b", number, target,
+               dut.u_chan3.clk_ack, dut.u_chan2.clk_ack, dut.u_chan1.clk_ack, dut.u_chan0.clk_ack);
+      errors++;
+    end
+  endtask
+
+  // A stopped core_clk must not hang the bench.
+  always begin
+    #(SWITCH_TIMEOUT_PS / 10);
+    if ($time - progress_ps > 2 * SWITCH_TIMEOUT_PS) begin
+      $display("SWITCH_SIM FAIL: no switch finished for %0d us", 2 * SWITCH_TIMEOUT_PS / 1_000_000);
+      $finish;
+    end
+  end
+`else
   task automatic wait_ack(input logic level, input int number);
     longint waited;
     waited = 0;
@@ -301,6 +463,20 @@ module switch_tb;
     end
   endtask
 
+  task automatic switch_to(input logic target, input int number);
+    sw_target = target;
+    #($urandom_range(1, 5000));
+    sw_req = 1'b1;
+    wait_ack(1'b1, number);
+    if (errors == 0) begin
+      check_switched(target, number);
+      #($urandom_range(1, 100_000));
+      sw_req = 1'b0;
+      wait_ack(1'b0, number);
+    end
+  endtask
+`endif
+
   initial begin
     string name [MUXES];
     bit    swept;
@@ -321,6 +497,10 @@ module switch_tb;
       $finish;
     end
 
+    // The flop models clear on the falling edge of rst_n, so it falls after time zero. A register behind a
+    // closed clock gate would otherwise keep its random start value.
+    #(1000);
+    rst_n = 1'b0;
     #(5 * SMP_PERIOD_PS + $urandom_range(0, SMP_PERIOD_PS));
     rst_n = 1'b1;
     measuring = 1'b1;
@@ -330,16 +510,8 @@ module switch_tb;
       logic target;
       target = (number % 2 == 0);
       #($urandom_range(1, 40 * SMP_PERIOD_PS));
-      sw_target = target;
-      #($urandom_range(1, 5000));
-      sw_req = 1'b1;
-      wait_ack(1'b1, number);
-      if (errors == 0) begin
-        check_switched(target, number);
-        #($urandom_range(1, 100_000));
-        sw_req = 1'b0;
-        wait_ack(1'b0, number);
-      end
+      switch_to(target, number);
+      progress_ps = $time;
       if (errors == 0) begin
         completed[target]++;
       end
