@@ -29,6 +29,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   CHANNEL_RTL="$(addprefix $(PROJECT_ROOT)/,$(RTL_ldm_channel))" \
   TOP_RTL="$(addprefix $(PROJECT_ROOT)/,$(RTL_passaic_ldm))" \
   BLOCK_DIR=$(PROJECT_ROOT)/$(abstract) \
+  CHANNEL_GDS=$(PROJECT_ROOT)/$(call results,ldm_channel)/6_final.gds \
   SRAM_LIB_DIR=$(PROJECT_ROOT)/$(SRAM_LIB_DIR)
 
 # SRAM VIEWS
@@ -48,7 +49,8 @@ VARS_synth = SYNTH_SCRIPT CLOCK_GATE_CELL CLOCK_GATE_MIN_FLOPS BLOCK_LEF BLOCK_S
 VARS_floorplan = CORE_HEIGHT CORE_MARGIN UTILIZATION GROWTH SCAN_FLOP_MAP SRAM CHANNEL_GAP BAND_NORTH BAND_SOUTH \
   LDM_SCAN_EN_FREE FLOW_SDC
 VARS_place = SCAN_CHAINS SCAN_FIRST_CHAIN SCAN_FLOP_MAP LOCKUP_LATCH LOCKUP_TIE CLOCK_GATE_CELL LDM_SCAN_EN_FREE FLOW_SDC
-VARS_cts = LDM_SCAN_EN_FREE FLOW_SDC
+VARS_cts = LDM_SCAN_EN_FREE FLOW_SDC BANK_CLOCK_OFFSET BANK_CLOCK_BUFFER CTS_TRUNK_SEGMENTS CTS_TRUNK_BUFFER CTS_TAP_BUFFER \
+  CTS_BRANCH_CELLS CTS_BRANCH_TOLERANCE CTS_PARTITION_SKEW
 VARS_grt =
 VARS_route =
 VARS_final =
@@ -231,6 +233,53 @@ fourstate:
 
 fourstate-bad:
 	! scripts/fourstate/fourstate.sh --broken-reset
+
+# OWN CHECKS ON THE FINAL NETLISTS
+# The top's 6_final.v of RUN with the partition's for the four u_chanN (TOP_NETLIST and CHANNEL_NETLIST
+# override them). A bad run passes only when its script reports the expected miss, so a missing netlist
+# cannot pass it.
+.PHONY: switch-sim-final switch-sim-final-bad fourstate-netlist fourstate-netlist-bad scan-shift-block scan-shift-block-bad
+switch-sim-final:
+	RUN=$(RUN) scripts/switch_sim/run.sh --block
+
+# Gate state flops that pass their D at once must leave short phases.
+switch-sim-final-bad:
+	RUN=$(RUN) scripts/switch_sim/run.sh --block --no-fall | grep 'phases under 4.3 ns'
+
+fourstate-netlist:
+	RUN=$(RUN) scripts/fourstate/fourstate.sh --block
+
+# Reset synchronizers without their reset must leave control outputs unknown.
+fourstate-netlist-bad:
+	RUN=$(RUN) scripts/fourstate/fourstate.sh --block --broken-reset | grep 'unknown control outputs'
+
+scan-shift-block:
+	RUN=$(RUN) scripts/scan_shift/run.sh block
+
+# A register cut out of the partition's chain 1 must leave chains 1, 5, 9 and 13 one bit short.
+scan-shift-block-bad:
+	RUN=$(RUN) scripts/scan_shift/run.sh block --broken | grep '^SCAN_SHIFT FAIL: 4 of 18 chains off their depth'
+
+# FLAT TIMING AND CLOCKS
+# Flat timing of the block from both levels' final netlists and extractions, every mode at both corners. A
+# 9 ns wire from u_chan0's layer A valid output into the top must fail it.
+.PHONY: flat-timing flat-timing-bad
+flat-timing:
+	RUN=$(RUN) scripts/flat_timing/run.sh
+
+flat-timing-bad:
+	RUN=$(RUN) FLAT_MODES=full FLAT_EXTRA=scripts/flat_timing/bad_boundary_net.tcl OUT=build/flat_timing_bad \
+	  scripts/flat_timing/run.sh | grep 'FLAT_TIMING FAIL: [0-9]* negative slacks'
+
+# Insertion, skew and the banks' clock offset on the same flat design, with the table in build/clock_report.
+# A 1.6 ns leaf driver in u_chan2's tree must fail it.
+.PHONY: clock-report clock-report-bad
+clock-report:
+	RUN=$(RUN) scripts/clock_report/run.sh
+
+clock-report-bad:
+	RUN=$(RUN) FLAT_EXTRA=scripts/clock_report/bad_leaf_buffer.tcl OUT=build/clock_report_bad scripts/clock_report/run.sh \
+	  | grep 'CLOCK_REPORT FAIL: [0-9]* limits missed'
 
 # LAYOUT PICTURES
 IMAGE_STAGE ?= $(OUT_place)

@@ -1,0 +1,55 @@
+set block [ord::get_db_block]
+
+# CLOCK MUX
+# The gates, the OR and the test mux drive the whole tree, so each gets the two-times drive of its function.
+set stronger {
+  u_clk_mux.u_sys_gate.u_and sg13g2_and2_2
+  u_clk_mux.u_smp_gate.u_and sg13g2_and2_2
+  u_clk_mux.u_clk_or.u_or2   sg13g2_or2_2
+  u_clk_mux.u_test_mux.u_mux2 sg13g2_mux2_2
+}
+foreach {name master} $stronger {
+  set inst [$block findInst $name]
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
+
+# A strong buffer beside the test mux drives the wire to the root of the tree, which the builder places at the
+# centre of the sinks, about 1.2 mm away.
+set mux [$block findInst u_clk_mux.u_test_mux.u_mux2]
+set mux_net [[$mux findITerm X] getNet]
+set root_net [odb::dbNet_create $block core_clk_root]
+$root_net setSigType CLOCK
+foreach iterm [$mux_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+}
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] u_clk_mux.root_buffer]
+$root_buffer setLocation {*}[$mux getLocation]
+$root_buffer setPlacementStatus PLACED
+[$root_buffer findITerm A] connect $mux_net
+[$root_buffer findITerm X] connect $root_net
+detailed_placement
+
+# Placement leaves the mux beside the clock pins. The tree builder moves the test mux to the centre of its
+# sinks, which puts about 1.2 mm of wire behind the OR, so every mux cell is fixed until the tree is built.
+set ::mux_cells {}
+foreach inst [$block getInsts] {
+  if {[string match "u_clk_mux.*" [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend ::mux_cells $inst
+  }
+}
+
+# BANK CLOCKS
+# The banks leave the register tree. Built with it, they come last behind delay buffers that balance them
+# against the clock gates. They are hung on an earlier tap once the tree stands.
+set ::bank_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(SRAM)} { continue }
+  set pin [$inst findITerm A_CLK]
+  lappend ::bank_clock_pins $pin
+  $pin disconnect
+}
+puts "Clock tree: [llength $::mux_cells] mux cells fixed, [llength $::bank_clock_pins] bank clocks taken off"
