@@ -81,8 +81,10 @@ Scan
 ----
 
 - Registers are swapped for their scan twins at the floorplan (flow/scripts/scan_swap.tcl), before the grid,
-  keeping instance names and nets. SCE goes to scan_en. The clock gates' SCE, tied low by synthesis, goes to
-  test_mode.
+  keeping instance names and nets. SCE goes to scan_en. The clock gates' SCE, tied low by synthesis, also goes
+  to scan_en, so that every gate is open while the chains shift and keeps its functional enable in capture.
+  With test_mode there (run r10) every gated register loaded in capture, and the top's gate-level capture run
+  failed.
 - Chains are stitched right after global placement (flow/scripts/scan_stitch.tcl): four per partition on
   scan_in/scan_out[3:0], two at the top on [17:16]. The core_clk registers are split into vertical strips of equal
   count and ordered south to north in 30 um rows of alternating direction. The registers on the raw clock pins

@@ -423,7 +423,7 @@ Clock structure
 
 The sys_clk and smp_clk trunks leave the clock entry mid-north as a matched pair and run along the north band to the tops of the two pair channels. The trunk is built by script as an H-tree, so the four partitions' clock pins are equidistant, and the top's own mux gets a delay-matched branch. Each mux drives its own tree, and in shift mode scan_clk uses the same trunks and trees.
 
-The banks are clocked early by a planned offset of up to 0.8 ns, taken from the tree ahead of the register leaves. This offset is reported apart from the register skew. Functional clock gating of the datapath registers is inferred in synthesis (``sg13g2_slgcp_1``, with its scan enable pin on ``test_mode``), and the clock muxes hold the only clock gates in the RTL.
+The banks are clocked early by a planned offset of up to 0.8 ns, taken from the tree ahead of the register leaves. This offset is reported apart from the register skew. Functional clock gating of the datapath registers is inferred in synthesis (``sg13g2_slgcp_1``, with its scan enable pin on ``scan_en``, so that the gates open while the chains shift and keep their functional enables in capture), and the clock muxes hold the only clock gates in the RTL.
 
 =======================================  ==================
 insertion, slow corner (estimate)        ns

@@ -108,4 +108,4 @@ reason = "the asynchronous reset, released through ldm_rst_sync in each domain"
 hold = { scan_en = 0, "sg13g2_slgcp_1/SCE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are added at the floorplan and after global placement, and the clock gates' test enables are taken to test_mode there"
+reason = "scan flops and chains are added at the floorplan and after global placement, and the clock gates' test enables are taken to scan_en there"

@@ -5,7 +5,6 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
-set test_mode [[$block findBTerm test_mode] getNet]
 
 set scan_map {}
 foreach pair $::env(SCAN_FLOP_MAP) {
@@ -37,8 +36,9 @@ foreach inst [$block getInsts] {
 puts "Scan: $swapped registers swapped for scan twins"
 
 # CLOCK GATES
-# Synthesis tied the gates' test enable low. test_mode opens every gate in scan test, so that shift and
-# capture reach every register.
+# Synthesis tied the gates' test enable low. scan_en opens every gate while the chains shift. In capture the
+# gates keep their functional enables, so that the block in test mode behaves as its RTL. With test_mode on the
+# test enables (run r10) the top's gate-level capture run failed, since every gated register then loaded.
 set gates 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} {
@@ -47,7 +47,7 @@ foreach inst [$block getInsts] {
   set enable [$inst findITerm SCE]
   set tie [$enable getNet]
   $enable disconnect
-  $enable connect $test_mode
+  $enable connect $scan_enable
   if {$tie ne "NULL" && [llength [$tie getITerms]] == 1} {
     set driver [[lindex [$tie getITerms] 0] getInst]
     odb::dbInst_destroy $driver
@@ -55,4 +55,4 @@ foreach inst [$block getInsts] {
   }
   incr gates
 }
-puts "Scan: $gates clock gates opened by test_mode"
+puts "Scan: $gates clock gates opened by scan_en"
