@@ -319,12 +319,17 @@ check-tm2-bad:
 # Every level from a clean checkout to GDS, then the whole sign-off run of each level and the own checks on
 # the final layout. It takes hours and runs outside CI.
 .PHONY: signoff
+# A level's FAIL does not stop the rest: every check runs, and the target fails if any one did.
+OWN_FINAL_CHECKS = flat-timing clock-report switch-sim-final fourstate-netlist scan-shift-block latency check-tm2 \
+  check-floorplan-ldm_channel check-floorplan-passaic_ldm
 signoff:
 	$(MAKE) finish
 	$(MAKE) abstract-ldm_channel
-	signoff run signoff/ldm_channel.toml -D run=$(RUN)
-	signoff run signoff/passaic_ldm.toml -D run=$(RUN) -D views=$(abstract)
-	$(MAKE) switch-sim fourstate latency scan-shift check-floorplan check-tm2
+	status=0; \
+	signoff run signoff/ldm_channel.toml -D run=$(RUN) || status=1; \
+	signoff run signoff/passaic_ldm.toml -D run=$(RUN) -D views=$(abstract) || status=1; \
+	$(MAKE) -k $(OWN_FINAL_CHECKS) CHECK_STAGE=$(OUT_finish) || status=1; \
+	exit $$status
 
 # Output latency from a partition's output register to the decoder port, and a limit that must fail.
 .PHONY: latency latency-bad
