@@ -96,6 +96,48 @@ Scan
 - A lockup latch (sg13g2_dllrq_1, RESET_B tied high) is put only between rising-edge groups of different clock
   roots. None was needed in the runs so far. If one appears, it needs an [[allow]] latch entry.
 
+Clock trees
+-----------
+
+The partition's tree is built by script around the stock builder (flow/ldm_channel/cts_pre.tcl and cts_post.tcl).
+
+- The mux cells (both gates' ANDs, the OR and the test mux) are swapped to the two-times cells of their function
+  and stay fixed at the clock pins while the tree is built. A buf_16 beside the test mux drives the wire to the
+  root. The builder otherwise moved the test mux to the centre of its sinks, which left the OR driving 1.2 mm of
+  wire (0.74 + 0.84 ns in run r09).
+- The banks' A_CLK pins are taken off before the tree is built, since the builder balanced them behind delay
+  buffers against the clock gates and clocked them last. Each bank then gets its own buf_8 on the ungated tap
+  whose arrival comes nearest 0.7 ns (BANK_CLOCK_OFFSET) before the mean register arrival.
+- The builder's options are repeated in CTS_ARGS with a fanout of 8, the kit's limit.
+- Every leaf whose earliest register is more than 0.35 ns ahead of the tree's latest gets sg13g2_buf_2 cells at
+  its input (insert_buffer -load_pins, two passes).
+- After the shared setup and hold repair (flow/scripts/post_cts.tcl) every rebuffer that feeds only another
+  rebuffer is removed, and setup is repaired again by sizing alone, then hold.
+
+The top's sys_clk and smp_clk trunks are a matched pair built by flow/passaic_ldm/cts_trunk.tcl: a root buffer
+mid-north after each entry test mux, arms of equal buf_16 segments along the north band, and a tap at the top of
+each pair channel that drives both partitions' clock pins. Short branches feed the top's mux and its own sys_clk
+and smp_clk registers. The builder then runs only on the nets named in CTS_ARGS -clk_nets (the register
+branches, the mux output and the clock gates' outputs), so the trunk is not buffered again.
+flow/passaic_ldm/cts_balance.tcl pads the branch below the top's mux, then the early source's gate branch and
+the test mux input, until the top's registers land at the partitions' register level read from the partition's
+view (its latest register less half its skew limit).
+
+Routing
+-------
+
+- Global routing uses the kit's tracks on the cells' grid (flow/scripts/tracks.tcl) and adjustments of 0.65 on
+  Metal2, 0.5 on Metal3 and 0.15 above (flow/scripts/fastroute.tcl).
+- The flow's repair at global routing is skipped (SKIP_INCREMENTAL_REPAIR). Its setup repair does not mend
+  misses that come from the tree, and it is slow at this size. A hook ahead of global routing repairs slew, load and
+  fanout alone, with test_mode's case analysis lifted (its net to the clock gates is otherwise left unbuffered)
+  and a fanout limit of 8, and puts a buffer on every scan port, since the chains are stitched after the flow
+  buffered its ports.
+- The tree's non-default rule is cleared from every net ahead of global routing. With it the top's antenna
+  repair stopped with GRT-0183 on a clock net (run r10).
+- Antennas are repaired after global routing (up to five rounds) and after detailed routing.
+- The top's GDS merges the partition's GDS (BLOCK_GDS).
+
 Kit issues met
 --------------
 
@@ -118,6 +160,10 @@ make abstract-ldm_channel               the partition's LEF and Liberty per corn
 make check-floorplan                    scripts/check_floorplan on both placed levels
 make check-floorplan-bad                the same check on tests/cases/floorplan_bad_settings.txt; must fail
 make signoff-early                      signoff --early on both placed levels
+make signoff                            both levels to GDS, both whole sign-off runs and every own check on the
+                                        final layout
+make flat-timing, make clock-report     flat timing of the block and its insertion, skew and bank offsets from
+                                        the final netlists and extractions; the -bad targets must fail
 make ci-physical                        the CI part: partition to global placement on 8 threads, the top's
                                         netlist, the floorplan check and both early runs
 ======================================  =====================================================================

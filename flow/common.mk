@@ -68,10 +68,9 @@ export SETUP_SLACK_MARGIN = 0.0
 # ROUTING
 # Setup misses after the tree come from its skew and insertion (run r09), which repair on global-route parasitics
 # does not mend, and that repair is slow at this size. The flow's repair at global routing is skipped, and an
-# own hook repairs slew, capacitance and fanout alone.
+# own hook ahead of it repairs slew, capacitance and fanout alone.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_pre.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_post.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # REPORTS
