@@ -47,7 +47,7 @@ foreach pass {1 2} {
     set delay [expr {min($latest - $window - $first, $latest - $last)}]
     set count [expr {int($delay / $step + 0.5)}]
     for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $input] -buffer_name clock_balance -net_name clock_balance
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $input] -buffer_name clock_balance -net_name clock_balance_net
       incr added
     }
   }

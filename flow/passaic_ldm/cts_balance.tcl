@@ -80,7 +80,7 @@ proc ::ldm_insert_ahead {block branch master name} {
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $cell setLocation {*}[$branch getLocation]
   $cell setPlacementStatus PLACED
-  set delayed [odb::dbNet_create $block $name]
+  set delayed [odb::dbNet_create $block ${name}_net]
   $delayed setSigType CLOCK
   $input disconnect
   [$cell findITerm A] connect $net
@@ -102,7 +102,7 @@ proc ::ldm_insert_after {block driver master name} {
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $cell setLocation {*}[$driver getLocation]
   $cell setPlacementStatus PLACED
-  set delayed [odb::dbNet_create $block $name]
+  set delayed [odb::dbNet_create $block ${name}_net]
   $delayed setSigType CLOCK
   foreach iterm $loads {
     $iterm disconnect
@@ -202,7 +202,7 @@ foreach source {sys smp} {
   set partition_pins [get_pins "u_chan0/${source}_clk u_chan1/${source}_clk u_chan2/${source}_clk u_chan3/${source}_clk"]
   set insertion [expr {[ldm_view_insertion $::env(BLOCK_SLOW_LIB) ${source}_clk] - $half_skew}]
   set ::ldm_target($source) [expr {[ldm_mean_arrival $partition_pins] + $insertion}]
-  set ::ldm_own($source) [ldm_registers_below [$block findNet ${source}_clk_own]]
+  set ::ldm_own($source) [ldm_registers_below [$block findNet ${source}_clk_own_net]]
   puts [format "Branch %s: partition pins %.3f, partition insertion %.3f, target %.3f" $source \
     [ldm_mean_arrival $partition_pins] $insertion $::ldm_target($source)]
   puts [format "Branch %s: before, core_clk registers %.3f, %d own registers %.3f" $source \

@@ -29,8 +29,9 @@ proc ::ldm_trunk_cell {block master name x y} {
   return $inst
 }
 
+# A net never takes the name of a cell, which a Verilog netlist can't hold.
 proc ::ldm_trunk_net {block name driver loads} {
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$driver findITerm X] connect $net
   foreach load $loads {
