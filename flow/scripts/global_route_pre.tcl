@@ -31,17 +31,20 @@ foreach bterm [$block getBTerms] {
   set name [string map {[ _ ] ""} [$bterm getName]]
   set buffer [odb::dbInst_create $block $buffer_master port_buffer_$name]
   set inner [odb::dbNet_create $block port_net_$name]
-  if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $inner
-    }
-  } else {
-    $bterm disconnect
-    $bterm connect $inner
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $inner
+
+  # The port keeps its net, and so its name. A port moved to a new net left its name on the chain's last net,
+  # which the netlist then read as a loop through the buffer (run r11).
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
+  }
   set box [$bterm getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED

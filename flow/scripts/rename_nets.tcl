@@ -1,8 +1,8 @@
 # NET NAMES
 # A net that has the name of a cell makes a Verilog netlist that no reader accepts (Yosys: "Cannot add cell
 # ... a signal with the same name was already created"). Such nets are renamed on the finished database, and the
-# netlist and extraction are written again. The clock tree hooks now give new nets names of their own, so only
-# a database built before that needs this step.
+# netlist and extraction are written again. The clock tree hooks and the scan port buffers now leave names
+# alone, so only a database built before that needs this step.
 foreach variable {REPORTS_DIR RESULTS_DIR LOG_DIR OBJECTS_DIR} {
   set ::env($variable) [file dirname $::env(ODB)]
 }
@@ -12,11 +12,14 @@ foreach lib $::env(LIBS) {
 }
 read_db $::env(ODB)
 
+# A net with a port's name that the port is not on reads as a second driver of the port.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
+  set name [$net getName]
+  set port [$block findBTerm $name]
+  if {[$block findInst $name] ne "NULL" || ($port ne "NULL" && [$port getNet] ne $net)} {
+    $net rename "[string map {[ _ ] ""} $name]_net"
     incr renamed
   }
 }
