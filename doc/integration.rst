@@ -26,14 +26,16 @@ The constraints assume a 50% duty cycle on every clock pin. The block's clock mu
 
 **Clock latency.** The ports are timed from the mean core_clk arrival at the port registers. The insertion delay from the clock pins is at most 5.1 ns in ``full`` and ``partial``, with the two modes within 0.4 ns, and the neighbours' budgets must assume that latency.
 
-===================================  ========  ==============================================
-insertion delay, slow corner         estimate  measured so far
-===================================  ========  ==============================================
-full                                 3.3 ns    5.54 to 6.56 ns inside the partition alone (r09)
-partial                              3.3 ns    6.23 to 7.33 ns inside the partition alone (r09)
-===================================  ========  ==============================================
+===================================  ========  ==================================================
+insertion delay, slow corner         estimate  measured on the final layout (r11)
+===================================  ========  ==================================================
+full                                 3.3 ns    4.049 ns to the latest register
+partial                              3.3 ns    4.042 ns to the latest register
+===================================  ========  ==================================================
 
-The figures measured so far come from the partition's first, unscripted clock tree on placement parasitics, and already miss the limit before the top's trunk is added. The final layout's figures will replace them.
+The figures come from the flat clock report on both levels' final netlists and extractions, from the block's
+clock pins to every register clock pin. At the fast corner the latest register is at 1.94 ns. The estimate
+left out the partition's clock gates and the length of the trunk along the 7.5 mm strip.
 
 Pins
 ----

@@ -1,4 +1,4 @@
-# Layout picture of a placed or routed DEF, drawn from the kit's LEF views with its layer colours.
+# Layout picture of a placed or routed DEF, drawn from the kit's LEF views, or of a GDS, with the kit's layer colours.
 import os
 import sys
 
@@ -18,7 +18,10 @@ view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
-view.load_layout(def_file, options, True)
+if def_file.endswith(".gds"):
+    view.load_layout(def_file, True)
+else:
+    view.load_layout(def_file, options, True)
 view.load_layer_props(os.path.join(platform, "sg13g2.lyp"))
 view.max_hier()
 
