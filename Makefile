@@ -281,6 +281,57 @@ clock-report-bad:
 	RUN=$(RUN) FLAT_EXTRA=scripts/clock_report/bad_leaf_buffer.tcl OUT=build/clock_report_bad scripts/clock_report/run.sh \
 	  | grep 'CLOCK_REPORT FAIL: [0-9]* limits missed'
 
+# HOLD ECO
+# The flow repairs hold once, in full mode. This ECO repairs it in every mode on the routed top: each mode and
+# corner is timed alone with its sign-off SDC and the final extraction, and one edit session adds delay cells
+# for all of them, routes them and writes 6_1_fill of the flow variant eco, which the flow's final report and
+# GDS steps finish. The lists before and after the ECO are kept in build/eco/RUN.
+ECO_VARIANT = eco
+ECO_MODES = full partial shift
+ECO_CORNERS = slow fast
+ECO_DIR = build/eco/$(RUN)
+variant_results = $(call work,passaic_ldm)/results/ihp-sg13g2/passaic_ldm/$(1)
+
+# Each mode and corner of variant $(1) in a session of its own, into folder $(2).
+define eco_find
+	@mkdir -p $(2)
+	for corner in $(ECO_CORNERS); do for mode in $(ECO_MODES); do \
+	  ECO_MODE=$$mode ECO_CORNER=$$corner ECO_OUT=$(2) \
+	  ECO_ODB=$(call variant_results,$(1))/6_final.odb ECO_SPEF=$(call variant_results,$(1))/6_final.spef \
+	  PROJECT_ROOT=$(PROJECT_ROOT) KIT=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM=$(SRAM) SRAM_LIB_DIR=$(SRAM_LIB_DIR) \
+	  BLOCK_DIR=$(abstract) \
+	  openroad -exit -no_init -no_splash -threads 1 flow/scripts/eco_hold_find.tcl > $(2)/$${mode}_$$corner.log 2>&1 \
+	  || exit 1; \
+	done; done
+	grep -h ECO_HOLD_FIND $(2)/*.log
+endef
+
+.PHONY: eco-hold eco-hold-before eco-hold-edit eco-hold-finish eco-hold-after
+eco-hold: $(call stamps,passaic_ldm)/finish.done abstract-ldm_channel
+	$(MAKE) eco-hold-before
+	$(MAKE) eco-hold-edit
+	$(MAKE) eco-hold-finish
+	$(MAKE) eco-hold-after
+
+eco-hold-before:
+	rm -rf $(ECO_DIR)
+	$(call eco_find,base,$(ECO_DIR)/before)
+
+# A 6_1_fill.odb left from an earlier ECO is removed first, so that the final report never starts from it.
+eco-hold-edit:
+	rm -f $(call variant_results,$(ECO_VARIANT))/6_1_fill.odb
+	ECO_ODB=$(PROJECT_ROOT)/$(call variant_results,base)/6_final.odb \
+	ECO_SDC=$(PROJECT_ROOT)/$(call variant_results,base)/6_final.sdc \
+	ECO_FIND=$(PROJECT_ROOT)/$(ECO_DIR)/before ECO_PLAN=$(PROJECT_ROOT)/$(ECO_DIR)/plan.txt \
+	  $(call orfs,passaic_ldm) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_hold.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_hold run
+
+eco-hold-finish:
+	$(call orfs,passaic_ldm) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+eco-hold-after:
+	$(call eco_find,$(ECO_VARIANT),$(ECO_DIR)/after)
+
 # LAYOUT PICTURES
 IMAGE_STAGE ?= $(OUT_place)
 .PHONY: images

@@ -164,6 +164,8 @@ make signoff                            both levels to GDS, both whole sign-off 
                                         final layout
 make flat-timing, make clock-report     flat timing of the block and its insertion, skew and bank offsets from
                                         the final netlists and extractions; the -bad targets must fail
+make eco-hold                           hold in every mode and corner listed one session each, delay cells put
+                                        on the routed top within its setup slack, rerouted as flow variant eco
 make ci-physical                        the CI part: partition to global placement on 8 threads, the top's
                                         netlist, the floorplan check and both early runs
 ======================================  =====================================================================

@@ -1,14 +1,16 @@
 include = "signoff/passaic_ldm.limits.toml"
 design = "design.json"
 
+# The hold ECO writes the flow variant eco beside base (make eco-hold); -D variant=eco signs that off.
 [vars]
 run = "base"
+variant = "base"
 views = "build/flow/ldm_channel/base/abstract"
 
 [files]
 synth = "build/flow/passaic_ldm/$run/results/ihp-sg13g2/passaic_ldm/base/1_2_yosys.v"
-odb = "build/flow/passaic_ldm/$run/results/ihp-sg13g2/passaic_ldm/base/6_final.odb"
-gds = "build/flow/passaic_ldm/$run/results/ihp-sg13g2/passaic_ldm/base/6_final.gds"
+odb = "build/flow/passaic_ldm/$run/results/ihp-sg13g2/passaic_ldm/$variant/6_final.odb"
+gds = "build/flow/passaic_ldm/$run/results/ihp-sg13g2/passaic_ldm/$variant/6_final.gds"
 
 # MODES
 [[mode]]

@@ -1,0 +1,219 @@
+set find_dir $::env(ECO_FIND)
+
+# The lists come from the flow's nominal extraction, which read 0.55 ns more setup slack than sign-off's
+# maximum RC on the worst full-mode path of run r11. A delay cell goes only where that much is left over.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.6}]
+
+# DELAY CELLS
+# Delay of each cell at 6 fF and 0.1 ns input slew, 5% below the Liberty value, with the sign-off derates
+# applied: the early one on the hold credit at each corner, the late one on the setup cost at the slow corner.
+set cells {
+  sg13g2_dlygate4sd3_1 {slow 0.55 typ 0.35 fast 0.235 setup 0.69}
+  sg13g2_dlygate4sd1_1 {slow 0.21 typ 0.13 fast 0.085 setup 0.29}
+  sg13g2_buf_2         {slow 0.10 typ 0.06 fast 0.041 setup 0.14}
+}
+set corners {slow typ fast}
+
+# Keys compare element by element: hold left short, then cells, then setup cost.
+proc better {key other} {
+  foreach a $key b $other {
+    if {$a < $b - 1e-6} { return 1 }
+    if {$a > $b + 1e-6} { return 0 }
+  }
+  return 0
+}
+
+# Fewest cells that give every corner its delay within the setup budget. Where no chain fits the budget, the
+# one that leaves the least hold miss within it is taken, so the endpoint stays listed as short.
+proc choose_chain {needs budget} {
+  global cells corners
+  set best {}
+  set best_key {}
+  for {set long 0} {$long <= 12} {incr long} {
+    for {set short 0} {$short <= 3} {incr short} {
+      for {set small 0} {$small <= 2} {incr small} {
+        set chain [concat [lrepeat $long sg13g2_dlygate4sd3_1] [lrepeat $short sg13g2_dlygate4sd1_1] [lrepeat $small sg13g2_buf_2]]
+        set cost 0.0
+        foreach cell $chain { set cost [expr {$cost + [dict get $cells $cell setup]}] }
+        if {$cost > $budget} continue
+        set short_by 0.0
+        foreach corner $corners {
+          set credit 0.0
+          foreach cell $chain { set credit [expr {$credit + [dict get $cells $cell $corner]}] }
+          set short_by [expr {max($short_by, [dict get $needs $corner] - $credit)}]
+        }
+        set key [list [expr {max($short_by, 0.0)}] [llength $chain] $cost]
+        if {$best_key eq "" || [better $key $best_key]} {
+          set best $chain
+          set best_key $key
+        }
+      }
+    }
+  }
+  return [list $best [lindex $best_key 0] [lindex $best_key 2]]
+}
+
+proc chain_credit {chain} {
+  global cells corners
+  set credit {}
+  foreach corner [concat $corners setup] {
+    set sum 0.0
+    foreach cell $chain { set sum [expr {$sum + [dict get $cells $cell $corner]}] }
+    dict set credit $corner $sum
+  }
+  return $credit
+}
+
+# UNION OF THE LISTS
+# Each endpoint needs the largest delay of any mode at each corner, and has the least setup slack of any mode
+# at the slow corner.
+set needs [dict create]
+set checks [dict create]
+foreach file [glob $find_dir/hold_*_*.txt] {
+  regexp {hold_([a-z]+)_([a-z]+)\.txt$} $file -> mode corner
+  set in [open $file]
+  while {[gets $in line] >= 0} {
+    if {[string match #* $line]} continue
+    lassign $line pin slack need
+    set old [expr {[dict exists $needs $pin $corner] ? [dict get $needs $pin $corner] : 0.0}]
+    dict set needs $pin $corner [expr {max($old, $need)}]
+    dict lappend checks $pin $mode/$corner
+  }
+  close $in
+}
+set setup_slack [dict create]
+foreach file [glob $find_dir/setup_*.txt] {
+  set in [open $file]
+  while {[gets $in line] >= 0} {
+    if {[string match #* $line]} continue
+    lassign $line pin slack
+    if {![dict exists $needs $pin]} continue
+    if {![dict exists $setup_slack $pin] || $slack < [dict get $setup_slack $pin]} { dict set setup_slack $pin $slack }
+  }
+  close $in
+}
+set budget [dict create]
+dict for {pin corner_needs} $needs {
+  foreach corner $corners { if {![dict exists $corner_needs $corner]} { dict set needs $pin $corner 0.0 } }
+  if {![dict exists $setup_slack $pin]} { dict set setup_slack $pin 1e9 }
+  dict set budget $pin [expr {[dict get $setup_slack $pin] - $setup_margin}]
+}
+set asked $needs
+
+# DESIGN
+foreach lib $::env(LIB_FILES) { read_liberty $lib }
+read_db $::env(ECO_ODB)
+set block [ord::get_db_block]
+source $::env(FASTROUTE_TCL)
+
+# Fillers go first, so that the legalizer finds the sites. The incremental router is started before any edit,
+# so that it sees every net that the edits touch.
+remove_fillers
+global_route -start_incremental
+
+# PLAN
+# Endpoints on one net share a chain up to the least need among them, so a partition output that feeds every
+# entry of a skid FIFO gets one chain, not eleven. Endpoints with too little setup slack for that chain get
+# their own chain within their budget.
+set plan [open $::env(ECO_PLAN) w]
+puts $plan "# endpoint need_slow_ns need_typ_ns need_fast_ns setup_slack_slow_ns short_ns cells checks"
+set groups [dict create]
+set short_endpoints 0
+dict for {pin corner_needs} $needs {
+  if {[dict get $budget $pin] <= 0} {
+    puts $plan [format "%s %s %.3f no_setup_slack - %s" $pin [join [lmap c $corners { format %.3f [dict get $needs $pin $c] }]] \
+      [dict get $setup_slack $pin] [lsort -unique [dict get $checks $pin]]]
+    incr short_endpoints
+    continue
+  }
+  set object [expr {[string first / $pin] >= 0 ? [get_pins $pin] : [get_ports $pin]}]
+  set net [expr {[string first / $pin] >= 0 ? [get_full_name [get_nets -of_objects $object]] : $pin}]
+  dict lappend groups $net $pin
+}
+
+set inserted 0
+set touched [dict create]
+proc insert_chain {chain loads} {
+  global inserted touched
+  foreach cell [lreverse $chain] {
+    set objects [lmap load $loads { expr {[string first / $load] >= 0 ? [get_pins $load] : [get_ports $load]} }]
+    set instance [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins $objects -buffer_name eco_hold_ -net_name eco_hold_net_]]
+    incr inserted
+    dict set touched [[[$instance findITerm A] getNet] getName] 1
+    dict set touched [[[$instance findITerm X] getNet] getName] 1
+    set loads [list [$instance getName]/A]
+  }
+}
+
+dict for {net pins} $groups {
+  set shared {}
+  set members {}
+  if {[llength $pins] > 1} {
+    set group_budget 1e9
+    foreach pin $pins {
+      lassign [choose_chain [dict get $needs $pin] [dict get $budget $pin]] own short
+      if {$short == 0.0} { lappend members $pin; set group_budget [expr {min($group_budget, [dict get $budget $pin])}] }
+    }
+    if {[llength $members] > 1} {
+      set group_needs [dict create]
+      foreach corner $corners {
+        dict set group_needs $corner [tcl::mathfunc::min {*}[lmap pin $members { dict get $needs $pin $corner }]]
+      }
+      lassign [choose_chain $group_needs $group_budget] shared
+      set credit [chain_credit $shared]
+      insert_chain $shared $members
+      foreach pin $members {
+        foreach corner $corners { dict set needs $pin $corner [expr {[dict get $needs $pin $corner] - [dict get $credit $corner]}] }
+        dict set budget $pin [expr {[dict get $budget $pin] - [dict get $credit setup]}]
+      }
+    } else {
+      set members {}
+    }
+  }
+  foreach pin $pins {
+    lassign [choose_chain [dict get $needs $pin] [dict get $budget $pin]] own short
+    if {[llength $own]} { insert_chain $own [list $pin] }
+    if {$short > 0} { incr short_endpoints }
+    set cells_used [concat [expr {$pin in $members ? $shared : {}}] $own]
+    puts $plan [format "%s %s %.3f %.3f %s %s" $pin [join [lmap c $corners { format %.3f [dict get $asked $pin $c] }]] \
+      [dict get $setup_slack $pin] $short [join [lmap c $cells_used { string map {sg13g2_ {}} $c }] ,] [lsort -unique [dict get $checks $pin]]]
+  }
+}
+close $plan
+puts "ECO_HOLD inserted $inserted cells for [dict size $needs] endpoints, $short_endpoints left short"
+
+# LEGALIZE
+# Every other cell is locked, so only the new cells move.
+set locked {}
+foreach instance [$block getInsts] {
+  if {[$instance getPlacementStatus] eq "PLACED" && ![string match eco_hold_* [$instance getName]]} {
+    $instance setPlacementStatus LOCKED
+    lappend locked $instance
+  }
+}
+detailed_placement
+foreach instance $locked { $instance setPlacementStatus PLACED }
+check_placement -verbose
+
+# ROUTE
+# The wires of every net whose pins changed are removed, and the incremental router gives them new guides.
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+
+# FILL AND WRITE
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc

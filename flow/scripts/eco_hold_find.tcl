@@ -1,0 +1,73 @@
+set mode $::env(ECO_MODE)
+set corner $::env(ECO_CORNER)
+
+# Sign-off extracts each corner with its own RC (capacitance 1.12 and 0.88 times nominal), and read hold up to
+# 40 ps apart from this nominal extraction on runs base and r11. Every endpoint under 80 ps is repaired.
+set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.08}]
+
+# LIBRARIES
+# One corner a session, as sign-off times it. With several corners loaded, a generated clock's latency mixes
+# them and the partition views' clock-to-output comes from the slow one.
+set views {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C slow}
+  typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C typ}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C fast}
+}
+lassign [dict get $views $corner] cells sram block
+read_liberty $::env(KIT)/lib/$cells.lib
+read_liberty $::env(SRAM_LIB_DIR)/$::env(SRAM)_$sram.lib
+read_liberty $::env(BLOCK_DIR)/ldm_channel_$block.lib
+read_db $::env(ECO_ODB)
+
+# CONSTRAINTS
+# The sign-off SDC of the mode, read from the project's root because it sources its helpers from there. The
+# extraction is read after it, and the clocks are propagated, as in sign-off.
+set ::clock_tree_built 1
+cd $::env(PROJECT_ROOT)
+read_sdc constraints/passaic_ldm_$mode.sdc
+foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+read_spef $::env(ECO_SPEF)
+
+# HOLD VIOLATORS
+# Every endpoint below the margin, with the delay it needs at this corner. An endpoint that is checked against
+# several clocks keeps its worst slack.
+set worst [dict create]
+foreach end [find_timing_paths -path_delay min -group_path_count 10000000 -endpoint_path_count 1 -slack_max $margin] {
+  set pin [get_full_name [get_property $end endpoint]]
+  set slack [get_property $end slack]
+  if {![dict exists $worst $pin] || $slack < [lindex [dict get $worst $pin] 0]} {
+    dict set worst $pin [list $slack [$end check_role] [get_full_name [get_property $end startpoint]]]
+  }
+}
+
+# SETUP AT EVERY ENDPOINT
+# Only at the slow corner, where setup binds. The ECO takes the least of the modes for each endpoint.
+set setup [dict create]
+if {$corner eq "slow"} {
+  foreach end [find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1] {
+    set pin [get_full_name [get_property $end endpoint]]
+    set slack [get_property $end slack]
+    if {![dict exists $setup $pin] || $slack < [dict get $setup $pin]} { dict set setup $pin $slack }
+  }
+  set out [open $::env(ECO_OUT)/setup_$mode.txt w]
+  puts $out "# endpoint setup_slack_ns (mode $mode, slow corner)"
+  dict for {pin slack} $setup { puts $out [format "%s %.4f" $pin $slack] }
+  close $out
+}
+
+# LIST
+set out [open $::env(ECO_OUT)/hold_${mode}_$corner.txt w]
+puts $out "# endpoint hold_slack_ns needed_ns setup_slack_slow_ns check startpoint (mode $mode, corner $corner, margin $margin)"
+foreach row [lsort -real -index 1 [lmap {pin value} $worst { list $pin {*}$value }]] {
+  lassign $row pin slack role start
+  set available [expr {[dict exists $setup $pin] ? [format %.4f [dict get $setup $pin]] : "-"}]
+  puts $out [format "%s %.4f %.4f %s %s %s" $pin $slack [expr {$margin - $slack}] $available [string map {" " _} $role] $start]
+}
+close $out
+
+set violators [llength [lmap {pin value} $worst { if {[lindex $value 0] >= 0} continue; set pin }]]
+puts [format "ECO_HOLD_FIND %s %s setup %s hold %s violators %d listed %d" $mode $corner \
+  [sta::format_time [sta::worst_slack_cmd max] 4] [sta::format_time [sta::worst_slack_cmd min] 4] $violators [dict size $worst]]
