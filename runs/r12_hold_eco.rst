@@ -33,6 +33,9 @@ On the first routed top (run r10), whose stock tree left about 1,860 hold misses
 cells in 21 minutes and left about 330 a mode: 501 endpoints (clock-gate enables, the skid FIFOs' head registers
 and the partitions' carrier inputs) have less setup slack than the delay they need.
 
-Not run on the ECO result: signoff's whole run (routing, antenna, DRC, LVS, equivalence). The pending list and
-the targets table stay on run r11 without the ECO. The ECO has no sign-off configuration of its own yet, and
-the partition has no ECO run.
+A whole run on the ECO result (``--out build/signoff/passaic_ldm_eco``, not recorded) passed placement, antenna,
+grid, routing, crossings, gate-level simulation, power and IR drop, and repeated r11's setup, electrical and
+clock misses. It failed structure, equivalence and rtl on 16 loops through the scan_out port buffers: the copy
+was taken before the r11 top's net names were mended (runs/r11_scripted_trees.rst), and the ECO kept the old
+names. The pending list and the targets table stay on run r11 without the ECO. The ECO has no sign-off
+configuration of its own yet, and the partition has no ECO run.

@@ -1,9 +1,10 @@
 Passaic-LDM runs
 ================
 
-Setup and hold are at the slow corner in ``full`` unless a row says otherwise, on placement parasitics with
-ideal clocks. Area is the standard-cell area with registers as scan flops, banks and partitions left out.
-Overflow and DRC counts need global and detailed routing, which no run has reached yet.
+Setup and hold are at the slow corner in ``full`` unless a row says otherwise. Up to r09 they come from placement
+parasitics (ideal clocks before r09); r10 and r11 come from signoff's whole runs on extracted parasitics, where
+hold is the worst over the three corners. Area is the standard-cell area, banks and partitions left out.
+Overflow is global routing's, DRC the sign-off deck's count (the router's own count was 0 in r10 and r11).
 
 =====  ============  ===========  ==================  =========  =========  =========  ========  ===  ============  ================================
 run    commit        level        stage reached       WNS (ns)   TNS (ns)   hold (ns)  overflow  DRC  area (um2)    record
@@ -21,7 +22,15 @@ r07    7f26c7b       ldm_channel  placement           -0.12      -0.84      -0.7
 r07    7f26c7b       passaic_ldm  placement           +0.19      0          n/a        n/a       n/a  198,020       r07_registered_store
 r08    6deb8c0       ldm_channel  clock tree (stop)   -0.511     -63.8      n/a        n/a       n/a  n/a           r08_first_clock_tree
 r09    71f4f18+      ldm_channel  clock tree          -1.47      -34.9      +0.14      n/a       n/a  n/a           r09_capped_tree_repair
+r10    1f68792+      ldm_channel  GDS                 n/a        n/a        n/a        0         n/a  n/a           r10_first_routed_pass
+r10    1f68792+      passaic_ldm  GDS, signoff        -2.544     -242       -3.025     0         n/a  267,392       r10_first_routed_pass
+r11    56571dc+      ldm_channel  GDS, signoff        -1.524     -209.7     -0.075     0         0    654,322       r11_scripted_trees
+r11    9c15910+      passaic_ldm  GDS, signoff        -1.026     -112.7     -0.151     0         *    264,113*      r11_scripted_trees
+r12    d3467a0       passaic_ldm  hold ECO, timing    -1.026     -112.7     +0.078     n/a       n/a  n/a           r12_hold_eco
 =====  ============  ===========  ==================  =========  =========  =========  ========  ===  ============  ================================
 
-A commit with ``+`` ran with RTL files of the work tree that were not committed yet. The r06, r07 and r09 figures come
-from OpenSTA on the database with the sign-off SDC (r09 with propagated clocks); the others are the flow's own.
+A commit with ``+`` ran with files of the work tree that were not committed yet (RTL up to r07, flow hooks in r10
+and r11, whose records name them). The r10 partition's whole run ended without a verdict; its layout was not
+signed off in that run. ``*``: the r11 top's DRC had not finished when this table was written, so its run has no
+report; the area is counted from its database (standard cells other than fill). The r06, r07 and r09 figures come
+from OpenSTA on the database with the sign-off SDC (r09 with propagated clocks), r10 to r12 from signoff; the others are the flow's own.

@@ -2,30 +2,42 @@
 
 Passaic-LDM is the ISDB-T layer separator and soft demapper of a quad-channel full-seg demodulator, in IHP SG13G2 at 115 MHz. It takes one equalized carrier per cycle from each of four tuners, sorts each carrier into its layer (A, B or C), computes CSI-weighted 4-bit soft bits for QPSK, 16QAM and 64QAM, undoes the bit interleaving in three 512x64 SRAM banks per channel, and depunctures each layer into soft pairs for a pool of six Viterbi decoders. The block is four hardened channel partitions (`ldm_channel`) and a top level (`passaic_ldm`) with the skid FIFOs, the decoder allocator, the configuration decoder and the clock switch between `sys_clk` (full-seg) and `smp_clk` (partial reception). It is timed in three modes: `full`, `partial` and `shift`.
 
-![Placed block](doc/img/passaic_ldm.png)
+![Routed block](doc/img/passaic_ldm_gds.png)
 
-The picture shows the block after placement (run r07): four partitions, the centre column with the top's logic, and the bands. The design is **not signed off**: both levels have been placed and the partition has a first clock tree (run r09, which misses the insertion and skew targets); nothing is routed yet, and the open items are listed in `signoff/pending`.
+The picture shows the block's final GDS (run r11): four partitions with their three banks each, mirrored in pairs about the 40 um pair channels, and the centre column with the top's logic. Both levels are routed to GDS and have had whole sign-off runs in all three modes, at the slow, typical and fast corners with extracted parasitics (run r11); the top's DRC in that run had not finished when this was written. The design is **not signed off**: the open items, timing first, are listed in `signoff/pending`. A scripted hold ECO (`make eco-hold`, run r12) met hold in every mode and corner on a copy of the routed top with 23 delay cells; the figures below are those of r11 without it.
 
 ## Targets
 
+Figures from run r11 (partition flow of commit 56571dc, top of commit 9c15910, both renamed as runs/r11_scripted_trees.rst says) unless a row names another run.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| symbol input, full-seg mode 3 | at most 4,992 cycles | 4,992 cycles | bench `+case=workload`, commit 7f26c7b |
-| setup slack, `full`, slow corner, partition | 0 at sign-off (trial netlist: -0.43 ns at placement) | -0.12 ns (TNS -0.84 ns) at placement | r07 placement |
-| setup slack, `full`, slow corner, top | 0 at sign-off (trial netlist: -0.43 ns at placement) | +0.19 ns at placement | r07 placement |
-| partition cells | planned 16,000, locked ceiling 32,000 | 26,665 (ABC buffers removed) | r07 synthesis |
+| symbol input, full-seg mode 3 | at most 4,992 cycles | 4,992 cycles | bench `+case=workload`, RTL of 7f26c7b |
+| setup slack, slow corner, partition | 0 | full -1.52 ns (546 endpoints), partial met, shift -9.08 ns | signoff, r11 |
+| hold slack, partition | 0 | -0.075 ns at the fast corner (23 scan paths) | signoff, r11 |
+| setup slack, slow corner, top | 0 | full -1.03 ns (278 endpoints), shift -3.40 ns | signoff, r11 |
+| flat timing, whole block | 0 | full: setup -0.84 ns (inside the partition), hold -0.079 ns at fast; every partition-to-top path met in full and partial | `make flat-timing`, r11 |
+| partition cells | planned 16,000, locked ceiling 32,000 | 28,482 synthesized (26,604 logic cells), 34,723 placed after the tree and repair | signoff, r11 |
 | top cells (own logic) | planned 13,000, locked ceiling 26,000 | 8,654 at skid depth 12 | r07 synthesis |
-| partition utilization | 52% | 49.1% at placement, before the clock tree and repair | r07 placement |
-| plain channels between partitions | at most 40 um | 40.0 and 40.0 um | r07 floorplan |
-| clock insertion, `full` and `partial` | at most 5.1 ns, within 0.4 ns | partition alone 5.54 to 6.56 ns (full), 6.23 to 7.33 ns (partial): missed | r09, first tree of the partition |
-| clock skew | 0.6 ns in a partition, 0.8 ns across the block | partition 1.02 ns (full), 1.10 ns (partial): missed | r09, first tree of the partition |
-| output latency, partition register to port | at most 4 cycles | 3 cycles largest (67,247 of 67,255 pairs at 2, 8 at 3 behind table changes) | latency check on the RTL of commit 7f26c7b |
-| static IR drop | 3% per rail (2% partition, 1% top) | not measured (no routed grid yet) | |
-| mux output phases, 200 switches each way | no phase under 4.3 ns | shortest high 4.347 ns, low 4.348 ns (the source clock's own half periods) | switch simulation, clock-logic netlist |
-| line and branch coverage | 90% | lines 99.6%, branches 99.3% (top); 100% and 100% (partition) | `signoff --only coverage`, RTL of 7f26c7b with the bench of c3cbb8c |
-| mutants caught | 26 of 30, and 14 of 20 in control | top 30 of 30 and 17 of 20; partition 25 of 30 (missed, listed) and 18 of 20 | `signoff --only mutants`, same run |
+| partition utilization | 52% | 53.8% of the core after the tree and repair (49.1% at placement) | signoff and `scripts/check_floorplan`, r11 |
+| plain channels between partitions | at most 40 um | 40.0 and 40.0 um | `scripts/check_floorplan`, r11 |
+| partition die and core | | die 1,773.12 x 1,179.36 um, core 1,763.52 x 1,164.24 um | signoff, r11 |
+| block die and core | 5:1 strip | die 7,530.72 x 1,326.78 um, core 7,521.12 x 1,311.66 um (5.7:1) | signoff, r10 and r11 |
+| clock insertion, `full` and `partial` | at most 5.1 ns, within 0.4 ns | 4.049 and 4.042 ns, 0.007 ns apart (slow) | `make clock-report`, r11 |
+| clock skew | 0.6 ns in a partition, 0.8 ns across the block | 0.512 ns and 0.520 ns (slow) | `make clock-report`, r11 |
+| bank clock offset | early by up to 0.8 ns | 0.69 to 0.89 ns against the mean register: bank 0 misses by 0.09 ns | `make clock-report`, r11 |
+| output latency, partition register to port | at most 4 cycles | 3 cycles largest (67,247 of 67,255 pairs at 2, 8 at 3 behind table changes) | latency check on the RTL of 7f26c7b |
+| static IR drop | 3% per rail (2% partition) | partition 0.07% (0.81 mV, supplies ideal at its TopMetal1 pins) | signoff, r11 |
+| partition power, workload | | 14.0 mW (clock 8.6 mW) | signoff, r11 |
+| mux output phases, 200 switches each way | no phase under 4.3 ns | shortest high 4.347 ns, low 4.348 ns at all five muxes | `make switch-sim-final`, block netlist of r11 |
+| line and branch coverage | 90% | top 99.6% and 99.3%; partition 100% and 100% | signoff, r11 |
+| mutants caught | 85%, and 70% in control | top 30 of 30 and 17 of 20; partition 25 of 30 (missed, listed) and 18 of 20 | signoff, r11 |
 
-Figures that rest on the SRAM's Liberty views come from the kit's slow, typical and fast views of `RM_IHPSG13_1P_512x64_c2_bm_bist`; no figure here comes from a routed layout, and the clock-tree figures come from placement parasitics.
+Figures that rest on the SRAM's Liberty views come from the kit's slow, typical and fast views of `RM_IHPSG13_1P_512x64_c2_bm_bist`.
+
+## RTL freeze
+
+The RTL is frozen at commit 7f26c7b; `rtl/` has not changed since. A later RTL change needs a reason from a report, a review or a failing test, and its commit names it. The open functional item is the layer store's stall on two- and three-layer sets at 64QAM 7/8 (`store-two-layer-78`, `store-three-layer-78` in `signoff/pending`).
 
 ## Test command
 
@@ -61,6 +73,8 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 |---|---|
 | `make ci` | what every landing runs |
 | `make bench` | `signoff --only lock,design,bench,mutants,coverage` at both levels |
+| `make signoff` | both levels to GDS, both whole sign-off runs, and every own check on the final layout |
+| `make eco-hold` | the hold ECO on the routed top, as flow variant `eco` (`signoff run ... -D variant=eco` signs it off) |
 | `make place` | both levels through placement; `make synth-ldm_channel`, `make place-passaic_ldm` and the like run one stage |
 | `make check-floorplan` | the floorplan and scan check on both placed levels |
 | `make signoff-early` | `signoff --early` on both placed levels |
@@ -69,14 +83,17 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 
 ## Own checks
 
-These stand beside `signoff` for what it does not measure. Each fails when it cannot run.
+These stand beside `signoff` for what it does not measure. Each fails when it cannot run, and each has a `-bad` target that must fail on a known bad input. `make signoff` runs them all on the final layout.
 
-| check | status |
-|---|---|
-| switch simulation (`scripts/switch_sim`) | runs on a zero-delay netlist of the clock logic synthesized from the RTL; not yet on the block's final netlist |
-| four-state simulation (`scripts/fourstate`) | runs on the RTL; not yet on a netlist |
-| floorplan and scan check (`scripts/check_floorplan`) | runs on the placed databases |
-| output latency (`scripts/latency`) | runs on the RTL, where the cycle count is decided |
-| TopMetal2 spacing (`scripts/check_tm2.tcl`) | runs on the placed top; fails on `tests/cases/tm2_bad.def` |
-| scan shift (`scripts/scan_shift`) | runs on the placed databases: every chain's depth equals its rising-edge registers; fails on a chain cut short |
-| insertion and skew, flat timing | not written yet: they need a clock tree and a routed layout |
+| check | runs on | result, run r11 |
+|---|---|---|
+| flat timing (`scripts/flat_timing`, `make flat-timing`) | both levels' final netlists and extractions, every mode at both corners | fails: full setup -0.84 ns, shift -8.74 ns, hold down to -0.30 ns |
+| insertion, skew and bank offset (`scripts/clock_report`, `make clock-report`) | the same flat design, per mode and corner | fails on the bank offset only (0.89 ns against 0.8) |
+| switch simulation (`scripts/switch_sim`, `make switch-sim-final`) | the block's final netlist, zero delay, all five mux outputs; `make switch-sim` runs the clock logic alone | passes |
+| four-state simulation (`scripts/fourstate`, `make fourstate-netlist`) | the block's final netlist in Icarus; `make fourstate` runs the RTL | passes |
+| scan shift (`scripts/scan_shift`, `make scan-shift-block`) | all 18 chains of the block's final netlist | passes |
+| floorplan and scan check (`scripts/check_floorplan`) | each level's placed or final database: utilization, channel widths, macros, pins, grid, chains | fails on utilization (53.8% and 54.6% against 52%) |
+| output latency (`scripts/latency`) | the RTL, where the cycle count is decided | passes |
+| TopMetal2 spacing (`scripts/check_tm2.tcl`) | the top's final layout | passes (56 straps, widest 4.00 um) |
+
+The SDCs set no limit on clock-path slew, so no slew script is needed.
