@@ -146,6 +146,16 @@ Kit issues met
   build/flow/kit. signoff reads the kit's file, so the pins are listed under [[timing.macro_pin]]; every SDC sets
   a design-level set_max_capacitance of 0.3 pF, the limit of the kit's unit-drive cells.
 - OpenSTA has no set_disable_clock_gating_check; set_disable_inferred_clock_gating serves.
+- Global routing's antenna repair stopped with GRT-0183 on a clock net with the tree's non-default rule; the
+  rule is cleared ahead of global routing.
+- After the antenna repair, repair_design refuses global-route parasitics (EST-0104), and detailed_placement
+  inside an incremental global route crashed (signal 11); the electrical repair runs ahead of global routing.
+- A net named like a cell (insert_buffer with equal -buffer_name and -net_name) or like a port it is not on
+  makes a netlist that Yosys refuses or reads as a loop. New nets get names of their own; flow/scripts/
+  rename_nets.tcl mends a finished database built before that.
+- The flow's hold repair after the tree sees full mode only, with both corners in one session, where a
+  generated clock gets the slow corner's latency at the fast corner too. make eco-hold repairs hold per mode
+  and corner on the routed top.
 
 Commands
 --------

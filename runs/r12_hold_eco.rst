@@ -33,7 +33,8 @@ On the first routed top (run r10), whose stock tree left about 1,860 hold misses
 cells in 21 minutes and left about 330 a mode: 501 endpoints (clock-gate enables, the skid FIFOs' head registers
 and the partitions' carrier inputs) have less setup slack than the delay they need.
 
-A whole run on the ECO result (``--out build/signoff/passaic_ldm_eco``, not recorded) passed placement, antenna,
+A whole run on the ECO result (``--out build/signoff/passaic_ldm_eco``, not recorded) was stopped during its DRC,
+to leave the cores to the r11 top's DRC. Before that it passed placement, antenna,
 grid, routing, crossings, gate-level simulation, power and IR drop, and repeated r11's setup, electrical and
 clock misses. It failed structure, equivalence and rtl on 16 loops through the scan_out port buffers: the copy
 was taken before the r11 top's net names were mended (runs/r11_scripted_trees.rst), and the ECO kept the old
