@@ -37,6 +37,6 @@ A whole run on the ECO result (``--out build/signoff/passaic_ldm_eco``, not reco
 to leave the cores to the r11 top's DRC. Before that it passed placement, antenna,
 grid, routing, crossings, gate-level simulation, power and IR drop, and repeated r11's setup, electrical and
 clock misses. It failed structure, equivalence and rtl on 16 loops through the scan_out port buffers: the copy
-was taken before the r11 top's net names were mended (runs/r11_scripted_trees.rst), and the ECO kept the old
+was taken before the r11 top's net names were mended (run record "Scripted clock trees, both levels to GDS"), and the ECO kept the old
 names. The pending list and the targets table stay on run r11 without the ECO. The ECO has no sign-off
 configuration of its own yet, and the partition has no ECO run.

@@ -8,7 +8,7 @@ The picture shows the block's final GDS (run r11): four partitions with their th
 
 ## Targets
 
-Figures from run r11 (partition flow of commit 56571dc, top of commit 9c15910, both renamed as runs/r11_scripted_trees.rst says) unless a row names another run.
+Figures from run r11 (partition flow of commit 56571dc, top of commit 9c15910, with the net names mended as the run record "Scripted clock trees, both levels to GDS" describes) unless a row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
