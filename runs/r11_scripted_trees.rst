@@ -94,5 +94,6 @@ crossings, antenna, placement, grid, routing, power and IR drop. It leaves open:
   (limit 1.2 ns);
 - lvs and levels: the partition is not signed off, so the top's LVS cannot take it as clean.
 
-Its DRC (signoff's deck on the merged GDS) had not finished after more than 50 minutes when this record was
-written, so the run has no report.json and no verdict yet.
+Its DRC (signoff's deck on the merged GDS) had not finished when this record was written. The kit's main deck
+completed in 39 minutes; the latch-up rule LU.a on the flattened block was still running after 85 minutes. The
+run therefore has no report.json and no verdict yet.
