@@ -94,6 +94,9 @@ crossings, antenna, placement, grid, routing, power and IR drop. It leaves open:
   (limit 1.2 ns);
 - lvs and levels: the partition is not signed off, so the top's LVS cannot take it as clean.
 
-Its DRC (signoff's deck on the merged GDS) had not finished when this record was written. The kit's main deck
-completed in 39 minutes; the latch-up rule LU.a on the flattened block was still running after 85 minutes. The
-run therefore has no report.json and no verdict yet.
+Its DRC (signoff's decks on the merged GDS) could not finish. The kit's main deck completed in 39 minutes, but one
+extra deck ended with ``klayout exited with -9: no output`` while a second whole run (of the ECO's copy, run r12)
+shared the machine, and the latch-up deck LU.a ran for about 95 minutes. The run took 5,752 s in all and ended
+``SIGNOFF FAIL`` (rows of the old pending list), with drc, lvs, slack, clocks, electrical and levels open. Its
+figures: 8,651 logic cells, 12,531 placed, 264,113 um2 of cells, 66.9 mW at the workload with the four
+partitions, IR drop 0.045%, no router violation. The top's DRC needs a run of its own.

@@ -25,12 +25,11 @@ r09    71f4f18+      ldm_channel  clock tree          -1.47      -34.9      +0.1
 r10    1f68792+      ldm_channel  GDS                 n/a        n/a        n/a        0         n/a  n/a           r10_first_routed_pass
 r10    1f68792+      passaic_ldm  GDS, signoff        -2.544     -242       -3.025     0         n/a  267,392       r10_first_routed_pass
 r11    56571dc+      ldm_channel  GDS, signoff        -1.524     -209.7     -0.075     0         0    654,322       r11_scripted_trees
-r11    9c15910+      passaic_ldm  GDS, signoff        -1.026     -112.7     -0.151     0         *    264,113*      r11_scripted_trees
+r11    9c15910+      passaic_ldm  GDS, signoff        -1.026     -112.7     -0.281     0         err  264,113       r11_scripted_trees
 r12    d3467a0       passaic_ldm  hold ECO, timing    -1.026     -112.7     +0.078     n/a       n/a  n/a           r12_hold_eco
 =====  ============  ===========  ==================  =========  =========  =========  ========  ===  ============  ================================
 
 A commit with ``+`` ran with files of the work tree that were not committed yet (RTL up to r07, flow hooks in r10
 and r11, whose records name them). The r10 partition's whole run ended without a verdict; its layout was not
-signed off in that run. ``*``: the r11 top's DRC had not finished when this table was written, so its run has no
-report; the area is counted from its database (standard cells other than fill). The r06, r07 and r09 figures come
+signed off in that run. ``err``: the r11 top's DRC could not finish (see its record). The r06, r07 and r09 figures come
 from OpenSTA on the database with the sign-off SDC (r09 with propagated clocks), r10 to r12 from signoff; the others are the flow's own.

@@ -14,15 +14,16 @@ ldm_channel,synth_cells,28482
 ldm_channel,timed_endpoints,52272
 ldm_channel,wire_length_um,2.04531e+06
 passaic_ldm,bench_symbol_cycles,4992
-passaic_ldm,cell_area_um2,267392
+passaic_ldm,cell_area_um2,264113
 passaic_ldm,core_area_um2,9.86515e+06
 passaic_ldm,die_area_um2,9.99161e+06
 passaic_ldm,excepted_endpoints,106
 passaic_ldm,exceptions,29
-passaic_ldm,hold_slack_ns,-3.02523
+passaic_ldm,hold_slack_ns,-0.280625
 passaic_ldm,max_delays_ns,39.456
 passaic_ldm,period_ns,8.695
-passaic_ldm,setup_slack_ns,-8.06785
+passaic_ldm,power_mw,66.8971
+passaic_ldm,setup_slack_ns,-3.40273
 passaic_ldm,synth_cells,9380
-passaic_ldm,timed_endpoints,23227
-passaic_ldm,wire_length_um,1.52185e+06
+passaic_ldm,timed_endpoints,23417
+passaic_ldm,wire_length_um,1.62917e+06

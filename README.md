@@ -4,7 +4,7 @@ Passaic-LDM is the ISDB-T layer separator and soft demapper of a quad-channel fu
 
 ![Routed block](doc/img/passaic_ldm_gds.png)
 
-The picture shows the block's final GDS (run r11): four partitions with their three banks each, mirrored in pairs about the 40 um pair channels, and the centre column with the top's logic. Both levels are routed to GDS and have had whole sign-off runs in all three modes, at the slow, typical and fast corners with extracted parasitics (run r11); the top's DRC in that run had not finished when this was written. The design is **not signed off**: the open items, timing first, are listed in `signoff/pending`. A scripted hold ECO (`make eco-hold`, run r12) met hold in every mode and corner on a copy of the routed top with 23 delay cells; the figures below are those of r11 without it.
+The picture shows the block's final GDS (run r11): four partitions with their three banks each, mirrored in pairs about the 40 um pair channels, and the centre column with the top's logic. Both levels are routed to GDS and have had whole sign-off runs in all three modes, at the slow, typical and fast corners with extracted parasitics (run r11); the top's DRC in that run could not finish and needs a run of its own. The design is **not signed off**: the open items, timing first, are listed in `signoff/pending`. A scripted hold ECO (`make eco-hold`, run r12) met hold in every mode and corner on a copy of the routed top with 23 delay cells; the figures below are those of r11 without it.
 
 ## Targets
 
@@ -16,6 +16,7 @@ Figures from run r11 (partition flow of commit 56571dc, top of commit 9c15910, w
 | setup slack, slow corner, partition | 0 | full -1.52 ns (546 endpoints), partial met, shift -9.08 ns | signoff, r11 |
 | hold slack, partition | 0 | -0.075 ns at the fast corner (23 scan paths) | signoff, r11 |
 | setup slack, slow corner, top | 0 | full -1.03 ns (278 endpoints), shift -3.40 ns | signoff, r11 |
+| hold slack, top | 0 | -0.28 ns in shift, -0.15 ns in partial; met in all modes after the hold ECO (r12, timing only) | signoff, r11 and r12 |
 | flat timing, whole block | 0 | full: setup -0.84 ns (inside the partition), hold -0.079 ns at fast; every partition-to-top path met in full and partial | `make flat-timing`, r11 |
 | partition cells | planned 16,000, locked ceiling 32,000 | 28,482 synthesized (26,604 logic cells), 34,723 placed after the tree and repair | signoff, r11 |
 | top cells (own logic) | planned 13,000, locked ceiling 26,000 | 8,654 at skid depth 12 | r07 synthesis |
@@ -27,8 +28,8 @@ Figures from run r11 (partition flow of commit 56571dc, top of commit 9c15910, w
 | clock skew | 0.6 ns in a partition, 0.8 ns across the block | 0.512 ns and 0.520 ns (slow) | `make clock-report`, r11 |
 | bank clock offset | early by up to 0.8 ns | 0.69 to 0.89 ns against the mean register: bank 0 misses by 0.09 ns | `make clock-report`, r11 |
 | output latency, partition register to port | at most 4 cycles | 3 cycles largest (67,247 of 67,255 pairs at 2, 8 at 3 behind table changes) | latency check on the RTL of 7f26c7b |
-| static IR drop | 3% per rail (2% partition) | partition 0.07% (0.81 mV, supplies ideal at its TopMetal1 pins) | signoff, r11 |
-| partition power, workload | | 14.0 mW (clock 8.6 mW) | signoff, r11 |
+| static IR drop | 3% per rail (2% partition) | partition 0.07% (0.81 mV, supplies ideal at its TopMetal1 pins); top 0.045% | signoff, r11 |
+| power, workload | | partition 14.0 mW (clock 8.6 mW); block 66.9 mW | signoff, r11 |
 | mux output phases, 200 switches each way | no phase under 4.3 ns | shortest high 4.347 ns, low 4.348 ns at all five muxes | `make switch-sim-final`, block netlist of r11 |
 | line and branch coverage | 90% | top 99.6% and 99.3%; partition 100% and 100% | signoff, r11 |
 | mutants caught | 85%, and 70% in control | top 30 of 30 and 17 of 20; partition 25 of 30 (missed, listed) and 18 of 20 | signoff, r11 |
