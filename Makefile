@@ -18,9 +18,17 @@ RTL_passaic_ldm ?= $(or $(call design_files,design.json),$(sort $(wildcard rtl/*
 # FLOW
 # Every level runs the flow in its own folder, build/flow/LEVEL/RUN.
 work = $(FLOW_BUILD)/$(1)/$(RUN)
-results = $(call work,$(1))/results/ihp-sg13g2/$(1)/base
+results = $(call work,$(1))/results/ihp-sg13g2/$(1)/$(or $(2),base)
 stamps = $(call work,$(1))/stamps
 abstract = $(FLOW_BUILD)/ldm_channel/$(RUN)/abstract
+
+# The top reads the partition's views and merges its GDS from the flow variant of ABSTRACT_STAGE: eco after the
+# hold ECO, base for the stages before it.
+ABSTRACT_STAGE ?= eco
+ECO_VARIANT = eco
+VARIANT_eco = $(ECO_VARIANT)
+CHANNEL_VARIANT = $(or $(VARIANT_$(ABSTRACT_STAGE)),base)
+
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
   WORK_HOME=$(PROJECT_ROOT)/$(call work,$(1)) \
@@ -29,7 +37,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   CHANNEL_RTL="$(addprefix $(PROJECT_ROOT)/,$(RTL_ldm_channel))" \
   TOP_RTL="$(addprefix $(PROJECT_ROOT)/,$(RTL_passaic_ldm))" \
   BLOCK_DIR=$(PROJECT_ROOT)/$(abstract) \
-  CHANNEL_GDS=$(PROJECT_ROOT)/$(call results,ldm_channel)/6_final.gds \
+  CHANNEL_GDS=$(PROJECT_ROOT)/$(call results,ldm_channel,$(CHANNEL_VARIANT))/6_final.gds \
   SRAM_LIB_DIR=$(PROJECT_ROOT)/$(SRAM_LIB_DIR)
 
 # SRAM VIEWS
@@ -113,37 +121,44 @@ endef
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 
 # Both levels to a stage. Up to placement the top reads the views of the placed partition, from the clock tree
-# on those of the finished one.
-.PHONY: synth floorplan place cts grt route finish
+# on those of the partition after its hold ECO.
+.PHONY: synth floorplan place cts grt route finish eco
 synth floorplan place:
 	$(MAKE) $@-ldm_channel
 	$(MAKE) ABSTRACT_STAGE=place $@-passaic_ldm
-cts grt route finish:
-	$(MAKE) finish-ldm_channel
-	$(MAKE) ABSTRACT_STAGE=finish $@-passaic_ldm
+cts grt route finish eco:
+	$(MAKE) eco-ldm_channel
+	$(MAKE) ABSTRACT_STAGE=eco $@-passaic_ldm
 
 # PARTITION ABSTRACT
-# The top reads the partition as a LEF and one Liberty file for each corner. Each view is written in a session
-# of its own, since with several corners loaded every view gets the slow corner's clock-to-output.
-# ABSTRACT_STAGE=place lets the top start from the placed partition.
-ABSTRACT_STAGE ?= finish
-ABSTRACT_ODB = $(call results,ldm_channel)/$(OUT_$(ABSTRACT_STAGE))
+# The top reads the partition as a LEF and one Liberty file for each corner, by default from the partition after
+# its hold ECO. Each view is written in a session of its own, since with several corners loaded every view gets
+# the slow corner's clock-to-output. ABSTRACT_STAGE=place lets the top start from the placed partition.
+OUT_eco = 6_final.odb
+ABSTRACT_ODB = $(call results,ldm_channel,$(CHANNEL_VARIANT))/$(OUT_$(ABSTRACT_STAGE))
 .PHONY: abstract-ldm_channel
 abstract-ldm_channel: $(abstract)/ldm_channel.lef
 
-$(abstract)/ldm_channel.lef: $(call stamps,ldm_channel)/$(ABSTRACT_STAGE).done flow/ldm_channel/abstract.tcl flow/ldm_channel/abstract.sdc \
-  $(SRAM_VIEWS)
+# The views are written again when the database they come from, or its content, changed.
+$(call stamps,ldm_channel)/abstract.inputs: FORCE $(call stamps,ldm_channel)/$(ABSTRACT_STAGE).done $(SRAM_VIEWS)
+	@sha256sum $(ABSTRACT_ODB) $(wildcard $(ABSTRACT_ODB:.odb=.spef)) flow/ldm_channel/abstract.tcl \
+	  flow/ldm_channel/abstract.sdc $(SRAM_VIEWS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: inputs of the partition views changed"; fi
+
+$(abstract)/ldm_channel.lef: $(call stamps,ldm_channel)/abstract.inputs
 	@mkdir -p $(abstract)
 	for corner in slow typ fast; do \
 	  ODB=$(ABSTRACT_ODB) SPEF=$(ABSTRACT_ODB:.odb=.spef) CORNER=$$corner OUT=$(abstract) VIEW_SDC=flow/ldm_channel/abstract.sdc \
 	  KIT=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_LIB_DIR=$(SRAM_LIB_DIR) \
-	  openroad -exit -no_init -threads $(CORES) flow/ldm_channel/abstract.tcl > $(abstract)/$$corner.log 2>&1 || exit 1; \
+	  openroad -exit -no_init -threads $(CORES) flow/ldm_channel/abstract.tcl > $(abstract)/$$corner.log 2>&1 \
+	  || { rm -f $@; exit 1; }; \
 	done
 
 # CHECKS
 .PHONY: check-floorplan signoff-early ci-flow
 # The placed database of each level, and the flow's settings as its make prints them.
 CHECK_STAGE ?= $(OUT_place)
+CHECK_VARIANT ?= base
 CHECK_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_PLACE_HALO UTILIZATION SCAN_CHAINS SCAN_FIRST_CHAIN \
   SCAN_FLOP_MAP LOCKUP_LATCH
 define check_rules
@@ -151,7 +166,7 @@ define check_rules
 check-floorplan-$(1):
 	@mkdir -p $(call work,$(1))
 	$(call orfs,$(1)) $(addprefix print-,$(CHECK_SETTINGS)) > $(call work,$(1))/floorplan_settings.txt
-	FLOORPLAN_LEVEL=$(1) FLOORPLAN_ODB=$(call results,$(1))/$(CHECK_STAGE) \
+	FLOORPLAN_LEVEL=$(1) FLOORPLAN_ODB=$(call results,$(1),$(CHECK_VARIANT))/$(CHECK_STAGE) \
 	  FLOORPLAN_SETTINGS=$(call work,$(1))/floorplan_settings.txt \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan
 endef
@@ -282,55 +297,87 @@ clock-report-bad:
 	  | grep 'CLOCK_REPORT FAIL: [0-9]* limits missed'
 
 # HOLD ECO
-# The flow repairs hold once, in full mode. This ECO repairs it in every mode on the routed top: each mode and
-# corner is timed alone with its sign-off SDC and the final extraction, and one edit session adds delay cells
+# The flow repairs hold once, in full mode. This stage repairs it in every mode on each routed level: each mode
+# and corner is timed alone with its sign-off SDC and the final extraction, and one edit session adds delay cells
 # for all of them, routes them and writes 6_1_fill of the flow variant eco, which the flow's final report and
-# GDS steps finish. The lists before and after the ECO are kept in build/eco/RUN.
-ECO_VARIANT = eco
+# GDS steps finish. The lists before and after the ECO and its plan are kept in the variant's reports folder.
 ECO_MODES = full partial shift
 ECO_CORNERS = slow fast
-ECO_DIR = build/eco/$(RUN)
-variant_results = $(call work,passaic_ldm)/results/ihp-sg13g2/passaic_ldm/$(1)
 
-# Each mode and corner of variant $(1) in a session of its own, into folder $(2).
+# Sign-off extracts each corner with its own RC (capacitance 1.12 and 0.88 times nominal), and read hold up to
+# 40 ps apart from the flow's nominal extraction on the top of runs base and r11, and 65 ps apart on the
+# partition's quiesce input after its ECO. Every endpoint under 80 ps is repaired.
+ECO_HOLD_MARGIN = 0.08
+
+# The flow's nominal extraction read more setup slack than sign-off's maximum RC on the worst full-mode path of
+# run r11, 0.55 ns on the top and 0.69 ns on the partition. A delay cell goes only where this much is left over.
+ECO_SETUP_MARGIN_ldm_channel = 0.75
+ECO_SETUP_MARGIN_passaic_ldm = 0.6
+
+ECO_VARS = ECO_MODES ECO_CORNERS ECO_HOLD_MARGIN ECO_SETUP_MARGIN
+ECO_FILES = flow/scripts/eco_hold_find.tcl flow/scripts/eco_hold.tcl
+ECO_FILES_passaic_ldm = $(abstract)/ldm_channel_slow.lib $(abstract)/ldm_channel_fast.lib
+eco_reports = $(call work,$(1))/reports/ihp-sg13g2/$(1)/$(ECO_VARIANT)
+eco_orfs = $(call orfs,$(1)) FLOW_VARIANT=$(ECO_VARIANT) ECO_MODES="$(ECO_MODES)" ECO_CORNERS="$(ECO_CORNERS)" \
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1))
+
+# Each mode and corner of level $(1), variant $(2), in a session of its own, into folder $(3). Only the top reads
+# the partition's views.
 define eco_find
-	@mkdir -p $(2)
+	@mkdir -p $(3)
 	for corner in $(ECO_CORNERS); do for mode in $(ECO_MODES); do \
-	  ECO_MODE=$$mode ECO_CORNER=$$corner ECO_OUT=$(2) \
-	  ECO_ODB=$(call variant_results,$(1))/6_final.odb ECO_SPEF=$(call variant_results,$(1))/6_final.spef \
+	  ECO_LEVEL=$(1) ECO_MODE=$$mode ECO_CORNER=$$corner ECO_OUT=$(3) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_ODB=$(call results,$(1),$(2))/6_final.odb ECO_SPEF=$(call results,$(1),$(2))/6_final.spef \
 	  PROJECT_ROOT=$(PROJECT_ROOT) KIT=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM=$(SRAM) SRAM_LIB_DIR=$(SRAM_LIB_DIR) \
-	  BLOCK_DIR=$(abstract) \
-	  openroad -exit -no_init -no_splash -threads 1 flow/scripts/eco_hold_find.tcl > $(2)/$${mode}_$$corner.log 2>&1 \
+	  $(if $(filter passaic_ldm,$(1)),BLOCK_DIR=$(abstract)) \
+	  openroad -exit -no_init -no_splash -threads 1 flow/scripts/eco_hold_find.tcl > $(3)/$${mode}_$$corner.log 2>&1 \
 	  || exit 1; \
 	done; done
-	grep -h ECO_HOLD_FIND $(2)/*.log
+	grep -h ECO_HOLD_FIND $(3)/*.log
 endef
 
-.PHONY: eco-hold eco-hold-before eco-hold-edit eco-hold-finish eco-hold-after
-eco-hold: $(call stamps,passaic_ldm)/finish.done abstract-ldm_channel
-	$(MAKE) eco-hold-before
-	$(MAKE) eco-hold-edit
-	$(MAKE) eco-hold-finish
-	$(MAKE) eco-hold-after
+# The stage runs again when the routed database, the scripts, the sign-off SDCs or the settings changed, and at
+# the top also when the partition's views did.
+define eco_rules
+$(call stamps,$(1))/eco.inputs: FORCE $(call stamps,$(1))/finish.done
+	@ORFS_MAKE='$(call eco_orfs,$(1))' tclsh flow/scripts/stamp.tcl $$@ final "$(ECO_VARS)" \
+	  "$(addprefix $(call results,$(1))/,6_final.odb 6_final.spef 6_final.sdc)" \
+	  "$(ECO_FILES) $(foreach mode,$(ECO_MODES),constraints/$(1)_$(mode).sdc) $(ECO_FILES_$(1))"
 
-eco-hold-before:
-	rm -rf $(ECO_DIR)
-	$(call eco_find,base,$(ECO_DIR)/before)
+$(call stamps,$(1))/eco.done: $(call stamps,$(1))/eco.inputs
+	$(MAKE) eco-hold-$(1)
+	@touch $$@
+
+.PHONY: eco-$(1)
+eco-$(1): $(call stamps,$(1))/eco.done
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
+
+# The steps of the stage, which also run alone on a finished level.
+ECO_STEPS = $(foreach step,hold before edit finish after,$(addprefix eco-$(step)-,$(LEVELS)))
+.PHONY: $(ECO_STEPS)
+$(filter eco-hold-%,$(ECO_STEPS)): eco-hold-%:
+	$(MAKE) eco-before-$*
+	$(MAKE) eco-edit-$*
+	$(MAKE) eco-finish-$*
+	$(MAKE) eco-after-$*
+
+$(filter eco-before-%,$(ECO_STEPS)): eco-before-%:
+	rm -rf $(call eco_reports,$*)/before $(call eco_reports,$*)/after $(call eco_reports,$*)/plan.txt
+	$(call eco_find,$*,base,$(call eco_reports,$*)/before)
 
 # A 6_1_fill.odb left from an earlier ECO is removed first, so that the final report never starts from it.
-eco-hold-edit:
-	rm -f $(call variant_results,$(ECO_VARIANT))/6_1_fill.odb
-	ECO_ODB=$(PROJECT_ROOT)/$(call variant_results,base)/6_final.odb \
-	ECO_SDC=$(PROJECT_ROOT)/$(call variant_results,base)/6_final.sdc \
-	ECO_FIND=$(PROJECT_ROOT)/$(ECO_DIR)/before ECO_PLAN=$(PROJECT_ROOT)/$(ECO_DIR)/plan.txt \
-	  $(call orfs,passaic_ldm) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_hold.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco_hold run
+$(filter eco-edit-%,$(ECO_STEPS)): eco-edit-%:
+	rm -f $(call results,$*,$(ECO_VARIANT))/6_1_fill.odb
+	ECO_ODB=$(PROJECT_ROOT)/$(call results,$*)/6_final.odb ECO_SDC=$(PROJECT_ROOT)/$(call results,$*)/6_final.sdc \
+	ECO_FIND=$(PROJECT_ROOT)/$(call eco_reports,$*)/before ECO_PLAN=$(PROJECT_ROOT)/$(call eco_reports,$*)/plan.txt \
+	  $(call eco_orfs,$*) RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold run
 
-eco-hold-finish:
-	$(call orfs,passaic_ldm) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+$(filter eco-finish-%,$(ECO_STEPS)): eco-finish-%:
+	$(call eco_orfs,$*) do-6_report do-gds
 
-eco-hold-after:
-	$(call eco_find,$(ECO_VARIANT),$(ECO_DIR)/after)
+$(filter eco-after-%,$(ECO_STEPS)): eco-after-%:
+	$(call eco_find,$*,$(ECO_VARIANT),$(call eco_reports,$*)/after)
 
 # LAYOUT PICTURES
 IMAGE_STAGE ?= $(OUT_place)
@@ -365,26 +412,28 @@ ci:
 TM2_STAGE ?= $(OUT_finish)
 .PHONY: check-tm2 check-tm2-bad
 check-tm2:
-	TM2_ODB=$(call results,passaic_ldm)/$(TM2_STAGE) openroad -exit -no_init -no_splash scripts/check_tm2.tcl
+	TM2_ODB=$(call results,passaic_ldm,$(CHECK_VARIANT))/$(TM2_STAGE) openroad -exit -no_init -no_splash scripts/check_tm2.tcl
 
 check-tm2-bad:
 	! TM2_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef TM2_DEF=tests/cases/tm2_bad.def \
 	  openroad -exit -no_init -no_splash scripts/check_tm2.tcl
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, then the whole sign-off run of each level and the own checks on
-# the final layout. It takes hours and runs outside CI.
+# Every level from a clean checkout to GDS and through its hold ECO, then the whole sign-off run of each level
+# and the own checks on the final layout, all on the ECO variant. It takes hours and runs outside CI.
 .PHONY: signoff
 # A level's FAIL does not stop the rest: every check runs, and the target fails if any one did.
 OWN_FINAL_CHECKS = flat-timing clock-report switch-sim-final fourstate-netlist scan-shift-block latency check-tm2 \
   check-floorplan-ldm_channel check-floorplan-passaic_ldm
+FINAL_NETLISTS = TOP_NETLIST=$(PROJECT_ROOT)/$(call results,passaic_ldm,$(ECO_VARIANT))/6_final.v \
+  CHANNEL_NETLIST=$(PROJECT_ROOT)/$(call results,ldm_channel,$(ECO_VARIANT))/6_final.v
 signoff:
-	$(MAKE) finish
-	$(MAKE) abstract-ldm_channel
+	$(MAKE) eco
 	status=0; \
-	signoff run signoff/ldm_channel.toml -D run=$(RUN) || status=1; \
-	signoff run signoff/passaic_ldm.toml -D run=$(RUN) -D views=$(abstract) || status=1; \
-	$(MAKE) -k $(OWN_FINAL_CHECKS) CHECK_STAGE=$(OUT_finish) || status=1; \
+	signoff run signoff/ldm_channel.toml -D run=$(RUN) -D variant=$(ECO_VARIANT) || status=1; \
+	signoff run signoff/passaic_ldm.toml -D run=$(RUN) -D variant=$(ECO_VARIANT) -D views=$(abstract) || status=1; \
+	$(MAKE) -k $(OWN_FINAL_CHECKS) CHECK_STAGE=$(OUT_finish) CHECK_VARIANT=$(ECO_VARIANT) VARIANT=$(ECO_VARIANT) \
+	  $(FINAL_NETLISTS) || status=1; \
 	exit $$status
 
 # Output latency from a partition's output register to the decoder port, and a limit that must fail.

@@ -154,8 +154,8 @@ Kit issues met
   makes a netlist that Yosys refuses or reads as a loop. New nets get names of their own; flow/scripts/
   rename_nets.tcl mends a finished database built before that.
 - The flow's hold repair after the tree sees full mode only, with both corners in one session, where a
-  generated clock gets the slow corner's latency at the fast corner too. make eco-hold repairs hold per mode
-  and corner on the routed top.
+  generated clock gets the slow corner's latency at the fast corner too. The hold ECO (make eco-LEVEL) repairs
+  hold per mode and corner on each routed level.
 
 Commands
 --------
@@ -165,8 +165,8 @@ command                                 does
 ======================================  =====================================================================
 make synth-ldm_channel ... finish-*     one stage of one level; place-ldm_channel, place-passaic_ldm and so on
 make place                              both levels to placement (the top from the partition's views)
-make abstract-ldm_channel               the partition's LEF and Liberty per corner, ABSTRACT_STAGE=place or
-                                        finish (default)
+make abstract-ldm_channel               the partition's LEF and Liberty per corner, ABSTRACT_STAGE=place,
+                                        finish or eco (default)
 make check-floorplan                    scripts/check_floorplan on both placed levels
 make check-floorplan-bad                the same check on tests/cases/floorplan_bad_settings.txt; must fail
 make signoff-early                      signoff --early on both placed levels
@@ -174,8 +174,9 @@ make signoff                            both levels to GDS, both whole sign-off 
                                         final layout
 make flat-timing, make clock-report     flat timing of the block and its insertion, skew and bank offsets from
                                         the final netlists and extractions; the -bad targets must fail
-make eco-hold                           hold in every mode and corner listed one session each, delay cells put
-                                        on the routed top within its setup slack, rerouted as flow variant eco
+make eco-ldm_channel, eco-passaic_ldm   hold in every mode and corner listed one session each, delay cells put
+                                        on the routed level within its setup slack, rerouted as flow variant eco;
+                                        make eco runs both, and the top reads the partition's eco views
 make ci-physical                        the CI part: partition to global placement on 8 threads, the top's
                                         netlist, the floorplan check and both early runs
 ======================================  =====================================================================

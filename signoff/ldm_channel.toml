@@ -1,13 +1,16 @@
 include = "signoff/ldm_channel.limits.toml"
 design = "designs/ldm_channel.json"
 
+# The final layout is the flow variant eco, which the hold ECO writes beside base. -D variant=base signs off the
+# layout before it.
 [vars]
 run = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/ldm_channel/$run/results/ihp-sg13g2/ldm_channel/base/1_2_yosys.v"
-odb = "build/flow/ldm_channel/$run/results/ihp-sg13g2/ldm_channel/base/6_final.odb"
-gds = "build/flow/ldm_channel/$run/results/ihp-sg13g2/ldm_channel/base/6_final.gds"
+odb = "build/flow/ldm_channel/$run/results/ihp-sg13g2/ldm_channel/$variant/6_final.odb"
+gds = "build/flow/ldm_channel/$run/results/ihp-sg13g2/ldm_channel/$variant/6_final.gds"
 
 # MODES
 [[mode]]

@@ -1,10 +1,11 @@
 include = "signoff/passaic_ldm.limits.toml"
 design = "design.json"
 
-# The hold ECO writes the flow variant eco beside base (make eco-hold); -D variant=eco signs that off.
+# The final layout of both levels is the flow variant eco, which the hold ECO writes beside base, and the top
+# merges the partition of the same variant. -D variant=base signs off both layouts before it.
 [vars]
 run = "base"
-variant = "base"
+variant = "eco"
 views = "build/flow/ldm_channel/base/abstract"
 
 [files]
@@ -34,7 +35,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "ldm_channel"
 lef = "$views/ldm_channel.lef"
-gds = "build/flow/ldm_channel/$run/results/ihp-sg13g2/ldm_channel/base/6_final.gds"
+gds = "build/flow/ldm_channel/$run/results/ihp-sg13g2/ldm_channel/$variant/6_final.gds"
 lib = { slow = "$views/ldm_channel_slow.lib", typical = "$views/ldm_channel_typ.lib", fast = "$views/ldm_channel_fast.lib" }
 report = "build/signoff/ldm_channel/report.json"
 

@@ -1,9 +1,3 @@
-set find_dir $::env(ECO_FIND)
-
-# The lists come from the flow's nominal extraction, which read 0.55 ns more setup slack than sign-off's
-# maximum RC on the worst full-mode path of run r11. A delay cell goes only where that much is left over.
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.6}]
-
 # DELAY CELLS
 # Delay of each cell at 6 fF and 0.1 ns input slew, 5% below the Liberty value, with the sign-off derates
 # applied: the early one on the hold credit at each corner, the late one on the setup cost at the slow corner.
@@ -66,7 +60,8 @@ proc chain_credit {chain} {
 
 # UNION OF THE LISTS
 # Each endpoint needs the largest delay of any mode at each corner, and has the least setup slack of any mode
-# at the slow corner.
+# at the slow corner, less the level's setup margin.
+set find_dir $::env(ECO_FIND)
 set needs [dict create]
 set checks [dict create]
 foreach file [glob $find_dir/hold_*_*.txt] {
@@ -96,7 +91,7 @@ set budget [dict create]
 dict for {pin corner_needs} $needs {
   foreach corner $corners { if {![dict exists $corner_needs $corner]} { dict set needs $pin $corner 0.0 } }
   if {![dict exists $setup_slack $pin]} { dict set setup_slack $pin 1e9 }
-  dict set budget $pin [expr {[dict get $setup_slack $pin] - $setup_margin}]
+  dict set budget $pin [expr {[dict get $setup_slack $pin] - $::env(ECO_SETUP_MARGIN)}]
 }
 set asked $needs
 
@@ -112,9 +107,9 @@ remove_fillers
 global_route -start_incremental
 
 # PLAN
-# Endpoints on one net share a chain up to the least need among them, so a partition output that feeds every
-# entry of a skid FIFO gets one chain, not eleven. Endpoints with too little setup slack for that chain get
-# their own chain within their budget.
+# Endpoints on one net share a chain up to the least need among them, so a net into a whole register bank (a
+# partition output into every entry of a skid FIFO) gets one chain, not eleven. Endpoints with too little setup
+# slack for that chain get their own chain within their budget.
 set plan [open $::env(ECO_PLAN) w]
 puts $plan "# endpoint need_slow_ns need_typ_ns need_fast_ns setup_slack_slow_ns short_ns cells checks"
 set groups [dict create]

@@ -1,13 +1,10 @@
+set level $::env(ECO_LEVEL)
 set mode $::env(ECO_MODE)
 set corner $::env(ECO_CORNER)
 
-# Sign-off extracts each corner with its own RC (capacitance 1.12 and 0.88 times nominal), and read hold up to
-# 40 ps apart from this nominal extraction on runs base and r11. Every endpoint under 80 ps is repaired.
-set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.08}]
-
 # LIBRARIES
 # One corner a session, as sign-off times it. With several corners loaded, a generated clock's latency mixes
-# them and the partition views' clock-to-output comes from the slow one.
+# them and the partition views' clock-to-output comes from the slow one. Only the top reads those views.
 set views {
   slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C slow}
   typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C typ}
@@ -16,7 +13,9 @@ set views {
 lassign [dict get $views $corner] cells sram block
 read_liberty $::env(KIT)/lib/$cells.lib
 read_liberty $::env(SRAM_LIB_DIR)/$::env(SRAM)_$sram.lib
-read_liberty $::env(BLOCK_DIR)/ldm_channel_$block.lib
+if {$level eq "passaic_ldm"} {
+  read_liberty $::env(BLOCK_DIR)/ldm_channel_$block.lib
+}
 read_db $::env(ECO_ODB)
 
 # CONSTRAINTS
@@ -24,7 +23,7 @@ read_db $::env(ECO_ODB)
 # extraction is read after it, and the clocks are propagated, as in sign-off.
 set ::clock_tree_built 1
 cd $::env(PROJECT_ROOT)
-read_sdc constraints/passaic_ldm_$mode.sdc
+read_sdc constraints/${level}_$mode.sdc
 foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
@@ -34,6 +33,7 @@ read_spef $::env(ECO_SPEF)
 # HOLD VIOLATORS
 # Every endpoint below the margin, with the delay it needs at this corner. An endpoint that is checked against
 # several clocks keeps its worst slack.
+set margin $::env(ECO_HOLD_MARGIN)
 set worst [dict create]
 foreach end [find_timing_paths -path_delay min -group_path_count 10000000 -endpoint_path_count 1 -slack_max $margin] {
   set pin [get_full_name [get_property $end endpoint]]

@@ -4,16 +4,18 @@ fail() {
 }
 
 # INPUTS
-# The final netlist and extraction of each level. With --dev DIR the netlists (and, if both are there, the
-# parasitics) come from DIR instead, for runs before the final layout exists.
+# The final netlist and extraction of each level, in flow variant VARIANT (base unless given). With --dev DIR
+# the netlists (and, if both are there, the parasitics) come from DIR instead, for runs before the final layout
+# exists.
 flat_inputs() {
   local dev_dir=$1
   local run=${RUN:-base}
+  local variant=${VARIANT:-base}
   export FLAT_KIT_LIB=$FLOW_HOME/platforms/ihp-sg13g2/lib
   export FLAT_SRAM_LIB=build/flow/kit
   if [ -z "$dev_dir" ]; then
-    local partition=build/flow/ldm_channel/$run/results/ihp-sg13g2/ldm_channel/base
-    local top=build/flow/passaic_ldm/$run/results/ihp-sg13g2/passaic_ldm/base
+    local partition=build/flow/ldm_channel/$run/results/ihp-sg13g2/ldm_channel/$variant
+    local top=build/flow/passaic_ldm/$run/results/ihp-sg13g2/passaic_ldm/$variant
     export FLAT_PARTITION_NETLIST=$partition/6_final.v
     export FLAT_TOP_NETLIST=$top/6_final.v
     export FLAT_PARTITION_SPEF=$partition/6_final.spef

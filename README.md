@@ -75,7 +75,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 | `make ci` | what every landing runs |
 | `make bench` | `signoff --only lock,design,bench,mutants,coverage` at both levels |
 | `make signoff` | both levels to GDS, both whole sign-off runs, and every own check on the final layout |
-| `make eco-hold` | the hold ECO on the routed top, as flow variant `eco` (`signoff run ... -D variant=eco` signs it off) |
+| `make eco` | both levels through the hold ECO, the final layouts (flow variant `eco`); `make eco-ldm_channel` and `make eco-passaic_ldm` run one level, and `signoff run ... -D variant=base` signs off the layout before the ECO |
 | `make place` | both levels through placement; `make synth-ldm_channel`, `make place-passaic_ldm` and the like run one stage |
 | `make check-floorplan` | the floorplan and scan check on both placed levels |
 | `make signoff-early` | `signoff --early` on both placed levels |
