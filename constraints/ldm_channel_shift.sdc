@@ -41,3 +41,10 @@ set_input_delay {*}$core -max 22.0 [all_inputs -no_clocks]
 set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$core -max 22.0 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
+
+# CLOCK GATES
+# The gate latches' clear from rst_n is not timed in shift. With test_mode high the test mux passes the smp_clk
+# pin, and each latch drives only its AND, whose clock goes through the OR to the unselected mux input, so no
+# register sees the latch state.
+set_false_path -from [get_ports rst_n] \
+  -to [get_pins {u_clk_mux.u_sys_gate.u_latch/RESET_B u_clk_mux.u_smp_gate.u_latch/RESET_B}]
