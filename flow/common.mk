@@ -52,6 +52,7 @@ export SCAN_FLOP_MAP = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_s
 export POST_GLOBAL_PLACE_TCL ?= $(FLOW_SCRIPTS)/scan_stitch.tcl
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/place_resize_pre.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export LOCKUP_LATCH = sg13g2_dllrq_1
 export LOCKUP_TIE = sg13g2_tiehi L_HI
@@ -63,6 +64,12 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
+
+# ELECTRICAL MARGINS
+# The repairs read placement estimates. Routed nets came out longer (the top's repair buffers reached 790 fF in
+# run r11), so slew and capacitance are repaired to 80% of their limits.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0.0
 
 # ROUTING

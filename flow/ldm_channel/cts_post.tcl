@@ -4,6 +4,89 @@ foreach inst $::mux_cells { $inst setPlacementStatus PLACED }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# CLOCK FANOUT
+# The builder leaves the root of each small gated tree driving its 16 or 32 branch buffers directly, past the
+# kit's fanout limit of 8, and hangs single registers on leaves up to 800 um away (397 ps of clock slew at the
+# typical corner in run r11). Such loads are split by location, each group behind a buffer of its own at its
+# centre: groups of eight at most, and registers more than 150 um from their driver apart from the rest.
+# The new buffers are placed by the legalizer in the balance that follows.
+proc ::ldm_bisect {loads} {
+  if {[llength $loads] <= 8} { return [list $loads] }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [ldm_bisect [lrange $sorted 0 $half-1]] [ldm_bisect [lrange $sorted $half end]]]
+}
+
+proc ::ldm_clock_group {driver loads} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set by_name [dict create]
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $driver]]] {
+    dict set by_name [get_full_name $pin] $pin
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]] / [llength $loads] / double($dbu)}]
+  set y [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 2 }]] / [llength $loads] / double($dbu)}]
+  set pins [lmap load $loads { dict get $by_name [lindex $load 0] }]
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location [list $x $y] \
+    -buffer_name clock_split -net_name clock_split_net
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set far_limit [expr {150 * $dbu}]
+set split_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} { continue }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { continue }
+  set driver_box [[$driver getInst] getBBox]
+  set loads {}
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set load [list [string map {\\ ""} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $x $y]
+    set register [expr {![string match "sg13g2_buf_*" [[[$iterm getInst] getMaster] getName]]}]
+    if {$register && abs($x - [$driver_box xMin]) + abs($y - [$driver_box yMin]) > $far_limit} {
+      lappend far $load
+    } else {
+      lappend loads $load
+    }
+  }
+  if {[llength $loads] > 8 || $far ne {}} {
+    lappend split_nets [list [[$driver getInst] getName]/[[$driver getMTerm] getName] $loads $far]
+  }
+}
+set groups 0
+foreach entry $split_nets {
+  lassign $entry driver loads far
+  if {[llength $loads] > 8} {
+    foreach group [ldm_bisect $loads] {
+      ldm_clock_group $driver $group
+      incr groups
+    }
+  }
+  while {$far ne {}} {
+    lassign [lindex $far 0] first first_x first_y
+    set near {}
+    set rest {}
+    foreach load $far {
+      lassign $load pin x y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $far_limit} { lappend near $load } else { lappend rest $load }
+    }
+    foreach group [ldm_bisect $near] {
+      ldm_clock_group $driver $group
+      incr groups
+    }
+    set far $rest
+  }
+}
+puts "Clock fanout: [llength $split_nets] nets split, $groups buffers"
+estimate_parasitics -placement
+
 # REGISTER BALANCE
 # The builder balances the gated branches only coarsely. Every leaf driver, a buffer or a clock gate that
 # drives flop clock pins, whose earliest flop is more than the window ahead of the latest flop of the tree
@@ -123,10 +206,23 @@ foreach pin $::bank_clock_pins {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# BANK PADDING
+# The tap is chosen from estimates, and a bank near its tap comes early (bank 0 was 0.888 ns ahead of the
+# register mean in run r11, against 0.8). Each bank that is more than 50 ps ahead of its target gets small buffers
+# at its clock pin, one at a time, up to four.
 foreach pin $::bank_clock_pins {
   set name [[$pin getInst] getName]/A_CLK
-  puts [format "Bank clock: %s %.3f ns, registers %.3f ns" $name [get_property [get_pins $name] arrival_max_rise] $register_mean]
+  for {set pads 0} {$pads < 4} {incr pads} {
+    set early [expr {$bank_target - [get_property [get_pins $name] arrival_max_rise]}]
+    if {$early < 0.05} { break }
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $name] -buffer_name bank_pad -net_name bank_pad_net
+    estimate_parasitics -placement
+  }
+  puts [format "Bank clock: %s %.3f ns, registers %.3f ns, %d pads" $name [get_property [get_pins $name] arrival_max_rise] $register_mean $pads]
 }
+detailed_placement
+estimate_parasitics -placement
 
 source $::env(FLOW_SCRIPTS)/post_cts.tcl
 

@@ -1,3 +1,6 @@
+# The flow's SDC is full mode, where test_mode is low.
+set_case_analysis 0 [get_ports test_mode]
+
 # SETUP REPAIR AT PLACEMENT
 # ABC's buffers are removed at the floorplan, which skips the flow's own repair there. One setup pass on the
 # placed netlist takes its place, so that placement is judged on repaired logic.
