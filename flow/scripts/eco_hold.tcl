@@ -178,10 +178,11 @@ close $plan
 puts "ECO_HOLD inserted $inserted cells for [dict size $needs] endpoints, $short_endpoints left short"
 
 # LEGALIZE
-# Every other cell is locked, so only the new cells move.
+# Every other cell is locked, so only the new cells move. A new cell takes the hierarchy of its loads (a bank
+# wrapper in run r13), so it is matched anywhere in its name.
 set locked {}
 foreach instance [$block getInsts] {
-  if {[$instance getPlacementStatus] eq "PLACED" && ![string match eco_hold_* [$instance getName]]} {
+  if {[$instance getPlacementStatus] eq "PLACED" && ![string match *eco_hold_* [$instance getName]]} {
     $instance setPlacementStatus LOCKED
     lappend locked $instance
   }
