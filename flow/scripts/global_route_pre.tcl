@@ -8,24 +8,26 @@ foreach net [$block getNets] {
   }
 }
 
-# ELECTRICAL REPAIR
-# Global routing runs without the flow's repair. Slew, capacitance and fanout were repaired before the timing
-# repair after the tree, so this pass only mends what that repair and legalization left. Its buffers are then
-# sized for setup without new buffers. Done after global routing, the repair met EST-0104 and the legalizer
-# crashed in the incremental router.
+# REPAIR ON GLOBAL-ROUTE PARASITICS
+# Placement estimates miss long nets: drivers of one unit left on 150 to 200 fF read 0.2 ns of slack after
+# the tree and -1.6 ns at sign-off (run r13). A trial global route gives the repair real lengths. The flow's
+# own repair at this stage never stopped (1,300 iterations at -0.295 ns, run r14), so setup is repaired here
+# with a cap, and the flow routes again from the repaired placement. Hold is left to the ECO after routing.
+# test_mode is lifted from case analysis for the electrical repair, so that its net is buffered too.
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
 unset_case_analysis [get_ports test_mode]
 set_max_fanout 8 [current_design]
-estimate_parasitics -placement
-set cells_before [llength [$block getInsts]]
 repair_design_helper
 set_case_analysis 0 [get_ports test_mode]
-set added [expr {[llength [$block getInsts]] - $cells_before}]
-puts "Electrical repair ahead of global routing: $added cells added"
-if {$added > 0} {
-  estimate_parasitics -placement
-  repair_timing_helper -setup -skip_last_gasp -skip_buffering -max_iterations 100
-}
-
+global_route -start_incremental
 detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing_helper -setup -skip_last_gasp -max_iterations 400
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
 global_connect
 check_placement -verbose
