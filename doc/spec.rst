@@ -250,7 +250,7 @@ q + 2  last FIFO write and last configuration byte captured at the top; last car
 
 The links are quiet from edge q + 2 on. The decoder raises ``sw_req`` ``QUIESCE_WAIT`` = 8 cycles after quiesce, and drops quiesce, drops ``sw_req`` and sends ``par_done`` in the cycle after it sees ``sw_ack`` high through its ``ldm_sync``. A following switch raises ``sw_req`` only after ``sw_ack`` has been seen low again. While quiesce is high each decoder port keeps its pair with ``vdK_valid`` low, and offers it again once quiesce falls. No FIFO is popped, so unassigned streams are not drained during the switch.
 
-**Clock select and acknowledge.** ``clk_sel`` comes from the sequencer's register in the smp_clk domain and goes to the five muxes unregistered, since each mux synchronizes it into both of its sources. ``clk_ack[1:0]`` of each mux (bit 1 sys gate open, bit 0 smp gate open) comes from its gate-open flags and goes unregistered to the sequencer, which synchronizes each bit into smp_clk. In ``mux_ack[9:0]`` the top's own mux takes bits [1:0] and channel c bits [2c + 3:2c + 2].
+**Clock select and acknowledge.** ``clk_sel`` comes from the sequencer's register in the smp_clk domain and goes to the five muxes unregistered, since each mux synchronizes it into both of its sources. ``clk_ack[1:0]`` of each mux (bit 1 sys gate open, bit 0 smp gate open) comes from its falling-edge flops and goes unregistered to the sequencer, which synchronizes each bit into smp_clk. In ``mux_ack[9:0]`` the top's own mux takes bits [1:0] and channel c bits [2c + 3:2c + 2].
 
 Clocks and modes
 ----------------
@@ -283,11 +283,9 @@ Each ``ldm_clk_mux`` (one per partition, one at the top) gates each source with 
 * a two-stage ``ldm_sync`` of the other side's gate-open flag, reset to 1, so that neither gate opens until the other is seen closed
 * the enable, which is high when this source is selected and the other gate is seen closed
 * the gate ``ldm_clk_gate_clr``, a low-transparent latch with asynchronous clear (``sg13g2_dllrq_1``, D from the enable, GATE_N from the source clock, RESET_B from the side's reset) followed by ``sg13g2_and2_1`` of the source clock and the latch output
-* a flop that reports the gate open, to the other side and as ``clk_ack``, clocked through an inverter (``ldm_clk_inv``) and a test mux (``ldm_clk_mux2``) on ``test_mode``, so that it samples on the falling edge of its source in ``full`` and ``partial`` and on the rising edge of scan_clk in ``shift``
+* a falling-edge flop that reports the gate open, to the other side and as ``clk_ack``
 
 The gate-open flag is taken on the falling edge, after the gate has closed, rather than from the enable. With the enable itself, a partial-to-full switch at phase a (the sys_clk edge a ns after the smp_clk edge that clears the smp enable) would leave a low phase of (a + 17.39) - 15.38 = a + 2.01 ns, under 4.3 ns for a below 2.3 ns. With the flag taken after the gate closes, the incoming side opens at least two of its own periods after the outgoing gate's last high phase ends, which is 17.39 ns into full and 61.5 ns into partial. Every high phase at a mux output is a whole high phase of its source, 4.35 ns for sys_clk at 50% duty cycle, which is 0.05 ns above the 4.3 ns bound of the Passaic-LDM interface specification, Clock switch. The bound therefore also rests on sys_clk's duty cycle at the pin.
-
-The inverter and test mux put the flag's sample after the falling edge, never before it (about 0.18 ns at the slow corner before layout, where the AND's output falls after 0.10 ns). A later sample only widens the gaps above, because the other side still needs two of its own edges to see the flag. In ``shift`` the flag is an ordinary rising-edge scan register, so the scan_en and reset paths into it and its ``clk_ack`` outputs have the full 40 ns period instead of a half period.
 
 Reset clears both latches, so both gated clocks are forced low whatever state the latches powered up in and whether or not the source runs, with sys_clk stopped high included. After reset the smp gate opens by itself once its side sees the sys gate closed, and the sys gate stays closed.
 
