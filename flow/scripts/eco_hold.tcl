@@ -105,6 +105,27 @@ source $::env(FASTROUTE_TCL)
 # so that it sees every net that the edits touch.
 remove_fillers
 global_route -start_incremental
+set touched [dict create]
+
+# SETUP SIZING
+# The cells that the lists name on failing setup paths take their next drive strength in place, and move with
+# the new cells when those are legalized.
+set sized [dict create]
+foreach file [glob -nocomplain $find_dir/sizing_*.txt] {
+  set channel [open $file r]
+  foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} { continue }
+    lassign $line name cell
+    set instance [sta::sta_to_db_inst [get_cells $name]]
+    $instance swapMaster [[ord::get_db] findMaster $cell]
+    dict set sized [$instance getName] 1
+    foreach iterm [$instance getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} { dict set touched [[$iterm getNet] getName] 1 }
+    }
+  }
+  close $channel
+}
+puts "ECO_SETUP sized [dict size $sized] cells"
 
 # PLAN
 # Endpoints on one net share a chain up to the least need among them, so a net into a whole register bank (a
@@ -127,7 +148,6 @@ dict for {pin corner_needs} $needs {
 }
 
 set inserted 0
-set touched [dict create]
 proc insert_chain {chain loads} {
   global inserted touched
   foreach cell [lreverse $chain] {
@@ -182,7 +202,8 @@ puts "ECO_HOLD inserted $inserted cells for [dict size $needs] endpoints, $short
 # wrapper in run r13), so it is matched anywhere in its name.
 set locked {}
 foreach instance [$block getInsts] {
-  if {[$instance getPlacementStatus] eq "PLACED" && ![string match *eco_hold_* [$instance getName]]} {
+  if {[$instance getPlacementStatus] eq "PLACED" && ![string match *eco_hold_* [$instance getName]]
+      && ![dict exists $sized [$instance getName]]} {
     $instance setPlacementStatus LOCKED
     lappend locked $instance
   }

@@ -58,6 +58,44 @@ if {$corner eq "slow"} {
   close $out
 }
 
+# SETUP SIZING
+# Unit drivers on long routed nets bind setup at the slow corner (a nand2_1 on 138 fF took 1.0 ns in run r15),
+# where the repair ahead of routing saw shorter nets. On the worst path to each failing endpoint in full mode,
+# every cell slower than 0.35 ns is listed for the next drive strength of its kind.
+if {$corner eq "slow" && $mode eq "full"} {
+  set sizing [dict create]
+  foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set input_arrival ""
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq "" || [get_property $pin direction] ne "output"} {
+        set input_arrival $arrival
+        continue
+      }
+      set name [get_full_name $cell]
+      set reference [get_property $cell ref_name]
+      if {$input_arrival eq "" || [dict exists $sizing $name]} { continue }
+      if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $reference -> kind strength]} { continue }
+      if {[string match sg13g2_dly* $reference] || [string match *lgcp* $reference]} { continue }
+      if {$arrival - $input_arrival < 0.35} { continue }
+      foreach stronger {2 4 8 16} {
+        if {$stronger <= $strength} { continue }
+        if {[get_lib_cells -quiet */${kind}_$stronger] ne ""} {
+          dict set sizing $name [list ${kind}_$stronger [expr {$arrival - $input_arrival}]]
+          break
+        }
+      }
+    }
+  }
+  set out [open $::env(ECO_OUT)/sizing_$mode.txt w]
+  puts $out "# instance new_cell delay_ns (mode $mode, slow corner)"
+  dict for {name entry} $sizing { puts $out [format "%s %s %.3f" $name {*}$entry] }
+  close $out
+  puts "ECO_SETUP_FIND $mode $corner sizing [dict size $sizing] cells"
+}
+
 # LIST
 set out [open $::env(ECO_OUT)/hold_${mode}_$corner.txt w]
 puts $out "# endpoint hold_slack_ns needed_ns setup_slack_slow_ns check startpoint (mode $mode, corner $corner, margin $margin)"
