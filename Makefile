@@ -395,7 +395,7 @@ images:
 # The block from its final GDS, where the partitions appear as drawn rather than as their abstract.
 .PHONY: image-gds
 image-gds:
-	$(PYTHON_EXE) scripts/layout_image.py $(call results,passaic_ldm)/6_final.gds doc/img/passaic_ldm_gds.png 1600
+	$(PYTHON_EXE) scripts/layout_image.py $(call results,passaic_ldm,$(ECO_VARIANT))/6_final.gds doc/img/passaic_ldm_gds.png 1600
 
 # CI
 # What every landing must pass, in about 20 minutes: the bench and its mutants, the own checks with their

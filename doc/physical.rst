@@ -109,9 +109,16 @@ The partition's tree is built by script around the stock builder (flow/ldm_chann
   buffers against the clock gates and clocked them last. Each bank then gets its own buf_8 on the ungated tap
   whose arrival comes nearest 0.7 ns (BANK_CLOCK_OFFSET) before the mean register arrival.
 - The builder's options are repeated in CTS_ARGS with a fanout of 8, the kit's limit.
+- The builder leaves the roots of small gated trees driving 16 or 32 branch buffers, and hangs single registers
+  on leaves up to 800 um away. Such loads are split by location behind a buf_16 each, in groups of eight at
+  most, and registers more than 150 um from their driver apart from the rest (124 buffers in run r13).
 - Every leaf whose earliest register is more than 0.35 ns ahead of the tree's latest gets sg13g2_buf_2 cells at
   its input (insert_buffer -load_pins, two passes).
-- After the shared setup and hold repair (flow/scripts/post_cts.tcl) every rebuffer that feeds only another
+- A bank that its tap clocks more than 50 ps ahead of its target gets sg13g2_buf_2 cells at its clock pin,
+  one at a time, up to four.
+- The shared stage after the tree (flow/scripts/post_cts.tcl) repairs slew, load and fanout, puts a buffer on
+  every scan port (the chains are stitched after the flow buffered its ports), and then repairs setup and hold.
+  After it every rebuffer that feeds only another
   rebuffer is removed, and setup is repaired again by sizing alone, then hold.
 
 The top's sys_clk and smp_clk trunks are a matched pair built by flow/passaic_ldm/cts_trunk.tcl: a root buffer
@@ -128,11 +135,12 @@ Routing
 
 - Global routing uses the kit's tracks on the cells' grid (flow/scripts/tracks.tcl) and adjustments of 0.65 on
   Metal2, 0.5 on Metal3 and 0.15 above (flow/scripts/fastroute.tcl).
-- The flow's repair at global routing is skipped (SKIP_INCREMENTAL_REPAIR). Its setup repair does not mend
-  misses that come from the tree, and it is slow at this size. A hook ahead of global routing repairs slew, load and
-  fanout alone, with test_mode's case analysis lifted (its net to the clock gates is otherwise left unbuffered)
-  and a fanout limit of 8, and puts a buffer on every scan port, since the chains are stitched after the flow
-  buffered its ports.
+- The flow's repair at global routing is skipped (SKIP_INCREMENTAL_REPAIR): on the partition it had not
+  stopped after 1,300 iterations at -0.295 ns (run r14). A hook ahead of global routing routes once, repairs
+  slew, load and fanout (with test_mode's case analysis lifted) and then setup, capped at 400 iterations, on
+  global-route parasitics, with the flow's incremental steps. The flow then routes again. Placement estimates
+  had missed the partition's long nets: unit drivers on 150 to 200 fF read +0.2 ns after the tree and -1.62 ns
+  at sign-off (run r13).
 - The tree's non-default rule is cleared from every net ahead of global routing. With it the top's antenna
   repair stopped with GRT-0183 on a clock net (run r10).
 - Antennas are repaired after global routing (up to five rounds) and after detailed routing.
@@ -149,13 +157,16 @@ Kit issues met
 - Global routing's antenna repair stopped with GRT-0183 on a clock net with the tree's non-default rule; the
   rule is cleared ahead of global routing.
 - After the antenna repair, repair_design refuses global-route parasitics (EST-0104), and detailed_placement
-  inside an incremental global route crashed (signal 11); the electrical repair runs ahead of global routing.
+  inside an incremental global route crashed (signal 11); the repair on global-route parasitics runs ahead of
+  the antenna repair.
 - A net named like a cell (insert_buffer with equal -buffer_name and -net_name) or like a port it is not on
   makes a netlist that Yosys refuses or reads as a loop. New nets get names of their own; flow/scripts/
   rename_nets.tcl mends a finished database built before that.
 - The flow's hold repair after the tree sees full mode only, with both corners in one session, where a
-  generated clock gets the slow corner's latency at the fast corner too. The hold ECO (make eco-LEVEL) repairs
-  hold per mode and corner on each routed level.
+  generated clock gets the slow corner's latency at the fast corner too. The ECO stage (make eco-LEVEL)
+  repairs hold per mode and corner on each routed level. It also gives the next drive strength to every cell
+  slower than 0.35 ns on the worst path to each endpoint that fails setup in full mode at the slow corner, since
+  the router leaves some nets longer than global routing estimated.
 
 Commands
 --------

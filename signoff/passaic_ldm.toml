@@ -103,13 +103,6 @@ modes = ["shift"]
 reason = "in scan test test_mode bypasses the reset synchronizers, and the shift SDC times rst_n against scan_clk like every port"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_clk_mux.u_sys_gate.u_latch", "u_clk_mux.u_smp_gate.u_latch"]
-modes = ["shift"]
-reason = "the clock gate latches' clear in shift, which the shift SDC leaves untimed: each latch drives only its AND, whose clock reaches the test mux input that test_mode deselects, so no register sees the latch"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["full", "partial"]

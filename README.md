@@ -4,41 +4,41 @@ Passaic-LDM is the ISDB-T layer separator and soft demapper of a quad-channel fu
 
 ![Routed block](doc/img/passaic_ldm_gds.png)
 
-The picture shows the block's final GDS (run r11): four partitions with their three banks each, mirrored in pairs about the 40 um pair channels, and the centre column with the top's logic. Both levels are routed to GDS and have had whole sign-off runs in all three modes, at the slow, typical and fast corners with extracted parasitics (run r11); the top's DRC in that run could not finish and needs a run of its own. The design is **not signed off**: the open items, timing first, are listed in `signoff/pending`. A scripted hold ECO (`make eco-hold`, run r12) met hold in every mode and corner on a copy of the routed top with 23 delay cells; the figures below are those of r11 without it.
+The picture shows the block's final GDS (run r15): four partitions with their three banks each, mirrored in pairs about the 40 um pair channels, and the centre column with the top's logic. Both levels are routed to GDS and pass through the ECO stage, whose result (flow variant `eco`) is the final layout. The partition of run r15 has had a whole sign-off run in all three modes, at the slow, typical and fast corners with extracted parasitics. The top of run r15 has had every check but the DRC, which takes hours on the block's GDS with the kit's decks; the top's DRC ran on run r11 in a run of its own. The design is **not signed off**: the open items, timing first, are listed in `signoff/pending`.
 
 ## Targets
 
-Figures from run r11 (partition flow of commit 56571dc, top of commit 9c15910, with the net names mended as the run record "Scripted clock trees, both levels to GDS" describes) unless a row names another run.
+Figures from run r15 (partition and top at commit d33f09d, the partition's tree from run r13, see the run record "Repair on routed lengths, split clock nets and the ECO stage") unless a row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | symbol input, full-seg mode 3 | at most 4,992 cycles | 4,992 cycles | bench `+case=workload`, RTL of 7f26c7b |
-| setup slack, slow corner, partition | 0 | full -1.52 ns (546 endpoints), partial met, shift -9.08 ns | signoff, r11 |
-| hold slack, partition | 0 | -0.075 ns at the fast corner (23 scan paths) | signoff, r11 |
-| setup slack, slow corner, top | 0 | full -1.03 ns (278 endpoints), shift -3.40 ns | signoff, r11 |
-| hold slack, top | 0 | -0.28 ns in shift, -0.15 ns in partial; met in all modes after the hold ECO (r12, timing only) | signoff, r11 and r12 |
-| flat timing, whole block | 0 | full: setup -0.84 ns (inside the partition), hold -0.079 ns at fast; every partition-to-top path met in full and partial | `make flat-timing`, r11 |
-| partition cells | planned 16,000, locked ceiling 32,000 | 28,482 synthesized (26,604 logic cells), 34,723 placed after the tree and repair | signoff, r11 |
+| setup slack, slow corner, partition | 0 | full -0.90 ns (318 endpoints), partial met, shift -8.75 ns | signoff, r15 |
+| hold slack, partition | 0 | met in every mode (+0.040 ns worst) | signoff, r15 |
+| setup slack, slow corner, top | 0 | full -0.43 ns (101 endpoints), shift -3.95 ns | signoff, r15 |
+| hold slack, top | 0 | met in every mode | signoff, r15 |
+| flat timing, whole block | 0 | nominal extraction: full setup -0.23 ns (inside the partition), shift -8.92 ns; hold met; every partition-to-top path met in full and partial | `make flat-timing`, r15 |
+| partition cells | planned 16,000, locked ceiling 32,000 | 28,482 synthesized (26,604 logic cells), 35,792 placed after the tree, repair and ECO | signoff and `scripts/check_floorplan`, r15 |
 | top cells (own logic) | planned 13,000, locked ceiling 26,000 | 8,654 at skid depth 12 | r07 synthesis |
-| partition utilization | 52% | 53.8% of the core after the tree and repair (49.1% at placement) | signoff and `scripts/check_floorplan`, r11 |
-| plain channels between partitions | at most 40 um | 40.0 and 40.0 um | `scripts/check_floorplan`, r11 |
-| partition die and core | | die 1,773.12 x 1,179.36 um, core 1,763.52 x 1,164.24 um | signoff, r11 |
-| block die and core | 5:1 strip | die 7,530.72 x 1,326.78 um, core 7,521.12 x 1,311.66 um (5.7:1) | signoff, r10 and r11 |
-| clock insertion, `full` and `partial` | at most 5.1 ns, within 0.4 ns | 4.049 and 4.042 ns, 0.007 ns apart (slow) | `make clock-report`, r11 |
-| clock skew | 0.6 ns in a partition, 0.8 ns across the block | 0.512 ns and 0.520 ns (slow) | `make clock-report`, r11 |
-| bank clock offset | early by up to 0.8 ns | 0.69 to 0.89 ns against the mean register: bank 0 misses by 0.09 ns | `make clock-report`, r11 |
+| partition utilization | 52% | 54.6% of the core in the final layout; the top's centre column 55.0% | `scripts/check_floorplan`, r15 |
+| plain channels between partitions | at most 40 um | 40.0 and 40.0 um | `scripts/check_floorplan`, r15 |
+| partition die and core | | die 1,773.12 x 1,179.36 um, core 1,763.52 x 1,164.24 um | signoff, r11 and r15 |
+| block die and core | 5:1 strip | die 7,530.72 x 1,326.78 um, core 7,521.12 x 1,311.66 um (5.7:1) | signoff, r10, r11 and r15 |
+| clock insertion, `full` and `partial` | at most 5.1 ns, within 0.4 ns | 4.470 and 4.468 ns, 0.003 ns apart (slow) | `make clock-report`, r15 |
+| clock skew | 0.6 ns in a partition, 0.8 ns across the block | 0.628 ns and 0.877 ns (slow): both miss (0.512 and 0.520 ns in r11) | `make clock-report`, r15 |
+| bank clock offset | early by up to 0.8 ns | 0.310 to 0.693 ns at slow; -0.002 to 0.284 ns at fast, where one bank comes 2 ps after the mean | `make clock-report`, r15 |
 | output latency, partition register to port | at most 4 cycles | 3 cycles largest (67,247 of 67,255 pairs at 2, 8 at 3 behind table changes) | latency check on the RTL of 7f26c7b |
-| static IR drop | 3% per rail (2% partition) | partition 0.07% (0.81 mV, supplies ideal at its TopMetal1 pins); top 0.045% | signoff, r11 |
-| power, workload | | partition 14.0 mW (clock 8.6 mW); block 66.9 mW | signoff, r11 |
-| mux output phases, 200 switches each way | no phase under 4.3 ns | shortest high 4.347 ns, low 4.348 ns at all five muxes | `make switch-sim-final`, block netlist of r11 |
-| line and branch coverage | 90% | top 99.6% and 99.3%; partition 100% and 100% | signoff, r11 |
-| mutants caught | 85%, and 70% in control | top 30 of 30 and 17 of 20; partition 25 of 30 (missed, listed) and 18 of 20 | signoff, r11 |
+| static IR drop | 3% per rail (2% partition) | partition 0.063% (supplies ideal at its TopMetal1 pins); top 0.042% | signoff, r15 |
+| power, workload | | partition 15.0 mW (clock 9.6 mW); block 70.7 mW | signoff, r15 |
+| mux output phases, 200 switches each way | no phase under 4.3 ns | shortest high 4.347 ns, low 4.348 ns at all five muxes | `make switch-sim-final`, block netlist of r15 |
+| line and branch coverage | 90% | top 99.6% and 99.3%; partition 100% and 100% | signoff, r11 and r15 |
+| mutants caught | 85%, and 70% in control | top 30 of 30 and 17 of 20; partition 25 of 30 (missed, listed) and 18 of 20 | signoff, r15 (same draw as r11) |
 
 Figures that rest on the SRAM's Liberty views come from the kit's slow, typical and fast views of `RM_IHPSG13_1P_512x64_c2_bm_bist`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 7f26c7b; `rtl/` has not changed since. A later RTL change needs a reason from a report, a review or a failing test, and its commit names it. The open functional item is the layer store's stall on two- and three-layer sets at 64QAM 7/8 (`store-two-layer-78`, `store-three-layer-78` in `signoff/pending`).
+The RTL is frozen at commit 7f26c7b. A later RTL change needs a reason from a report, a review or a failing test, and its commit names it. One change has been made and taken back since: commit cb02709 clocked the mux's gate-open flags from the source clock in scan test, for the shift misses that sign-off reports at them, and commit 317a1b6 took it back, since the partition's tree then delayed both source clocks by about 1 ns (run r16). `rtl/` is the same as at 7f26c7b. The open functional item is the layer store's stall on two- and three-layer sets at 64QAM 7/8 (`store-two-layer-78`, `store-three-layer-78` in `signoff/pending`).
 
 ## Test command
 
@@ -86,14 +86,14 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 
 These stand beside `signoff` for what it does not measure. Each fails when it cannot run, and each has a `-bad` target that must fail on a known bad input. `make signoff` runs them all on the final layout.
 
-| check | runs on | result, run r11 |
+| check | runs on | result, run r15 |
 |---|---|---|
-| flat timing (`scripts/flat_timing`, `make flat-timing`) | both levels' final netlists and extractions, every mode at both corners | fails: full setup -0.84 ns, shift -8.74 ns, hold down to -0.30 ns |
-| insertion, skew and bank offset (`scripts/clock_report`, `make clock-report`) | the same flat design, per mode and corner | fails on the bank offset only (0.89 ns against 0.8) |
+| flat timing (`scripts/flat_timing`, `make flat-timing`) | both levels' final netlists and extractions, every mode at both corners | fails: full setup -0.23 ns, shift -8.92 ns; hold met |
+| insertion, skew and bank offset (`scripts/clock_report`, `make clock-report`) | the same flat design, per mode and corner | fails on skew (0.628 ns in a partition, 0.877 ns across the block) and on the bank offset at the fast corner (-0.002 ns) |
 | switch simulation (`scripts/switch_sim`, `make switch-sim-final`) | the block's final netlist, zero delay, all five mux outputs; `make switch-sim` runs the clock logic alone | passes |
 | four-state simulation (`scripts/fourstate`, `make fourstate-netlist`) | the block's final netlist in Icarus; `make fourstate` runs the RTL | passes |
 | scan shift (`scripts/scan_shift`, `make scan-shift-block`) | all 18 chains of the block's final netlist | passes |
-| floorplan and scan check (`scripts/check_floorplan`) | each level's placed or final database: utilization, channel widths, macros, pins, grid, chains | fails on utilization (53.8% and 54.6% against 52%) |
+| floorplan and scan check (`scripts/check_floorplan`) | each level's placed or final database: utilization, channel widths, macros, pins, grid, chains | fails on utilization (54.6% and 55.0% against 52%) |
 | output latency (`scripts/latency`) | the RTL, where the cycle count is decided | passes |
 | TopMetal2 spacing (`scripts/check_tm2.tcl`) | the top's final layout | passes (56 straps, widest 4.00 um) |
 
