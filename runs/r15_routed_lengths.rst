@@ -50,12 +50,16 @@ on them. The registers came at 4.16 to 5.25 ns after the tree (r13: 3.09 to 3.70
 Sign-off of r15
 ---------------
 
-The partition had a whole run (recorded in runs/signoff.csv). The top had every check but drc and levels, from
-the partition's r15 views (``--only``, out folder passaic_ldm_r15). Both read the ECO variant.
+The partition had a whole run (recorded in runs/signoff.csv). The top had every check but drc, from the
+partition's r15 views (``--only``, out folder passaic_ldm_r15), and its DRC in a run of its own (below). Both
+read the ECO variant. The partition's clocks check and the top's lvs check failed only on pending rows with
+nothing left under them. After the rows were removed, each was run again alone and passed: clocks 21 of 21,
+lvs 10 of 10.
 
 =====================================  ===========================  ===========================
 figure (slow corner unless named)      r11                          r15
 =====================================  ===========================  ===========================
+top DRC                                not finished                 passed, extra rules included
 partition setup, full                  -1.524 ns, 546 endpoints     -0.899 ns, 318 endpoints
 partition setup TNS, full              -209.7 ns                    -49.9 ns
 partition hold, all modes              -0.075 ns (fast)             met
@@ -70,5 +74,23 @@ top shift port skew                    3.28 ns                      met
 
 The partition's worst path is still the scheduler's read_slot into the depuncturers' out_data, now through
 cells of two-times drive. The top's is the vd2_ready input into a clock gate's enable. The shift misses at the
-mux's falling-edge flags are unchanged at both levels. The top's DRC of r15 was not run: the kit's decks need
-hours on the block's GDS, and the r11 top held the machine's memory for its own DRC.
+mux's falling-edge flags are unchanged at both levels.
+
+Top DRC
+-------
+
+The r11 top's DRC ran in a run of its own (``--only drc -j 3``, out folder top_drc, 13,956 s) after a first
+attempt in a whole run was stopped: with the kit's decks three at a time the deck extra0 grew to about 25 GB and
+was killed (klayout exit -9) after about two hours, the other decks finished. That run read the partition's GDS
+flat, banks included, since the partition's report of r11 then carried a failing DRC item (a pending row with
+nothing under it). The main deck found 17,448 markers:
+
+- 12,288 metal1_pin_Offgrid, all inside the kit's SRAM cells (256 pin shapes of each bank off the 5 nm grid,
+  the kit's own drawing);
+- 5,160 M2.b (Metal2 spacing 0.05 um) along the line where banks 0 and 1 of every partition abut, between the
+  two macros' own Metal2 shapes. This is listed as bank-seam-spacing in the pending list: the banks need a gap.
+
+The top of r15 read the partition of r15 as a black box, whose own whole run passed DRC and LVS on the same GDS.
+Its DRC with the kit's extra rules passed (``--only drc -j 6``, out folder passaic_ldm_r15_drc_full, 1,980 s;
+density not checked). A run before it, with the extra rules left out by a configuration change that was not
+kept, had passed in 510 s.

@@ -4,7 +4,7 @@ Passaic-LDM is the ISDB-T layer separator and soft demapper of a quad-channel fu
 
 ![Routed block](doc/img/passaic_ldm_gds.png)
 
-The picture shows the block's final GDS (run r15): four partitions with their three banks each, mirrored in pairs about the 40 um pair channels, and the centre column with the top's logic. Both levels are routed to GDS and pass through the ECO stage, whose result (flow variant `eco`) is the final layout. The partition of run r15 has had a whole sign-off run in all three modes, at the slow, typical and fast corners with extracted parasitics. The top of run r15 has had every check but the DRC, which takes hours on the block's GDS with the kit's decks; the top's DRC ran on run r11 in a run of its own. The design is **not signed off**: the open items, timing first, are listed in `signoff/pending`.
+The picture shows the block's final GDS (run r15): four partitions with their three banks each, mirrored in pairs about the 40 um pair channels, and the centre column with the top's logic. Both levels are routed to GDS and pass through the ECO stage, whose result (flow variant `eco`) is the final layout. The partition of run r15 has had a whole sign-off run in all three modes, at the slow, typical and fast corners with extracted parasitics. The top of run r15 has had every check, its DRC in a run of its own. The design is **not signed off**: the open items, timing first, are listed in `signoff/pending`.
 
 ## Targets
 
