@@ -47,3 +47,10 @@ ir_drop_pct = 2.0
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Outline at RTL freeze: the core holds the final cells and the three banks at 52% utilization, in the shape
+# that makes the block a 5:1 strip (core about 1,684 x 1,280 um for 670,085 um2 of cells in run r15, 2% allowed
+# for closure).
+[[goal]]
+figure = "die_area_um2"
+max = 2240000

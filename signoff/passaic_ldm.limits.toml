@@ -75,3 +75,9 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 4992
+
+# Outline at RTL freeze: four partitions at 52% utilization, the centre column and the north and south bands,
+# as a 5:1 strip (about 7,280 x 1,456 um).
+[[goal]]
+figure = "die_area_um2"
+max = 10600000
