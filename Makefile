@@ -420,21 +420,45 @@ check-tm2-bad:
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS and through its hold ECO, then the whole sign-off run of each level
-# and the own checks on the final layout, all on the ECO variant. It takes hours and runs outside CI.
-.PHONY: signoff
+# and the own checks on the final layout, all on the ECO variant. It takes hours and runs outside CI. The
+# partition's sign-off runs while the top is built, and each step's start and end go to build/signoff_times.log.
+.PHONY: signoff signoff-ldm_channel signoff-passaic_ldm own-final-checks
 # A level's FAIL does not stop the rest: every check runs, and the target fails if any one did.
 OWN_FINAL_CHECKS = flat-timing clock-report switch-sim-final fourstate-netlist scan-shift-block latency check-tm2 \
   check-floorplan-ldm_channel check-floorplan-passaic_ldm
 FINAL_NETLISTS = TOP_NETLIST=$(PROJECT_ROOT)/$(call results,passaic_ldm,$(ECO_VARIANT))/6_final.v \
   CHANNEL_NETLIST=$(PROJECT_ROOT)/$(call results,ldm_channel,$(ECO_VARIANT))/6_final.v
+SIGNOFF_CORES ?= 8
+TIMES = build/signoff_times.log
+stamp_time = @mkdir -p build && echo "$$(date -u '+%F %T') $(1)" >> $(TIMES)
+
 signoff:
-	$(MAKE) eco
+	$(call stamp_time,start eco-ldm_channel)
+	$(MAKE) eco-ldm_channel
+	$(call stamp_time,end eco-ldm_channel)
 	status=0; \
-	signoff run signoff/ldm_channel.toml -D run=$(RUN) -D variant=$(ECO_VARIANT) || status=1; \
-	signoff run signoff/passaic_ldm.toml -D run=$(RUN) -D variant=$(ECO_VARIANT) -D views=$(abstract) || status=1; \
-	$(MAKE) -k $(OWN_FINAL_CHECKS) CHECK_STAGE=$(OUT_finish) CHECK_VARIANT=$(ECO_VARIANT) VARIANT=$(ECO_VARIANT) \
-	  $(FINAL_NETLISTS) || status=1; \
+	$(MAKE) -k -j 2 signoff-ldm_channel signoff-passaic_ldm || status=1; \
+	$(MAKE) own-final-checks || status=1; \
 	exit $$status
+
+signoff-ldm_channel:
+	$(call stamp_time,start signoff ldm_channel)
+	signoff run signoff/ldm_channel.toml -j $(SIGNOFF_CORES) --record -D run=$(RUN) -D variant=$(ECO_VARIANT); \
+	  status=$$?; echo "$$(date -u '+%F %T') end signoff ldm_channel, exit $$status" >> $(TIMES); exit $$status
+
+signoff-passaic_ldm:
+	$(call stamp_time,start eco-passaic_ldm)
+	$(MAKE) eco-passaic_ldm
+	$(call stamp_time,end eco-passaic_ldm)
+	signoff run signoff/passaic_ldm.toml -j $(SIGNOFF_CORES) --record -D run=$(RUN) -D variant=$(ECO_VARIANT) \
+	  -D views=$(abstract); \
+	  status=$$?; echo "$$(date -u '+%F %T') end signoff passaic_ldm, exit $$status" >> $(TIMES); exit $$status
+
+own-final-checks:
+	$(call stamp_time,start own checks)
+	$(MAKE) -k $(OWN_FINAL_CHECKS) CHECK_STAGE=$(OUT_finish) CHECK_VARIANT=$(ECO_VARIANT) VARIANT=$(ECO_VARIANT) \
+	  $(FINAL_NETLISTS); \
+	  status=$$?; echo "$$(date -u '+%F %T') end own checks, exit $$status" >> $(TIMES); exit $$status
 
 # Output latency from a partition's output register to the decoder port, and a limit that must fail.
 .PHONY: latency latency-bad
