@@ -7,6 +7,7 @@
   "rtl/ldm_clk_gate_clr.sv",
   "rtl/ldm_clk_or2.sv",
   "rtl/ldm_clk_mux2.sv",
+  "rtl/ldm_clk_inv.sv",
   "rtl/ldm_clk_mux.sv",
   "rtl/ldm_sram_512x64.sv",
   "rtl/ldm_lane_geometry.sv",

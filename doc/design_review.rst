@@ -40,7 +40,7 @@ The architecture was reviewed against the requirements before design work starte
    * - R6
      - A partial-to-full switch at phase a: the smp gate's last high phase ends at r + 15.38 ns and the sys gate opens at r + a + 17.39 ns, a low phase of a + 2.0 ns. It is under 4.3 ns for a below 2.3 ns, about a quarter of random phases.
      - serious
-     - Each side reports its gate closed from a falling-edge flop, after the gate has closed, and the other side synchronizes that flag.
+     - Each side reports its gate closed from a flop clocked on the falling edge of its source, after the gate has closed, and the other side synchronizes that flag. In scan shift the flop takes the rising edge.
      - switch simulation, 200 switches each way at random phase, a swept over the period
    * - R7
      - With relays on u_chan0's 2.1 mm link the ready loop is 5 cycles, so a depth-4 skid FIFO either never raises ready or runs at 0.8 pair per cycle.

@@ -88,13 +88,16 @@ Scan
 - Chains are stitched right after global placement (flow/scripts/scan_stitch.tcl): four per partition on
   scan_in/scan_out[3:0], two at the top on [17:16]. The core_clk registers are split into vertical strips of equal
   count and ordered south to north in 30 um rows of alternating direction. The registers on the raw clock pins
-  (mux synchronizers and enables) lead chain 0, rising-edge groups first, each followed by its falling-edge
-  group. Every ldm_sync or ldm_rst_sync first stage is followed by its second stage, so no chain ends on a first
-  stage. The chain order is written to reports/.../scan_chains.txt with each register's edge.
+  (mux synchronizers and enables) lead chain 0, grouped by clock root, rising-edge groups first, each followed by
+  its falling-edge group. Every ldm_sync or ldm_rst_sync first stage is followed by its second stage, so no chain
+  ends on a first stage. The chain order is written to reports/.../scan_chains.txt with each register's edge.
 - A falling-edge register between two rising-edge ones shifts as a shadow of the one before it: the chain's
   shift depth is the count of rising-edge registers. The scan shift simulation must count it so.
 - A lockup latch (sg13g2_dllrq_1, RESET_B tied high) is put only between rising-edge groups of different clock
-  roots. None was needed in the runs so far. If one appears, it needs an [[allow]] latch entry.
+  roots. The mux's two gate-open flags take their clock from test muxes of their own, so each flag is a clock
+  root of its own and has lockup latches beside it in chain 0 of each level. They are listed under [[allow]] as
+  scan_lockup_*. In the layouts up to run r15 the flags were falling-edge registers on the raw clock pins and no
+  latch was needed.
 
 Clock trees
 -----------

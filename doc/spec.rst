@@ -86,6 +86,8 @@ The modulation and rate inputs are already decoded and never carry an unused cod
 
 **Scheduler.** ``ldm_scheduler`` keeps each layer's fill and credit, grants each bank's single port to writes or reads, and keeps two read-ahead words per lane filled, the one being consumed and the next. The second word is fetched while the first is used, so that the read latency of two edges and the wait for the port never stall the output. A layer starts reading as soon as its first output carrier is complete.
 
+The soft bit at each lane's read slot is held in a 4-bit value register in ``ldm_softbuf``, which the depuncturer reads. The register is loaded a cycle ahead with the value at the slot after the edge: from the landing word when it moves in, from the read word when the slot moves on, and for lane 0, while it reads its assembly word, from that word or from ``dm_soft`` when the carrier brings the value itself. The read slot and the 16-way word select therefore end at these registers and no longer reach the depuncturers' output registers, and no cycle is added. The register differs from the word select only while its layer's depuncturer has received no carrier since the swap, when no pair can form.
+
 The banks have ample access bandwidth. Writes need at most 6/16 of a word per cycle (one carrier of six lanes per cycle). Reads need at most 2/16 of a word per layer per cycle, because a layer leaves at most one pair, that is two soft bits at rate 1/2, per cycle. Even with every ring in one bank, the load is 6/16 + 3 x 2/16 = 0.75 accesses per cycle against one port.
 
 **Depuncturers.** Each ``ldm_depuncture`` cuts its layer's soft-bit stream into pairs by the rate's pattern (Passaic-LDM interface specification, Depuncturing) and emits at most one pair per cycle into its output register. The output register launches only while its credit count is above zero, and it is the only stage that waits for credit.
@@ -147,12 +149,14 @@ Each FIFO entry moves the top by about 650 cells, so the top spans about 10,400 
 Output latency
 ~~~~~~~~~~~~~~
 
-A pair leaves the partition's output register at edge 0, crosses up to 2.1 mm to its skid FIFO at the top, which writes it at edge 1, and passes arbitration and the crossbar into the decoder port register at edge 2. The latency without contention is therefore 2 cycles against the 4 allowed. The spare 2 cycles cannot be spent on a relay, because of the credit loop above.
+A pair leaves the partition's output register at edge 0, crosses up to 2.1 mm to its skid FIFO at the top, which writes it at edge 1, and passes arbitration and the crossbar into the decoder port stage at edge 2. The latency without contention is therefore 2 cycles against the 4 allowed. The spare 2 cycles cannot be spent on a relay, because of the credit loop above.
 
 Allocator and crossbar
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``ldm_allocator`` holds a table that maps each stream (3c + layer) to a decoder or to none, with a pending entry per stream. Each decoder takes one pair per cycle from its assigned streams, in round-robin order of stream number. An unassigned stream is popped at one pair per cycle and its pairs are discarded. A pending entry takes effect at the stream's next sof pair. The outcome at the ports is given in the Passaic-LDM interface specification, Decoder allocation.
+
+Each decoder port is a stage of two pair registers with read and write pointers and a count. A decoder is granted a pair while its count is below two, so the grant, the crossbar and the FIFO pops start from flops and never from ``vdK_ready``. That input reaches only the count, the read pointer and ``vdK_valid``, which are three registers and get no clock gate, since a port-timed input cannot meet the enable of a gate that sits early in the tree. The port outputs are the register at the read pointer, a 2:1 mux behind flops. While a decoder holds ready low the stage takes one more pair, and once ready returns it passes one pair a cycle without a gap.
 
 ===================  =======  ===========================================
 register             width    contents
@@ -160,7 +164,9 @@ register             width    contents
 current table        12 x 3   decoder of each stream, 6 and 7 for none
 pending table        12 x 3   entries written by decoder-assignment packets
 pending flags        12       a pending entry waits for its stream's sof
-round-robin pointer  6 x 4    last stream served by each decoder
+round-robin pointer  6 x 4    last stream granted to each decoder
+port stage           6 x 2    two pairs (15 bits each) with their stream
+port pointers        6 x 4    read, write and a count of 0 to 2
 ===================  =======  ===========================================
 
 Configuration decoder
@@ -250,7 +256,7 @@ q + 2  last FIFO write and last configuration byte captured at the top; last car
 
 The links are quiet from edge q + 2 on. The decoder raises ``sw_req`` ``QUIESCE_WAIT`` = 8 cycles after quiesce, and drops quiesce, drops ``sw_req`` and sends ``par_done`` in the cycle after it sees ``sw_ack`` high through its ``ldm_sync``. A following switch raises ``sw_req`` only after ``sw_ack`` has been seen low again. While quiesce is high each decoder port keeps its pair with ``vdK_valid`` low, and offers it again once quiesce falls. No FIFO is popped, so unassigned streams are not drained during the switch.
 
-**Clock select and acknowledge.** ``clk_sel`` comes from the sequencer's register in the smp_clk domain and goes to the five muxes unregistered, since each mux synchronizes it into both of its sources. ``clk_ack[1:0]`` of each mux (bit 1 sys gate open, bit 0 smp gate open) comes from its falling-edge flops and goes unregistered to the sequencer, which synchronizes each bit into smp_clk. In ``mux_ack[9:0]`` the top's own mux takes bits [1:0] and channel c bits [2c + 3:2c + 2].
+**Clock select and acknowledge.** ``clk_sel`` comes from the sequencer's register in the smp_clk domain and goes to the five muxes unregistered, since each mux synchronizes it into both of its sources. ``clk_ack[1:0]`` of each mux (bit 1 sys gate open, bit 0 smp gate open) comes from its gate-open flags and goes unregistered to the sequencer, which synchronizes each bit into smp_clk. In ``mux_ack[9:0]`` the top's own mux takes bits [1:0] and channel c bits [2c + 3:2c + 2].
 
 Clocks and modes
 ----------------
@@ -283,9 +289,11 @@ Each ``ldm_clk_mux`` (one per partition, one at the top) gates each source with 
 * a two-stage ``ldm_sync`` of the other side's gate-open flag, reset to 1, so that neither gate opens until the other is seen closed
 * the enable, which is high when this source is selected and the other gate is seen closed
 * the gate ``ldm_clk_gate_clr``, a low-transparent latch with asynchronous clear (``sg13g2_dllrq_1``, D from the enable, GATE_N from the source clock, RESET_B from the side's reset) followed by ``sg13g2_and2_1`` of the source clock and the latch output
-* a falling-edge flop that reports the gate open, to the other side and as ``clk_ack``
+* a flop that reports the gate open, to the other side and as ``clk_ack``, clocked through an inverter (``ldm_clk_inv``) and a test mux (``ldm_clk_mux2``) on ``test_mode``, so that it samples on the falling edge of its source in ``full`` and ``partial`` and on the rising edge of scan_clk in ``shift``
 
 The gate-open flag is taken on the falling edge, after the gate has closed, rather than from the enable. With the enable itself, a partial-to-full switch at phase a (the sys_clk edge a ns after the smp_clk edge that clears the smp enable) would leave a low phase of (a + 17.39) - 15.38 = a + 2.01 ns, under 4.3 ns for a below 2.3 ns. With the flag taken after the gate closes, the incoming side opens at least two of its own periods after the outgoing gate's last high phase ends, which is 17.39 ns into full and 61.5 ns into partial. Every high phase at a mux output is a whole high phase of its source, 4.35 ns for sys_clk at 50% duty cycle, which is 0.05 ns above the 4.3 ns bound of the Passaic-LDM interface specification, Clock switch. The bound therefore also rests on sys_clk's duty cycle at the pin.
+
+The inverter and test mux put the flag's sample after the falling edge, never before it (about 0.18 ns at the slow corner before layout, where the AND's output falls after 0.10 ns). A later sample only widens the gaps above, because the other side still needs two of its own edges to see the flag. In ``shift`` the flag is an ordinary rising-edge scan register, so the scan_en and reset paths into it and its ``clk_ack`` outputs have the full 40 ns period instead of a half period.
 
 Reset clears both latches, so both gated clocks are forced low whatever state the latches powered up in and whether or not the source runs, with sys_clk stopped high included. After reset the smp gate opens by itself once its side sees the sys gate closed, and the sys gate stays closed.
 
@@ -459,7 +467,7 @@ Budgets
 
 **Long haul.** u_chan0 and u_chan3 lie about 2.1 mm from the centre column, about 1 ns buffered on Metal3 to Metal5, within the one cycle each link gets.
 
-**Ports.** In ``full`` and ``partial`` every input takes 40% of its clock's period and every output 45%, and in ``shift`` every port 20 ns, all from the mean core_clk arrival at the port registers. Drivers are ``sg13g2_buf_4`` (clocks ``sg13g2_buf_8``) and loads 20 fF. In ``full`` this leaves 8.434 - 3.478 = 4.96 ns from an input pin to its register, which includes ``vdK_ready`` through the grant to the FIFO pop, and 8.434 - 3.913 = 4.52 ns from a port register to its output pin.
+**Ports.** In ``full`` and ``partial`` every input takes 40% of its clock's period and every output 45%, and in ``shift`` every port 20 ns, all from the mean core_clk arrival at the port registers. Drivers are ``sg13g2_buf_4`` (clocks ``sg13g2_buf_8``) and loads 20 fF. In ``full`` this leaves 8.434 - 3.478 = 4.96 ns from an input pin to its register, which for ``vdK_ready`` ends at the port stage's count and pointer, and 8.434 - 3.913 = 4.52 ns from a port register through the stage's output mux to its output pin.
 
 **Clock.** See Clock structure: 3.3 ns estimated against 5.1 ns.
 

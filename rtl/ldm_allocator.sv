@@ -1,4 +1,4 @@
-// Stream-to-decoder table, round-robin arbitration, crossbar and decoder port registers.
+// Stream-to-decoder table, round-robin arbitration, crossbar and decoder port stages.
 module ldm_allocator
   import ldm_pkg::*;
 (
@@ -76,9 +76,15 @@ module ldm_allocator
   logic [NUM_DECODERS-1:0] load;
   soft_pair_t             selected [NUM_DECODERS];
 
-  // PORT REGISTERS
-  logic [NUM_DECODERS-1:0] full;
-  logic [NUM_DECODERS-1:0] full_next;
+  // PORT STAGES
+  soft_pair_t              held_pair [NUM_DECODERS][2];
+  logic [3:0]              held_stream [NUM_DECODERS][2];
+  logic [NUM_DECODERS-1:0] held_read;
+  logic [NUM_DECODERS-1:0] held_write;
+  logic [1:0]              held_count [NUM_DECODERS];
+  logic [1:0]              count_next [NUM_DECODERS];
+  logic [3:0]              last [NUM_DECODERS];
+  logic [NUM_DECODERS-1:0] transfer;
 
   // TABLE
   // A pending entry is moved in while the sof pair waits at the head, which
@@ -113,12 +119,16 @@ module ldm_allocator
       assign candidate[decoder][stream] = request[stream] & (route[stream] == 3'(decoder));
     end
 
-    // The stream register doubles as the round-robin pointer. Its reset
-    // value 11 makes stream 0 the first served.
-    assign grant[decoder]  = round_robin(candidate[decoder], vd_stream[decoder]);
-    assign take[decoder]   = ~full[decoder] | (vd_valid[decoder] & vd_ready[decoder]);
-    assign load[decoder]   = (candidate[decoder] != '0) & take[decoder];
-    assign served[decoder] = take[decoder] ? grant[decoder] : '0;
+    // The round-robin pointer resets to 11, so that stream 0 is served first.
+    // A pair is loaded while the decoder's stage has room, which its count
+    // shows from a flop, so vdK_ready reaches only the count, the read
+    // pointer and vdK_valid. A stalled decoder holds a second pair, and the
+    // stage still passes one pair a cycle once it takes again.
+    assign grant[decoder]    = round_robin(candidate[decoder], last[decoder]);
+    assign take[decoder]     = held_count[decoder] != 2'd2;
+    assign load[decoder]     = (candidate[decoder] != '0) & take[decoder];
+    assign served[decoder]   = take[decoder] ? grant[decoder] : '0;
+    assign transfer[decoder] = vd_valid[decoder] & vd_ready[decoder];
 
     always_comb begin
       selected[decoder] = '0;
@@ -127,30 +137,45 @@ module ldm_allocator
       end
     end
 
-    assign full_next[decoder] = load[decoder] | (full[decoder] & ~(vd_valid[decoder] & vd_ready[decoder]));
+    assign count_next[decoder] = held_count[decoder] + 2'(load[decoder]) - 2'(transfer[decoder]);
 
-    // PORT REGISTER
-    // valid is withdrawn while quiesce is high and the pair stays, so it is
-    // offered again unchanged once the switch is over.
+    // PORT STAGE
+    // valid is withdrawn while quiesce is high and the pairs stay, so the
+    // same pair is offered again once the switch is over.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        full[decoder]        <= 1'b0;
-        vd_valid[decoder]    <= 1'b0;
-        vd_data[decoder]     <= 8'd0;
-        vd_erase[decoder]    <= 2'd0;
-        vd_sof[decoder]      <= 1'b0;
-        vd_stream[decoder]   <= 4'(NUM_STREAMS - 1);
+        held_count[decoder] <= '0;
+        held_read[decoder]  <= 1'b0;
+        held_write[decoder] <= 1'b0;
+        vd_valid[decoder]   <= 1'b0;
+        last[decoder]       <= 4'(NUM_STREAMS - 1);
       end else begin
-        full[decoder]     <= full_next[decoder];
-        vd_valid[decoder] <= full_next[decoder] & ~quiesce;
+        held_count[decoder] <= count_next[decoder];
+        held_read[decoder]  <= held_read[decoder] ^ transfer[decoder];
+        held_write[decoder] <= held_write[decoder] ^ load[decoder];
+        vd_valid[decoder]   <= (count_next[decoder] != 2'd0) & ~quiesce;
         if (load[decoder]) begin
-          vd_data[decoder]     <= selected[decoder].data;
-          vd_erase[decoder]    <= selected[decoder].erase;
-          vd_sof[decoder]      <= selected[decoder].sof;
-          vd_stream[decoder]   <= encode(grant[decoder]);
+          last[decoder] <= encode(grant[decoder]);
         end
       end
     end
+
+    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          held_pair[decoder][slot]   <= '0;
+          held_stream[decoder][slot] <= '0;
+        end else if (load[decoder] & (held_write[decoder] == 1'(slot))) begin
+          held_pair[decoder][slot]   <= selected[decoder];
+          held_stream[decoder][slot] <= encode(grant[decoder]);
+        end
+      end
+    end
+
+    assign vd_data[decoder]   = held_pair[decoder][held_read[decoder]].data;
+    assign vd_erase[decoder]  = held_pair[decoder][held_read[decoder]].erase;
+    assign vd_sof[decoder]    = held_pair[decoder][held_read[decoder]].sof;
+    assign vd_stream[decoder] = held_stream[decoder][held_read[decoder]];
   end
 
   // POPS

@@ -17,6 +17,10 @@ module ldm_clk_mux (
   logic smp_sees_sys_open;
   logic sys_enable;
   logic smp_enable;
+  logic sys_clk_inverted;
+  logic smp_clk_inverted;
+  logic sys_flag_clk;
+  logic smp_flag_clk;
   logic sys_open;
   logic smp_open;
   logic sys_gclk;
@@ -57,8 +61,21 @@ module ldm_clk_mux (
 
   // The other side is told the gate state only after the falling edge that
   // closes the gate. Passing the enable itself would let the other side open
-  // about 2 ns after this gate's last high phase ends.
-  always_ff @(negedge sys_clk or negedge sys_rst_n) begin
+  // about 2 ns after this gate's last high phase ends. In scan test the flag
+  // takes the source clock itself, so that it shifts on the rising edge.
+  ldm_clk_inv u_sys_flag_inv (
+    .clk     (sys_clk),
+    .clk_out (sys_clk_inverted)
+  );
+
+  ldm_clk_mux2 u_sys_flag_mux (
+    .clk0    (sys_clk_inverted),
+    .clk1    (sys_clk),
+    .sel     (test_mode),
+    .clk_out (sys_flag_clk)
+  );
+
+  always_ff @(posedge sys_flag_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
       sys_open <= 1'b0;
     end else begin
@@ -90,7 +107,19 @@ module ldm_clk_mux (
 
   assign smp_enable = ~smp_sel & ~smp_sees_sys_open;
 
-  always_ff @(negedge smp_clk or negedge smp_rst_n) begin
+  ldm_clk_inv u_smp_flag_inv (
+    .clk     (smp_clk),
+    .clk_out (smp_clk_inverted)
+  );
+
+  ldm_clk_mux2 u_smp_flag_mux (
+    .clk0    (smp_clk_inverted),
+    .clk1    (smp_clk),
+    .sel     (test_mode),
+    .clk_out (smp_flag_clk)
+  );
+
+  always_ff @(posedge smp_flag_clk or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
       smp_open <= 1'b0;
     end else begin

@@ -68,6 +68,7 @@ module ldm_layer_store (
   logic [2:0][8:0]      bank_addr;
   logic [2:0]           land_load;
   logic [2:0][2:0]      land_bank;
+  logic [2:0][3:0]      land_slot;
   logic [17:0]          cur_load;
   logic [17:0][3:0]     read_slot;
   logic [2:0]           first_from_asm;
@@ -151,6 +152,7 @@ module ldm_layer_store (
     .bank_addr      (bank_addr),
     .land_load      (land_load),
     .land_bank      (land_bank),
+    .land_slot      (land_slot),
     .cur_load       (cur_load),
     .read_slot      (read_slot),
     .first_from_asm (first_from_asm)
@@ -171,8 +173,10 @@ module ldm_layer_store (
     .bank_addr      (bank_addr),
     .land_load      (land_load),
     .land_bank      (land_bank),
+    .land_slot      (land_slot),
     .cur_load       (cur_load),
     .read_slot      (read_slot),
+    .take           (take),
     .first_from_asm (first_from_asm),
     .lane_value     (lane_value)
   );

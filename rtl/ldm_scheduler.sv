@@ -30,6 +30,7 @@ module ldm_scheduler (
   output logic [2:0][8:0]       bank_addr,
   output logic [2:0]            land_load,
   output logic [2:0][2:0]       land_bank,
+  output logic [2:0][3:0]       land_slot,      // read slot of the lane that takes the landing word
   output logic [17:0]           cur_load,
   output logic [17:0][3:0]      read_slot,
   output logic [2:0]            first_from_asm
@@ -480,6 +481,7 @@ module ldm_scheduler (
     assign move[layer]      = land_valid[layer] & (~current_valid[land_index] | crossing[land_index]);
     assign land_load[layer] = fetch_data[layer];
     assign land_bank[layer] = fetch_bank[layer];
+    assign land_slot[layer] = read_pos[land_index];
 
     // Lane lanes-1 starts with the first carrier, and each lower lane one
     // delay step later, the delay of lane lanes-2.

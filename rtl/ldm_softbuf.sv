@@ -13,8 +13,10 @@ module ldm_softbuf (
   input  logic [2:0][8:0]   bank_addr,
   input  logic [2:0]        land_load,      // read data of land_bank arrive in the layer's landing word
   input  logic [2:0][2:0]   land_bank,      // one-hot
+  input  logic [2:0][3:0]   land_slot,      // read slot of the lane that takes the landing word
   input  logic [17:0]       cur_load,       // the lane takes its layer's landing word as read word
   input  logic [17:0][3:0]  read_slot,
+  input  logic [17:0]       take,           // the lane's read slot moves on at this edge
   input  logic [2:0]        first_from_asm, // lane 0 of the layer reads its assembly word
   output logic [17:0][3:0]  lane_value
 );
@@ -22,6 +24,9 @@ module ldm_softbuf (
   logic [17:0][63:0] assembly;
   logic [17:0][63:0] current;
   logic [2:0][63:0]  landing;
+  logic [2:0][3:0]   landing_value;
+  logic [2:0][3:0]   landing_after;
+  logic [17:0][3:0]  value;
   logic [2:0][59:0]  layer_word;
   logic [63:0]       word;
 
@@ -117,7 +122,30 @@ module ldm_softbuf (
     end
   end
 
+  // READ VALUES
+  // Each lane's value at its read slot is held in a register, so that the
+  // depuncturers start from flops and not from the read slot and the word
+  // select. The register is loaded a cycle ahead from the read slot after
+  // this edge: from the landing word when it moves in, from the read word
+  // when the slot moves on, and while lane 0 reads its assembly word, from
+  // that word or from dm_soft when the carrier brings the value itself.
+  for (genvar layer = 0; layer < 3; layer++) begin : g_landing_value
+    logic [3:0] next_slot;
+
+    assign next_slot            = land_slot[layer] + 4'd1;
+    assign landing_value[layer] = landing[layer][4 * land_slot[layer] +: 4];
+    assign landing_after[layer] = landing[layer][4 * next_slot +: 4];
+  end
+
+  assign lane_value = value;
+
   for (genvar lane = 0; lane < 18; lane++) begin : g_current
+    logic [3:0] next_slot;
+    logic [3:0] loaded;
+
+    assign next_slot = read_slot[lane] + 4'd1;
+    assign loaded    = take[lane] ? landing_after[lane / 6] : landing_value[lane / 6];
+
     if (lane % 6 == 0) begin : g_first
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -130,11 +158,32 @@ module ldm_softbuf (
       end
 
       // In the assembly word the value of the read slot lies as many slots
-      // below the top as the read side trails the write side.
+      // below the top as the read side trails the write side. A completed
+      // word that becomes the read word is the assembly word after this
+      // edge, so the same select serves it.
       logic [3:0] asm_slot;
+      logic [3:0] asm_next_slot;
+      logic       asm_arriving;
+      logic       from_asm;
+      logic [3:0] asm_value;
 
-      assign asm_slot = read_slot[lane] - first_slot[lane / 6];
-      assign lane_value[lane] = first_from_asm[lane / 6] ? assembly[lane][4 * asm_slot +: 4] : current[lane][4 * read_slot[lane] +: 4];
+      assign asm_slot      = read_slot[lane] - first_slot[lane / 6];
+      assign asm_next_slot = asm_slot + 4'd1;
+      assign asm_arriving  = asm_write[lane] & (take[lane] ? (next_slot == first_slot[lane / 6]) : (read_slot[lane] == first_slot[lane / 6]));
+      assign from_asm      = first_from_asm[lane / 6] | (take[lane] & (read_slot[lane] == 4'd15));
+      assign asm_value     = asm_arriving ? dm_soft[3:0] : (take[lane] ? assembly[lane][4 * asm_next_slot +: 4] : assembly[lane][4 * asm_slot +: 4]);
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          value[lane] <= '0;
+        end else if (cur_load[lane]) begin
+          value[lane] <= loaded;
+        end else if (from_asm) begin
+          value[lane] <= asm_value;
+        end else if (take[lane]) begin
+          value[lane] <= current[lane][4 * next_slot +: 4];
+        end
+      end
     end else begin : g_other
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -144,7 +193,15 @@ module ldm_softbuf (
         end
       end
 
-      assign lane_value[lane] = current[lane][4 * read_slot[lane] +: 4];
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          value[lane] <= '0;
+        end else if (cur_load[lane]) begin
+          value[lane] <= loaded;
+        end else if (take[lane]) begin
+          value[lane] <= current[lane][4 * next_slot +: 4];
+        end
+      end
     end
   end
 

@@ -89,6 +89,11 @@ what = "latch"
 names = ["u_clk_mux.u_sys_gate.u_latch", "u_clk_mux.u_smp_gate.u_latch"]
 reason = "each source's clock gate in the glitch-free mux is a low-transparent latch with clear ahead of an AND"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, put by the chain stitching between rising-edge groups of different clock roots; the mux's gate-open flags are roots of their own"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

@@ -11,6 +11,10 @@ module sg13g2_or2_1 (output logic X, input logic A, input logic B);
   assign X = A | B;
 endmodule
 
+module sg13g2_inv_1 (output logic Y, input logic A);
+  assign Y = ~A;
+endmodule
+
 module sg13g2_mux2_1 (output logic X, input logic A0, input logic A1, input logic S);
   assign X = S ? A1 : A0;
 endmodule

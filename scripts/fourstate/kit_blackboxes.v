@@ -7,6 +7,10 @@ module sg13g2_or2_1 (output X, input A, input B);
 endmodule
 
 (* blackbox *)
+module sg13g2_inv_1 (output Y, input A);
+endmodule
+
+(* blackbox *)
 module sg13g2_mux2_1 (output X, input A0, input A1, input S);
 endmodule
 

@@ -41,7 +41,7 @@ fail() {
 # A given NETLIST must define ldm_clk_mux and ldm_clk_seq. Without one, both
 # are synthesized here from the RTL, with MUX_RTL in place of the mux if set.
 if [ $mode = clock ]; then
-  rtl="rtl/ldm_sync.sv rtl/ldm_rst_sync.sv rtl/ldm_clk_gate_clr.sv rtl/ldm_clk_or2.sv rtl/ldm_clk_mux2.sv $mux_rtl rtl/ldm_clk_seq.sv"
+  rtl="rtl/ldm_sync.sv rtl/ldm_rst_sync.sv rtl/ldm_clk_gate_clr.sv rtl/ldm_clk_or2.sv rtl/ldm_clk_mux2.sv rtl/ldm_clk_inv.sv $mux_rtl rtl/ldm_clk_seq.sv"
   if [ -n "${NETLIST:-}" ]; then
     netlists=$NETLIST
   else
@@ -85,14 +85,15 @@ if [ $mode = block ]; then
   [ "$(grep -c '^ *ldm_channel u_chan[0-3] ' "$top_netlist")" = 4 ] || fail "$top_netlist does not hold u_chan0 to u_chan3"
   netlists="$top_netlist $channel_netlist"
 
-  # The bad input: in copies of both netlists, the falling-edge gate state flops of every mux pass their D
-  # straight to Q, so each side learns that the other gate is closed before its last high phase has ended.
+  # The bad input: in copies of both netlists, the gate state flops of every mux pass their D straight to Q,
+  # so each side learns that the other gate is closed before its last high phase has ended. Layouts up to
+  # run r15 have them as negative-edge flops.
   if [ $no_fall = 1 ]; then
     netlists=
     for file in "$top_netlist" "$channel_netlist"; do
       copy=$out/no_fall_$(grep -ow -m1 'module [a-z_]*' "$file" | cut -d' ' -f2).v
-      sed -E 's/^( *)sg13g2_sdfrbpq_[0-9]+( \\u_clk_mux\.(sys|smp)_open\$_DFF_NN0_ )/\1ldm_fault_open_bypass\2/' "$file" > "$copy"
-      [ "$(grep -c '^ *ldm_fault_open_bypass ' "$copy")" = 2 ] || fail "no falling-edge flops of u_clk_mux found in $file"
+      sed -E 's/^( *)sg13g2_sdfrbpq_[0-9]+( \\u_clk_mux\.(sys|smp)_open\$_DFF_[PN]N0_ )/\1ldm_fault_open_bypass\2/' "$file" > "$copy"
+      [ "$(grep -c '^ *ldm_fault_open_bypass ' "$copy")" = 2 ] || fail "no gate state flops of u_clk_mux found in $file"
       netlists="$netlists $copy"
     done
   fi

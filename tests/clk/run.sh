@@ -11,7 +11,7 @@ yosys -q -p "read_liberty -ignore_miss_func $typ_lib; write_verilog -noattr $out
 verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   --top-module ldm_clk_tb -Mdir "$out/obj" -o ldm_clk_tb \
   "$out/cells.v" rtl/ldm_sync.sv rtl/ldm_rst_sync.sv rtl/ldm_clk_gate_clr.sv rtl/ldm_clk_or2.sv \
-  rtl/ldm_clk_mux2.sv rtl/ldm_clk_mux.sv rtl/ldm_clk_seq.sv tests/clk/ldm_clk_tb.sv > "$out/build.log" 2>&1 \
+  rtl/ldm_clk_mux2.sv rtl/ldm_clk_inv.sv rtl/ldm_clk_mux.sv rtl/ldm_clk_seq.sv tests/clk/ldm_clk_tb.sv > "$out/build.log" 2>&1 \
   || { echo "FAIL: bench build, see $out/build.log"; exit 1; }
 
 failed=0
