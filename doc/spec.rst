@@ -119,7 +119,88 @@ workload, layer B (segments 1-12)    27,648       6,144         360      21,864
 * In the extreme set a layer leaves at most one pair per cycle, and at rate 7/8 a pair takes 8/7 soft values, so 4,992 x 8/7 = 5,705 leave during the symbol. The peak is 29,952 + 360 - 5,705 = 24,607 values, 31 above the banks. The staging words outside the banks close the gap: six write-assembly words and twelve read-ahead words of the layer hold 18 x 16 = 288 values. This holds only if reads start at once and no ring is rounded up beyond whole words. Counted per lane ring in whole words the set needs 1,542 words against 1,536 in the banks plus 18 staging words (1,554).
 * In the workload set layer B takes 4,608 x 6 = 27,648 values and leaves at most 4/3 values per cycle. With segment 0 first in the symbol, B leaves during 4,608 cycles and peaks at 27,648 + 360 - 6,144 = 21,864 values at the end of the symbol, while A holds only its own 120-value tail (21,984 in all). With A's segment last, B leaves during the whole symbol (6,656 values out) and A holds about 310 values at the end, about 21,700 in all. Either way at least 2,590 values stay free.
 
-Ring sizing for two or three layers at high rates is not settled. With layer A in segment 0, B in segments 1 to 6 and C in segments 7 to 12, all at 64QAM 7/8, fixed regions sized for each layer's own peak need 25,327 values, while only about 20,800 are held at once. The regions must therefore share the banks as they fill. Until that scheme is fixed, such sets can stall ``in_ready`` within a symbol.
+Sets of two or three layers at high rates can stall ``in_ready`` within a symbol, although the banks have room. This is worked through under Capacity of multi-layer sets.
+
+Capacity of multi-layer sets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ldm_region`` lays out the eighteen lane rings at the swap in fixed regions. Each layer gets Q = floor(1536 x nseg / U) words per lane, where U is the sum of nseg x lanes over the layers, and lane k of the layer holds Q - 4 + step[k] words. A single layer therefore gets all 1,536 words. In a set of several layers the regions follow the input rates, while the need of each layer follows its position in the symbol. A layer fills while its segments arrive and then only drains, at one pair per cycle, so the layer whose segments come first peaks first and has mostly drained when the last one peaks. The total held stays well below the banks, but each fixed region has to hold its own layer's peak.
+
+We size this with a cycle model of the store (``tests/layer_store/store_model.py``). It follows the write assembly, the ring fill, the read-ahead fetches and the registered acceptance of ``ldm_scheduler`` at word level, and the read order of ``ldm_depuncture`` at value level. Like the unit bench, it sends each symbol in segment order at one carrier per cycle, pops every skid FIFO every cycle and drains the layers between symbols, and it reports the third symbol. It was first run on the present fixed regions against the unit bench (RTL of 7f26c7b, skid depth 8, seed 1):
+
+===================================================  ====================  ====================
+set, third symbol                                    unit bench            model
+===================================================  ====================  ====================
+A segment 0, B 1-12, 64QAM 7/8 (``two_layer``)       253 stall cycles,     253 stall cycles,
+                                                     23,104 values         23,102 values
+A segment 0, B 1-6, C 7-12, 64QAM 7/8 (``known``)    447 stall cycles,     447 stall cycles,
+                                                     20,622 values         20,618 values
+13 segments 64QAM 7/8 (``extreme``)                  0, 24,609 values      0, 24,608 values
+workload                                             0, 21,986 values      0, 21,985 values
+===================================================  ====================  ====================
+
+The stall cycles agree exactly. The bench reads its peak a few values higher because it counts a pair only once it has left the output register. The model leaves out the link reads of a page table (the next page of a lane is taken as known) and the flush. It also sends carriers in segment order only, since the Passaic-LDM interface specification does not fix the order.
+
+**Three attempts.** The model gives these figures for the two open sets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - scheme
+     - A 0, B 1-12 (two layers)
+     - A 0, B 1-6, C 7-12
+   * - 1. fixed regions by input rate (present RTL)
+     - 253 stall cycles
+     - 447 stall cycles
+   * - 1a. fixed regions from each lane ring's own peak
+     - 1,548 words of 1,536
+     - 1,562 words of 1,536
+   * - 2. one pool of P-word pages for every set
+     - rejected: up to 2P words lost per lane, against 2 to 4 words of margin in the single-layer extreme set, and one-word pages need about 17,000 flops of links
+     - as for two layers
+   * - 3. contiguous rings for one layer, a pool of 8-word pages for two or three layers
+     - 0 stall cycles, 188 of 192 pages
+     - 0 stall cycles, 175 of 192 pages
+
+Regions from each lane ring's own peak were measured on unbounded rings, and they would also need the interface specification to fix the carrier order.
+
+In the third scheme a single-layer set keeps the present regions, so the extreme set is unchanged (1,531 of 1,536 words at its peak, first stall 17 carriers after the symbol in the bench). A set of two or three layers builds every lane ring as a chain of 8-word pages taken from one pool of 192. A page is taken when a lane stores the first word into it and returned when the read side has fetched its last word, so each lane loses at most 14 words to its two part-used pages. Per split:
+
+=========================================  ===============  ==================  ============  ============
+set (third symbol)                         values held,     bank words or       stall cycles  stall cycles
+                                           peak             pages, peak         scheme 3      fixed regions
+=========================================  ===============  ==================  ============  ============
+13 segments 64QAM 7/8 (contiguous)         24,608           1,531 words         0             0
+workload, A QPSK 2/3, B 64QAM 3/4          21,985           176 of 192 pages    0             0
+A 0, B 1-12, 64QAM 7/8                     23,102           188 of 192 pages    0             253
+A 0, B 1-6, C 7-12, 64QAM 7/8              20,830           175 of 192 pages    0             447
+A 0-11, B 12, 64QAM 7/8                    23,798           192 of 192 pages    320           253
+=========================================  ===============  ==================  ============  ============
+
+The two open sets and the workload enter without a stall, and the page counts do not move by more than one when the symbols are shifted by 0 to 15 carriers against the word boundaries. The scheme is not general, though. Of the 78 splits of the 13 segments into two or three layers in segment order, all at 64QAM 7/8, the fixed regions stall on every one (230 to 531 cycles), and the pool of 8-word pages on 7 of them, all with a first layer of 9 to 12 segments. Such a set peaks close to the extreme one (24,530 values for A 0-11, B 12 when nothing stalls), which leaves no room for part-used pages. Pages of 4 words fail on 2 splits and pages of 2 words on none.
+
+**Cost.** We synthesized two sketches of the page table alone with Yosys and the flow's speed script against the slow library (``tests/layer_store/page_pool_sketch.tcl``). One keeps the 192 links in flops, with one link read port shared by the lanes and the free list and two write ports. The other keeps the links in 24 reserved bank words (189 pages left), written with the bank's bit mask and read ahead into a next-page register per lane, and holds the free pages in a bitmap. The areas below count every flop as the scan flop ``sg13g2_sdfrbpq_1``, and the growth from synthesis to the routed layout is taken as that of the partition so far (514,117 um2 at the first synthesis against about 670,700 um2 placed in run r15, a factor of 1.3).
+
+=====================================  ======  =====  ===============  ==============  ==================
+page table                             cells   flops  area, synthesis  utilization on  die at 52%
+                                                      (um2)            today's core
+=====================================  ======  =====  ===============  ==============  ==================
+none (run r15)                                                         54.6%           about 2.20 mm2
+links in flops, 192 pages              12,595  1,759  218,300          68.4%           about 2.75 mm2
+links in bank words, 189 pages         3,473   399    60,100           58.4%           about 2.35 mm2
+=====================================  ======  =====  ===============  ==============  ==================
+
+The die column keeps the partition's height of 1,179.36 um and widens the core until the cells fill 52% of it, against the locked goal of 2.24 mm2. The scheduler's page-aware pointers and the extra requester on the bank ports are not in the sketches and would add to both. With links in bank words the two-layer set has one page to spare, and 10 of the 78 splits stall.
+
+**Timing.** Both sketches meet 115 MHz at the slow corner in OpenSTA, with their inputs driven by flops 0.5 ns after the edge and no wire load. The worst slack is 2.12 ns with links in flops (the opening lane's head page into the link table's write enables) and 2.72 ns with links in bank words. In the store, the page taken and the page returned come from the scheduler's store and fetch decisions, which end in the partition's worst path today (-0.899 ns in run r15, ``read_slot`` into the depuncturers). Both would have to be registered, and a lane then has to take its next page a cycle before its word completes. Timing can be met in this way, so it does not decide the matter.
+
+**Conclusion.** The third scheme removes the stall of both open sets, but it does not fit the partition. The cheaper form adds about 3,500 cells and 400 flops, which would take the synthesized count to about 31,960 against the locked ceiling of 32,000 before the scheduler's own changes, and it would bring the die to about 2.35 mm2 at 52%, above the locked goal. The form with links in flops is more than three times larger. We have therefore not built it. The rings stay in fixed regions, the Passaic-LDM interface specification promises a symbol without a stall only for single-layer sets and the workload set, and ``store-two-layer-78`` and ``store-three-layer-78`` stay open with the figures above. A stall holds ``in_ready`` low and loses nothing.
+
+The model and the sketches are run from ``tests/layer_store``:
+
+* ``python3 store_model.py`` gives the fixed regions for the five sets above, ``--scheme hybrid --page 8 [--reserve 24] [--shifts 16]`` the third scheme, and ``--sweep 2/4`` one line for every split at 64QAM 7/8.
+* ``TOP=page_pool_sketch OUT=folder yosys -c page_pool_sketch.tcl`` synthesizes a sketch (``page_pool_bank_sketch`` for the links in bank words), and ``sta page_pool_sketch_sta.tcl`` with the same variables times it.
 
 Top level
 ---------
