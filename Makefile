@@ -420,8 +420,9 @@ check-tm2-bad:
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS and through its hold ECO, then the whole sign-off run of each level
-# and the own checks on the final layout, all on the ECO variant. It takes hours and runs outside CI. The
-# partition's sign-off runs while the top is built, and each step's start and end go to build/signoff_times.log.
+# and the own checks on the final layout, all on the ECO variant, and the hand-off views. It takes hours and runs
+# outside CI. The partition's sign-off runs while the top is built, and each step's start and end go to
+# build/signoff_times.log.
 .PHONY: signoff signoff-ldm_channel signoff-passaic_ldm own-final-checks
 # A level's FAIL does not stop the rest: every check runs, and the target fails if any one did.
 OWN_FINAL_CHECKS = flat-timing clock-report switch-sim-final fourstate-netlist scan-shift-block latency check-tm2 \
@@ -438,6 +439,7 @@ signoff:
 	$(call stamp_time,end eco-ldm_channel)
 	status=0; \
 	$(MAKE) -k -j 2 signoff-ldm_channel signoff-passaic_ldm || status=1; \
+	$(MAKE) views VIEWS_FROM= || status=1; \
 	$(MAKE) own-final-checks || status=1; \
 	exit $$status
 
@@ -476,3 +478,95 @@ scan-shift:
 
 scan-shift-bad:
 	! scripts/scan_shift/run.sh ldm_channel --broken
+
+# HAND-OFF VIEWS
+# The views of each level's final layout (flow variant eco) in build/views. VIEWS_FROM runs first: the ECO
+# stage, or nothing (VIEWS_FROM=) for a run that is finished already.
+VIEWS = build/views
+VIEWS_FROM ?= eco
+VIEW_CORNERS = slow typ fast
+VIEW_MODES = full partial shift
+VIEW_RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+view_layout = $(call results,$(1),$(ECO_VARIANT))/$(2)
+view_session = openroad -exit -no_init -no_splash -threads $(CORES)
+
+# Each timing corner reads its own RC corner, and the cells and macros of its own Liberty.
+VIEW_RC_slow = max
+VIEW_RC_typ = nominal
+VIEW_RC_fast = min
+VIEW_CELLS_slow = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+VIEW_CELLS_typ = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+VIEW_CELLS_fast = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+VIEW_MACROS_ldm_channel_slow = $(SRAM_LIB_DIR)/$(SRAM)_slow_1p08V_125C.lib
+VIEW_MACROS_ldm_channel_typ = $(SRAM_LIB_DIR)/$(SRAM)_typ_1p20V_25C.lib
+VIEW_MACROS_ldm_channel_fast = $(SRAM_LIB_DIR)/$(SRAM)_fast_1p32V_m55C.lib
+VIEW_MACROS_passaic_ldm_slow = $(VIEWS)/ldm_channel_slow.lib
+VIEW_MACROS_passaic_ldm_typ = $(VIEWS)/ldm_channel_typ.lib
+VIEW_MACROS_passaic_ldm_fast = $(VIEWS)/ldm_channel_fast.lib
+VIEW_SDC_ldm_channel = flow/ldm_channel/abstract.sdc
+VIEW_SDC_passaic_ldm = scripts/views/passaic_ldm.sdc
+VIEW_GDS_CELLS_ldm_channel = $(SRAM)
+VIEW_GDS_CELLS_passaic_ldm = ldm_channel $(SRAM)
+
+# The kit has one set of extraction rules. The RC corners scale the nominal capacitance by 1.12 (max) and
+# 0.88 (min) through the SPEF's capacitance unit, as sign-off's extraction does.
+VIEW_C_UNIT_max = 1.12
+VIEW_C_UNIT_min = 0.88
+
+define view_level_rules
+$(VIEWS)/$(1)_nominal.spef: $(call view_layout,$(1),6_final.odb) scripts/views/layout.tcl
+	@mkdir -p $(VIEWS)
+	VIEW_ODB=$(call view_layout,$(1),6_final.odb) VIEW_OUT=$(VIEWS) VIEW_NAME=$(1) VIEW_RCX_RULES=$(VIEW_RCX_RULES) \
+	  $(view_session) scripts/views/layout.tcl > $(VIEWS)/$(1)_layout.log 2>&1 || { rm -f $$@; exit 1; }
+	test -s $(VIEWS)/$(1).v && test -s $(VIEWS)/$(1)_physical.v && test -s $(VIEWS)/$(1).lef
+
+$(VIEWS)/$(1).v $(VIEWS)/$(1)_physical.v $(VIEWS)/$(1).lef: $(VIEWS)/$(1)_nominal.spef
+
+$(VIEWS)/$(1)_max.spef $(VIEWS)/$(1)_min.spef: $(VIEWS)/$(1)_%.spef: $(VIEWS)/$(1)_nominal.spef
+	sed '1,20s/^\*C_UNIT 1 PF$$$$/*C_UNIT $$(VIEW_C_UNIT_$$*) PF/' $$< > $$@
+	grep -q '^\*C_UNIT $$(VIEW_C_UNIT_$$*) PF$$$$' $$@ || { rm -f $$@; exit 1; }
+
+$(VIEWS)/$(1).gds: $(call view_layout,$(1),6_final.gds) scripts/views/gds_cells.py
+	@mkdir -p $(VIEWS)
+	$(PYTHON_EXE) scripts/views/gds_cells.py $$< $(1) $(VIEW_GDS_CELLS_$(1))
+	cp $$< $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call view_level_rules,$(level))))
+
+# One corner a session: with several corners loaded, every model gets the slow corner's clock-to-output.
+define view_liberty_rules
+$(VIEWS)/$(1)_$(2).lib: $(VIEWS)/$(1)_$(VIEW_RC_$(2)).spef $(VIEW_MACROS_$(1)_$(2)) $(VIEW_SDC_$(1)) scripts/views/liberty.tcl
+	VIEW_ODB=$(call view_layout,$(1),6_final.odb) VIEW_LIBS="$(VIEW_CELLS_$(2)) $(VIEW_MACROS_$(1)_$(2))" \
+	  VIEW_SDC=$(VIEW_SDC_$(1)) VIEW_SPEF=$$< VIEW_NAME=$(1) VIEW_CORNER=$(2) VIEW_OUT=$(VIEWS) \
+	  $(view_session) scripts/views/liberty.tcl > $(VIEWS)/$(1)_$(2)_liberty.log 2>&1 || { rm -f $$@; exit 1; }
+	test -s $$@
+endef
+$(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_liberty_rules,$(level),$(corner)))))
+
+# The mode's SDC with its reference registers written in, read on the layout at the slow corner.
+define view_sdc_rules
+$(VIEWS)/$(1)_$(2).sdc: constraints/$(1)_$(2).sdc $(VIEWS)/$(1)_max.spef $(VIEW_MACROS_$(1)_slow) scripts/views/sdc.tcl
+	VIEW_ODB=$(call view_layout,$(1),6_final.odb) VIEW_LIBS="$(VIEW_CELLS_slow) $(VIEW_MACROS_$(1)_slow)" \
+	  VIEW_SDC=$$< VIEW_SPEF=$(VIEWS)/$(1)_max.spef VIEW_OUT=$$@ \
+	  $(view_session) scripts/views/sdc.tcl > $(VIEWS)/$(1)_$(2)_sdc.log 2>&1 || { rm -f $$@; exit 1; }
+	grep -h '^VIEW_SDC ' $(VIEWS)/$(1)_$(2)_sdc.log
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(VIEW_MODES),$(eval $(call view_sdc_rules,$(level),$(mode)))))
+
+.PHONY: views views-gds views-lef views-liberty views-netlist views-spef views-sdc views-bad
+views: $(VIEWS_FROM)
+	$(MAKE) views-gds views-lef views-liberty views-netlist views-spef views-sdc
+
+views-gds: $(foreach level,$(LEVELS),$(VIEWS)/$(level).gds)
+views-lef: $(foreach level,$(LEVELS),$(VIEWS)/$(level).lef)
+views-liberty: $(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(level)_$(corner).lib))
+views-netlist: $(foreach level,$(LEVELS),$(VIEWS)/$(level).v $(VIEWS)/$(level)_physical.v)
+views-spef: $(foreach level,$(LEVELS),$(foreach rc,max nominal min,$(VIEWS)/$(level)_$(rc).spef))
+views-sdc: $(foreach level,$(LEVELS),$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(level)_$(mode).sdc))
+
+# A block streamed with an empty partition and no banks must fail the GDS check.
+views-bad:
+	@mkdir -p build/views_bad
+	$(PYTHON_EXE) scripts/views/bad_block.py build/views_bad/passaic_ldm.gds
+	$(PYTHON_EXE) scripts/views/gds_cells.py build/views_bad/passaic_ldm.gds passaic_ldm $(VIEW_GDS_CELLS_passaic_ldm) 2>&1 \
+	  | grep 'VIEW_GDS FAIL: .*: 2 of 2 cells'

@@ -1,7 +1,7 @@
 Passaic-LDM integration notes
 =============================
 
-Passaic-LDM is a hard block of about 6,460 x 1,295 um (estimate until the first synthesis corrects the outline) that sits in the strip between the FFT and equalizer block and the Viterbi decoder pool. Its ports and their behaviour are given in the Passaic-LDM interface specification, and its design in the Passaic-LDM design specification.
+Passaic-LDM is a hard block of 7,530.72 x 1,326.78 um (die of run r15) that sits in the strip between the FFT and equalizer block and the Viterbi decoder pool. Its ports and their behaviour are given in the Passaic-LDM interface specification, and its design in the Passaic-LDM design specification.
 
 What the block needs from the chip
 ----------------------------------
@@ -16,41 +16,65 @@ The constraints assume a 50% duty cycle on every clock pin. The block's clock mu
 
 **Oscillator control.** ``sys_clk_req`` (smp_clk domain) is high whenever the block needs sys_clk. After reset it is low and the block runs in partial reception. When it rises, the chip must start sys_clk. The block waits for 16 consecutive sys_clk edges before it switches and has no time-out, so a sys_clk that never starts leaves the block waiting on smp_clk until reset. After it falls, the chip may stop the oscillator.
 
-**Neighbours' switch handshake.** The equalizer and the Viterbi pool must run from the source named by ``nbr_clk_sel`` (smp_clk domain, 1 = sys_clk). Each reports the source it runs from on its bit of ``nbr_clk_ack`` (bit 0 equalizer, bit 1 Viterbi pool, 1 = sys_clk), which the block synchronizes. A neighbour must not leave its current source before ``nbr_clk_sel`` moves and must report the new source only once it runs from it. The block finishes a switch only when both bits match ``nbr_clk_sel``, so a neighbour that never answers holds the block in the switch with every port idle. The rules are in the Passaic-LDM interface specification, Clock switch.
+**Neighbours' switch handshake.** The equalizer and the Viterbi pool switch with the block, through ``nbr_clk_sel`` and ``nbr_clk_ack`` (see Clock switch as the neighbours see it).
 
-**Reset.** ``rst_n`` is active low and may be asserted asynchronously. It must stay low for at least 4 smp_clk cycles (123 ns). sys_clk is not needed for reset or for leaving it. The block releases each of its clock domains through its own synchronizer, so the chip may release ``rst_n`` at any time.
+**Reset.** ``rst_n`` is active low and may be asserted asynchronously. It must stay low for at least 4 smp_clk cycles (123 ns), which clears the two-stage synchronizers of every domain. sys_clk is not needed for reset or for leaving it: the block always leaves reset in partial reception on smp_clk, with ``sys_clk_req`` and ``nbr_clk_sel`` low, so a reset with sys_clk stopped recovers the block, a switch to full-seg that waits for a sys_clk that never starts included. The block releases each of its clock domains through its own synchronizer, so the chip may release ``rst_n`` at any time. Every ``chC_in_ready`` and ``vdK_valid`` stays low until the block has left reset.
 
-**Test.** ``test_mode`` and ``scan_en`` must be low in normal operation. With ``test_mode`` high, scan_clk clocks every register and the reset synchronizers are bypassed, so ``rst_n`` acts directly and must be held high during shift. ``scan_en`` high shifts the 18 chains (chains 0 to 15 in the partitions, four each, and chains 16 and 17 in the top).
+**Test.** ``test_mode`` and ``scan_en`` must be low in normal operation, where the functional constraints hold them at 0. With ``test_mode`` high, scan_clk clocks every register and the reset synchronizers are bypassed, so ``rst_n`` acts directly and must be held high during shift and capture. See Scan below.
 
-**Supply.** The block's supply pins are VDD and VSS on its TopMetal2 straps. The block keeps its static IR drop within 3% from those straps (2% inside each partition and 1% at the top). The chip grid's own drop to the straps is outside this budget.
+**Supply.** The block's supply pins are VDD and VSS on its TopMetal2 straps, 4 um wide at a 50 um pitch, running east-west over the whole block. Below them the top has TopMetal1 straps (4 um, 60 um pitch) and Metal1 rails, and each partition has its own TopMetal1 straps, which are its supply pins, with Metal5 straps over the banks. Signals route on Metal1 to Metal5 only, and TopMetal1 and TopMetal2 carry the grid. The block keeps its static IR drop within 3% per rail from its TopMetal2 straps (2% inside each partition and 1% at the top). The chip grid's own drop to the straps is outside this budget.
 
-**Clock latency.** The ports are timed from the mean core_clk arrival at the port registers. The insertion delay from the clock pins is at most 5.1 ns in ``full`` and ``partial``, with the two modes within 0.4 ns, and the neighbours' budgets must assume that latency.
+==================================  ========  ===================================================================
+static IR drop, workload, typical   budget    measured (signoff, run r15)
+==================================  ========  ===================================================================
+partition                           2%        0.063%, supplies ideal at its TopMetal1 pins
+top                                 1%        0.042%, fed over every TopMetal2 strap
+==================================  ========  ===================================================================
 
-===================================  ========  ==================================================
-insertion delay, slow corner         estimate  measured on the final layout (r11)
-===================================  ========  ==================================================
-full                                 3.3 ns    4.049 ns to the latest register
-partial                              3.3 ns    4.042 ns to the latest register
-===================================  ========  ==================================================
+The top's figure assumes a feed on every strap. A chip grid that reaches the straps at fewer points must be
+checked with its real feed points.
 
-The figures come from the flat clock report on both levels' final netlists and extractions, from the block's
-clock pins to every register clock pin. At the fast corner the latest register is at 1.94 ns. The estimate
-left out the partition's clock gates and the length of the trunk along the 7.5 mm strip.
+**Clock latency.** The ports are timed from the mean core_clk arrival at the port registers. The insertion delay from the clock pins is at most 5.1 ns in ``full`` and ``partial``, with the two modes within 0.4 ns, and the neighbours' budgets must assume that latency. The figures below are those of run r15 (``make clock-report`` on both levels' final netlists and extractions, nominal RC, no derates), from the block's clock pin to every register clock pin. They will be replaced by those of the final run.
+
+=========  ======================  ======================  ========================  ==========================
+mode       slow, earliest-latest   fast, earliest-latest   slow, skew across block   slow, mean of the top
+=========  ======================  ======================  ========================  ==========================
+full       3.593 to 4.470 ns       1.630 to 1.999 ns       0.877 ns (limit 0.8)      4.270 ns
+partial    3.610 to 4.468 ns       1.638 to 2.002 ns       0.858 ns (limit 0.8)      4.267 ns
+shift      3.477 to 4.332 ns       1.584 to 1.947 ns       0.854 ns                  4.131 ns
+=========  ======================  ======================  ========================  ==========================
+
+``full`` and ``partial`` differ by 0.003 ns at the latest register. The partitions' registers arrive 3.84 to
+3.86 ns (slow) on average, the top's 4.27 ns, so the port registers of the carrier inputs (in the partitions)
+and of the decoder ports (in the top) differ by about 0.42 ns. The neighbours must allow for the latency of the
+registers behind the ports they face. Inside a partition the skew is 0.628 ns against 0.6 ns, an open item.
 
 Pins
 ----
 
-All pins lie on the two long edges.
+All pins lie on the two long edges. Budgets are the part of the period that the chip may use outside the block:
+up to an input pin, or after an output pin, counted from the mean core_clk arrival at the port registers.
+Drivers are taken as sg13g2_buf_4 (clocks sg13g2_buf_8) and loads as 20 fF.
 
-=========================================================================  =====  ==============================================
-pins                                                                       edge   position
-=========================================================================  =====  ==============================================
-``chC_in_*``, ``chC_in_ready``, ``chC_err``                                north  above partition c, channels 0 to 3 west to east
-``sys_clk``, ``smp_clk``, ``scan_clk``, ``rst_n``                          north  middle
-``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``                      north  middle
-``sys_clk_req``, ``nbr_clk_sel``, ``nbr_clk_ack``                          north  middle
-``vdK_*``                                                                  south  centre column
-=========================================================================  =====  ==============================================
+======================================  ===  =====  =================  ============  ============  =====
+pins                                    dir  edge   position           full          partial       shift
+======================================  ===  =====  =================  ============  ============  =====
+``chC_in_i/q/csi/seg/sof/cfg/valid``    in   north  above partition c  3.478 ns      12.304 ns     20 ns
+``chC_in_ready``, ``chC_err``           out  north  above partition c  3.913 ns      13.842 ns     20 ns
+``vdK_ready``                           in   south  centre column      3.478 ns      12.304 ns     20 ns
+``vdK_data/erase/stream/sof/valid``     out  south  centre column      3.913 ns      13.842 ns     20 ns
+``sys_clk``, ``smp_clk``, ``scan_clk``  in   north  middle             clock         clock         clock
+``rst_n``                               in   north  middle             asynchronous  asynchronous  20 ns
+``test_mode``, ``scan_en``              in   north  middle             held at 0     held at 0     20 ns
+``scan_in``                             in   north  middle             3.478 ns      12.304 ns     20 ns
+``scan_out``                            out  north  middle             3.913 ns      13.842 ns     20 ns
+``sys_clk_req``, ``nbr_clk_sel``        out  north  middle             13.842 ns     13.842 ns     20 ns
+``nbr_clk_ack``                         in   north  middle             asynchronous  asynchronous  20 ns
+======================================  ===  =====  =================  ============  ============  =====
+
+The periods are 8.695 ns in ``full``, 30.761 ns in ``partial`` and 40 ns in ``shift``. ``sys_clk_req`` and
+``nbr_clk_sel`` leave from smp_clk registers, so their budget is 45% of the smp_clk period in both modes, and
+logic on another clock must take them as asynchronous levels.
 
 Constraints
 -----------
@@ -67,18 +91,128 @@ shift      scan_clk       1           free      every port 20 ns of 40 ns
 
 The input figure is the part of the period that the chip may use up to the block's input pin, and the output figure the part left to the chip after the block's output pin. Every mode defines ``core_clk`` as a generated clock at each of the block's five mux outputs. Every timing exception has its reason written in the SDC. The main ones are the cut of the unused source at its clock gate and the bounds on the block's clock-domain crossings. ``sys_clk_req`` and ``nbr_clk_sel`` leave from smp_clk registers and must be taken as asynchronous levels by any logic on another clock. ``nbr_clk_ack`` is an asynchronous input.
 
+Clock switch as the neighbours see it
+-------------------------------------
+
+The sequencer runs on smp_clk. A rate-mode packet starts a switch, and the steps and their order are given in
+the Passaic-LDM interface specification, Clock switch. What the neighbours see and must do:
+
+=================  ===========================================================================================
+signal             behaviour and duty
+=================  ===========================================================================================
+``sys_clk_req``    rises at the start of a switch to full-seg. The chip must start sys_clk. The block moves
+                   only after it has seen 16 consecutive sys_clk edges, and has no time-out. It falls after
+                   a switch to partial has finished, after which sys_clk may stop.
+``nbr_clk_sel``    moves to the new source (1 = sys_clk) once every port of the block is idle. Each neighbour
+                   must then move its own clock to that source, glitch-free, and must not move before it.
+``nbr_clk_ack``    bit 0 equalizer, bit 1 decoder pool. Each neighbour reports the source it runs from, and
+                   changes its bit only once it runs from the new source. The block finishes the switch when
+                   both bits and its five muxes match ``nbr_clk_sel``. A bit that never follows holds the block
+                   in the switch with every port idle until reset.
+=================  ===========================================================================================
+
+During the switch every ``chC_in_ready`` and ``vdK_valid`` is low, and a pair offered at its start is withdrawn
+and offered again afterwards. The neighbours need not stop their own traffic, since none is accepted.
+
+Scan
+----
+
+Scan test uses ``scan_clk`` at 25 MHz (40 ns), with ``test_mode`` high throughout and ``rst_n`` high. The
+entry muxes put scan_clk on both clock trunks, and every clock mux passes it.
+
+1. Shift: ``scan_en`` high. Each scan_clk edge moves every chain by one bit, from ``scan_in[i]`` to
+   ``scan_out[i]``.
+2. Capture: ``scan_en`` low for one or more scan_clk edges. The block runs its function as in partial
+   reception, at scan_clk. The clock gates keep their functional enables.
+3. Unload while the next pattern shifts in.
+
+A falling-edge register between two rising-edge ones shifts as a shadow of the register before it, so the shift
+depth of a chain is its count of rising-edge registers. The lengths below are those of run r15's final netlists,
+as ``make scan-shift-block`` flushed them.
+
+=========================================  ===========  =============================================
+chains                                     shift depth  registers
+=========================================  ===========  =============================================
+4c (first of partition c)                  1,275        1,277, with the clock mux's two falling-edge flags
+4c + 1, 4c + 2                             1,263        1,263
+4c + 3                                     1,262        1,262
+16                                         1,114        1,116, with the top mux's two falling-edge flags
+17                                         1,047        1,047
+=========================================  ===========  =============================================
+
+A full load takes 1,275 scan_clk cycles, 51 us. Shift mode is not yet met in timing (see Status).
+
+Status
+------
+
+The block is not signed off. Every open item stands in ``signoff/pending`` with its figure. Run r15 gives:
+
+==========================================  ==================  ===========================================
+item                                        limit               run r15
+==========================================  ==================  ===========================================
+setup, full, slow, partition                0                   -0.899 ns (318 endpoints)
+setup, full, slow, top                      0                   -0.433 ns (101 endpoints)
+setup, shift, slow                          0                   -8.75 ns partition, -3.95 ns top, at the
+                                                                clock mux's falling-edge flags
+hold, every mode and corner                 0                   met (+0.040 ns partition, +0.075 ns top)
+setup, partial                              0                   met
+clock insertion, full and partial           5.1 ns, 0.4 apart   4.470 and 4.468 ns, met
+register skew in a partition, across block  0.6 ns, 0.8 ns      0.628 ns and 0.877 ns, open
+bank clock offset                           0 to 0.8 ns early   -0.002 ns at the fast corner, open
+slew and capacitance                        kit and 300 fF      partition 15 slew and 33 load misses; top
+                                                                109 load misses
+static IR drop                              3% per rail         0.063% and 0.042%, met
+mux output phases                           4.3 ns              4.347 ns shortest, met
+scan shift, four-state reset                                    both pass on the final netlist
+DRC and LVS                                 clean               top DRC with the partition as a black box
+                                                                passes; the banks' seam (M2.b) is open
+utilization, strip ratio                    52%, 5:1            54.6%, 5.7:1, open
+mutants, partition                          85%                 83.3%, open
+==========================================  ==================  ===========================================
+
+Power
+-----
+
+Power comes from signoff's power check: the workload run of the testbench (three full-seg mode 3 symbols on
+each channel) on the final netlist, with its extracted parasitics, at the typical corner in ``full``. Its
+per-pin activity comes from a zero-delay simulation, so glitches are left out. The top counts each partition
+with the partition's own figure.
+
+==============================  =========  ================  ==================================
+level                           full       partial           source
+==============================  =========  ================  ==================================
+partition                       14.97 mW   4.24 mW or less   signoff, r15; partial scaled
+of which clock                  9.57 mW    2.70 mW
+block                           70.74 mW   20.03 mW or less  signoff, r15; partial scaled
+==============================  =========  ================  ==================================
+
+No testbench run exercises partial reception for power, so signoff gives no partial figure. The partial figure
+scales every dynamic component by the ratio of the periods (8.695 / 30.761 = 0.283) and keeps the leakage,
+which assumes the full-seg workload's toggles per cycle at smp_clk. Partial reception carries one segment of
+thirteen, so the real figure lies below it.
+
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final layout into ``build/handoff/``.
+``make views`` builds the views from the final layout of each level (flow variant ``eco``) into
+``build/views/``, after the ECO stage. ``make signoff`` builds them first. Each view has a target of its own.
 
-====================  ==============================================================
-view                  contents
-====================  ==============================================================
-GDS                   the block, and the channel partition
-LEF                   the block's abstract, pins and blockages
-Liberty               the block's timing model, one file per sign-off corner (slow and fast)
-netlist               the final Verilog netlist
-SPEF                  parasitics of the final layout, one file per extraction corner
-SDC                   one file per mode: full, partial, shift
-====================  ==============================================================
+========================================  ==================  ===========================================================
+file                                      target              contents
+========================================  ==================  ===========================================================
+passaic_ldm.gds, ldm_channel.gds          make views-gds      the block with its partitions and banks merged, and the
+                                                              partition with its banks; each is checked for those cells
+passaic_ldm.lef, ldm_channel.lef          make views-lef      abstract of each level, pins and blockages
+LEVEL_slow.lib, _typ.lib, _fast.lib       make views-liberty  timing model of each level, one session per corner, with
+                                                              arcs against both sys_clk and smp_clk
+LEVEL.v, LEVEL_physical.v                 make views-netlist  final netlist, without and with fill, decap and antenna
+                                                              cells and supply pins
+LEVEL_max.spef, _nominal.spef, _min.spef  make views-spef     extraction with the kit's rules; max and min scale the
+                                                              capacitance by 1.12 and 0.88
+LEVEL_full.sdc, _partial.sdc, _shift.sdc  make views-sdc      the committed mode SDCs, with the register of each port
+                                                              budget written in (chosen on the layout at the slow corner)
+========================================  ==================  ===========================================================
+
+The block's timing model is written with both source clocks reaching the registers, so the chip's SDC picks the
+arcs of its mode. The slow model reads the max extraction, the typical the nominal and the fast the min.
+``make views-bad`` shows the GDS check failing on a block streamed with an empty partition and no banks.

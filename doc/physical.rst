@@ -42,6 +42,12 @@ wire, the FIFO's write logic and its setup, about 2.0 ns, against 65% (5.65 ns);
 output register at the pin needs under 1 ns of the remaining 2.78 ns. Both margins absorb the 0.8 ns of skew
 allowed across the block.
 
+The wire across the top came out as assumed. In the flat timing of run r15 (full, slow corner, nominal RC,
+early delays of the hold report), u_chan0's layer A out_data[1] leaves its output buffer at 4.291 ns and reaches
+the D pin of the skid FIFO entry g_stream[0].u_fifo.entry[92] at 5.267 ns: 0.98 ns through three sg13g2_buf_8
+repeaters and a fanout buffer, about 1.08 ns with the late derate. The register's clock-to-output and the port
+buffer add 0.60 ns. The links toward the partition (credits, par_*, quiesce) were not measured apart.
+
 Clocking in the constraints
 ---------------------------
 
@@ -61,6 +67,70 @@ Clocking in the constraints
   the registers through the mux. The views carry arcs against both clock pins, and the top's mode SDC picks
   its source. In full, the partition's smp_clk arcs are covered by the top's core_clk to smp_clk bound, which
   is loose. Clock pins get no driving cell in that SDC.
+
+Timing exceptions
+-----------------
+
+Every exception in the six SDCs has its reason in a comment beside it. The tables list them by mode. Where both
+levels carry an exception, it is written once. Partial mirrors full with the two sources swapped.
+
+**full** (constraints/ldm_channel_full.sdc, constraints/passaic_ldm_full.sdc)
+
+=====================================================  ======  ========================================  =============================================
+exception                                              level   covers                                    reason
+=====================================================  ======  ========================================  =============================================
+set_case_analysis 0 test_mode                          both    entry and test muxes, reset synchronizer  functional mode
+                                                               bypass
+set_case_analysis 0 scan_en                            both    SE of every scan flop, SCE of every       no chain shifts in a functional mode
+                                                               clock gate
+set_false_path -setup -from scan_en (flow only)        both    the same pins, with LDM_SCAN_EN_FREE set  the flow keeps shift paths for hold repair;
+                                                                                                         shift setup is timed in shift at 40 ns
+set_disable_timing -from A -to X, u_smp_gate.u_and     both    smp_clk through the closed gate           the smp gate is closed in full; its latch and
+                                                                                                         enable flops stay timed against smp_clk
+set_disable_inferred_clock_gating, u_clk_or.u_or2      both    the gating check the timer infers at the  the two gated clocks are never open at once;
+                                                               OR of the gated clocks                    each enable is checked at its own AND
+set_sense -stop_propagation smp_clk, u_chanN/smp_clk   top     the partitions' arcs against smp_clk      they belong to partial; the partition signs
+                                                                                                         off its smp_clk side
+set_max_delay, set_false_path -hold, from clk_sel      part.   clk_sel into both mux domains             asynchronous level from the top's smp_clk
+                                                                                                         domain, through ldm_sync
+set_max_delay, set_false_path -hold, to clk_ack        part.   the gate-open flags at their ports        synchronized into smp_clk by the sequencer
+set_max_delay, set_false_path -hold, from nbr_clk_ack  top     the neighbours' acknowledges              asynchronous, through ldm_sync in smp_clk
+set_max_delay, set_false_path -hold, from rst_n        both    reset release at every register           asserted asynchronously, released through
+                                                                                                         ldm_rst_sync in each domain
+set_max_delay, set_false_path -hold, between clocks    both    {sys_clk core_clk} to and from smp_clk:   two-stage synchronizers, one period of the
+                                                               mux enables, sequencer request and        capturing clock each
+                                                               acknowledges, sys_clk detector
+=====================================================  ======  ========================================  =============================================
+
+**partial** (constraints/ldm_channel_partial.sdc, constraints/passaic_ldm_partial.sdc): the same list, with the
+sys gate's AND disabled, sys_clk stopped at the partitions' sys_clk pins, and the crossings bounded between
+{smp_clk core_clk} and sys_clk. The bounds on clk_sel, rst_n and the acknowledges keep the period of their
+capturing clock.
+
+**shift** (constraints/ldm_channel_shift.sdc, constraints/passaic_ldm_shift.sdc)
+
+============================================  ======  ===================================  ===========================================
+exception                                     level   covers                               reason
+============================================  ======  ===================================  ===========================================
+set_case_analysis 1 test_mode                 both    every mux passes scan_clk, reset     scan test; scan_en stays free, so shift and
+                                                      synchronizers bypassed               capture are both timed
+set_false_path -from rst_n -to latch RESET_B  both    the clear of u_sys_gate.u_latch and  each latch drives only its AND, whose clock
+                                                      u_smp_gate.u_latch                   reaches the test mux input that test_mode
+                                                                                           deselects, so no register sees the latch
+============================================  ======  ===================================  ===========================================
+
+There is no multicycle path and no clock group. Two exceptions lie inside one clock, and each needs a proof:
+
+- The shift false path to the gate latches (rst_n is timed against core_clk in shift, and the latches are clocked
+  by scan_clk). The proof is structural. On the final netlist of run r15 each latch's Q drives only its AND's B,
+  the two ANDs drive only the OR, and the OR drives only the test mux's A0 input, which test_mode high deselects.
+  No testbench assertion or formal proof covers it. The sign-off configuration lists the same path as a crossing
+  of scheme "other" with this reason.
+- The flow's setup false path from scan_en. It is not read at sign-off, where scan_en is held low by case
+  analysis in full and partial and timed in shift. It rests on the integration rule that scan_en is low outside
+  scan test (Passaic-LDM integration notes, Test).
+
+Every other exception bounds a path between unrelated clocks or from an asynchronous input.
 
 Crossings at the top
 --------------------

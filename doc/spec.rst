@@ -7,14 +7,17 @@ The block consists of one hardened channel partition, ``ldm_channel``, placed fo
 
 The level names ``ldm_channel`` and ``passaic_ldm``, the modes ``full``, ``partial`` and ``shift``, and the SDC clocks ``sys_clk``, ``smp_clk``, ``scan_clk`` and ``core_clk`` are used by the sign-off limits and must be kept.
 
-=============  ====================================================================  ===================
-level          contents                                                              cells (estimate)
-=============  ====================================================================  ===================
-ldm_channel    ldm_sorter, ldm_demapper, ldm_layer_store, ldm_clk_mux                16,000, placed 4 times
-passaic_ldm    ldm_clk_entry, ldm_clk_mux, ldm_clk_seq, 12 ldm_skid_fifo,             13,000
-               ldm_allocator, ldm_cfg_dec
-block          four partitions and the top                                           77,000
-=============  ====================================================================  ===================
+===========  ==========================================================  =======  ======================
+level        contents                                                    planned  synthesized (logic)
+===========  ==========================================================  =======  ======================
+ldm_channel  ldm_sorter, ldm_demapper, ldm_layer_store, ldm_clk_mux      26,600   26,604, placed 4 times
+passaic_ldm  ldm_clk_entry, ldm_clk_mux, ldm_clk_seq, 12 ldm_skid_fifo,  13,000   8,651
+             ldm_allocator, ldm_cfg_dec
+block        four partitions and the top                                 119,400  115,067
+===========  ==========================================================  =======  ======================
+
+The first plan gave the partition 16,000 cells and the block 77,000. The partition's plan now follows its
+synthesis (see Cell count). The locked ceilings stay at twice the first plan (32,000 and 26,000).
 
 Channel partition
 -----------------
@@ -540,7 +543,7 @@ The static IR drop is held within 3% per rail. The drops of the two levels add, 
 Budgets
 -------
 
-**Cells.** 16,000 per partition and 13,000 at the top, 4 x 16,000 + 13,000 = 77,000 placed. The locked ceilings are twice these.
+**Cells.** The first plan was 16,000 per partition and 13,000 at the top, 4 x 16,000 + 13,000 = 77,000. The partition synthesizes to 26,604 logic cells (see Cell count), so the plan is now 4 x 26,600 + 13,000 = 119,400, about 115,000 with the top at its synthesized 8,651. The locked ceilings stay at twice the first plan.
 
 **SRAM read.** Clock to A_DOUT is 6.4 to 6.6 ns at the slow corner, 6.6 x 1.05 = 6.93 ns with the 5% derate, against 8.695 - 0.261 = 8.434 ns after setup uncertainty. This leaves 1.5 ns for the capture register at the pins, plus the banks' early clock.
 
@@ -553,6 +556,37 @@ Budgets
 **Clock.** See Clock structure: 3.3 ns estimated against 5.1 ns.
 
 **IR drop.** 2% in the partition and 1% at the top, 3% in all.
+
+Cell count
+----------
+
+The partition synthesizes to 26,604 logic cells against the 16,000 of the first plan. The count below comes from
+the synthesized netlist of run r15, which was made in run r13 at commit 62506e8 with the RTL frozen at 7f26c7b.
+Synthesis keeps each module of more than 2,000 cells as its own (SYNTH_HIERARCHICAL, SYNTH_MINIMUM_KEEP_SIZE), so
+the sorter, the clock mux, the reset synchronizers and the layer store's own glue are merged into the partition's
+top module. Logic cells leave out ABC's buffers, which the floorplan removes, and the 16 tie cells and the three
+banks, as signoff's size check does.
+
+=====================================  ==============================  =======  ===========  ======  =====  ======
+unit                                   modules                         cells    ABC buffers  logic   flops  gates
+=====================================  ==============================  =======  ===========  ======  =====  ======
+input register, sorter, clock mux      ldm_channel (own cells)         784      17           765     250    13
+soft demapper                          ldm_demapper                    4,143    184          3,958   138    3
+soft-bit buffer                        ldm_softbuf, 3 ldm_sram_512x64  10,039   623          9,405   2,856  48
+rate-matching scheduler                ldm_scheduler, ldm_region       8,918    811          8,105   1,113  108
+depuncturers                           3 ldm_depuncture                4,601    227          4,371   708    21
+partition                                                              28,485   1,862        26,604  5,065  193
+=====================================  ==============================  =======  ===========  ======  =====  ======
+
+Cells counts every instance, ties and banks included. Flops are flip-flops, gates the inferred clock gates, and the
+two latches of the clock mux come on top (5,067 registers in all). The buffer and the scheduler hold two thirds of
+the logic. The buffer's 18 read words of 64 bits (1,152 flip-flops) and its write assembly (1,092) are the staging
+that counts toward capacity (design review R2), and each depuncturer keeps a 121-bit window of carriers and
+four 14-bit sof positions. None of this was in the first estimate, which counted the datapath alone.
+
+After the tree, repair and the hold ECO the final layout of run r15 holds 35,792 cells per partition and 12,820
+at the top (signoff, r15). The partition's outline was sized from the synthesized count (see Partition outline),
+which is why the strip is 5.7:1 rather than 5:1.
 
 Verification
 ------------
