@@ -174,12 +174,25 @@ With no contention and `vdK_ready` high, a pair reaches its decoder port at most
 Throughput and buffering
 ------------------------
 
-Each channel accepts one carrier per cycle as long as its soft-bit buffer has room, and each stream leaves at up to one pair per cycle. A full-seg mode 3 symbol has 4,992 data carriers. `chC_in_ready` stays high through a whole symbol entered at one carrier per cycle, with every decoder ready, when at the symbol's start the buffer holds at most the previous symbol's last 120 carriers, for:
+Each channel accepts one carrier per cycle as long as its soft-bit buffer has room, and each stream leaves at up to one pair per cycle. A full-seg mode 3 symbol has 4,992 data carriers.
 
-- every set in which one layer holds all used segments, up to 13 segments of 64QAM 7/8;
-- the set of the workload (layer A, segment 0, QPSK 2/3; layer B, segments 1 to 12, 64QAM 3/4).
+At every parameter-set swap, and at reset, the channel shares its buffer among the used layers. Layer L, with n segments and M bit lanes (2 for QPSK, 4 for 16QAM, 6 for 64QAM), gets
 
-A layer leaves at most one pair per cycle, so a symbol of 13 segments at 64QAM 7/8 takes 26,208 cycles to leave. A source that sends symbols back to back at a higher rate will see `chC_in_ready` fall, and nothing is lost.
+    W = floor( 1536 × n / U ),  where U is the sum of n × M over the used layers,
+
+words per lane. That is room for a backlog of R = 16 × W + 56 carriers, where the backlog of a layer is the number of its accepted carriers whose output carrier has not been emitted in full.
+
+The peak backlog P of each layer in a symbol is found by stepping through the symbol's carriers in their order, one a cycle. Every used layer starts the symbol with a backlog of 120, the previous symbol's last carriers. In each cycle the carrier's layer gains 1, and every layer whose backlog is above 120 emits v / M output carriers, without going below 120. Here v is the number of soft values a pair takes on average at the layer's code rate: 2, 3/2, 4/3, 6/5 and 8/7 for 1/2, 2/3, 3/4, 5/6 and 7/8.
+
+`chC_in_ready` stays high through a whole symbol entered at one carrier per cycle, when at the symbol's start the buffer holds at most the previous symbol's last 120 carriers of each layer, each stream of the channel has a decoder of its own or none, and every decoder is ready, for:
+
+- every set in which P ≤ R for every used layer;
+- every set in which one layer holds all used segments, up to 13 segments of 64QAM 7/8, whose peak of 4,161 carriers lies 9 above R;
+- the set of the workload (layer A, segment 0, QPSK 2/3; layer B, segments 1 to 12, 64QAM 3/4) with the reset decoder table.
+
+For example, layer A in segment 0 at 64QAM 7/8 and layer B in segments 1 to 12 at 16QAM give U = 54 and, for A, W = 28, R = 504 and P = 431, so the input does not stall. With B at 64QAM as well, U = 78, W = 19 and R = 360 for A, and a symbol of that set can see `chC_in_ready` fall.
+
+A layer leaves at most one pair per cycle, so a symbol of 13 segments at 64QAM 7/8 takes 26,208 cycles to leave. A source that sends symbols back to back at a higher rate, or a set outside the list above, can see `chC_in_ready` fall, and nothing is lost.
 
 Clock switch
 ------------
@@ -207,7 +220,7 @@ Reset
 Scan
 ----
 
-With `test_mode` high, `scan_clk` clocks every register, and `scan_en` high shifts the chains. Chain i runs from `scan_in[i]` to `scan_out[i]`. Chains 0 to 15 lie in the partitions (four each, chain 4c to 4c + 3 in channel c) and chains 16 and 17 in the top. With `test_mode` high and `scan_en` low (capture), the block runs its normal function from `scan_clk`: every clock mux passes its smp_clk input, which the block's entry has replaced by `scan_clk`, so the block behaves as in partial reception at the scan clock. The reset synchronizers are bypassed, so `rst_n` acts on every register at once, assertion and release alike. Outside scan test, `test_mode` and `scan_en` are low and `scan_out` has no meaning.
+With `test_mode` high, `scan_clk` clocks every register, and `scan_en` high shifts the chains. Chain i runs from `scan_in[i]` to `scan_out[i]`. Chains 0 to 15 lie in the partitions (four each, chain 4c to 4c + 3 in channel c) and chains 16 and 17 in the top. With `test_mode` high and `scan_en` low (capture), the block runs its normal function from `scan_clk`: every clock mux passes its smp_clk input, which the block's entry has replaced by `scan_clk`, so the block behaves as in partial reception at the scan clock. The reset synchronizers are bypassed, so `rst_n` acts on every register at once, assertion and release alike, and every `chC_in_ready` rises at the first rising `scan_clk` edge after `rst_n` rises, whatever the block was doing when the reset came. Outside scan test, `test_mode` and `scan_en` are low and `scan_out` has no meaning.
 
 Requests that meet
 ------------------

@@ -12,7 +12,7 @@ OP_BEAT, OP_SYNC, OP_DRAIN, OP_NOSTALL, OP_MEASURE, OP_EPOCH, OP_IDLE, OP_END, O
 
 # CONTROL OPS
 (C_SYNC_WAIT, C_RELEASE, C_WAIT_PS, C_RESET, C_SYSCLK, C_ACKDELAY, C_READY,
- C_CHECK_STUCK, C_WAIT_MODE, C_RESET_SWEEP, C_RATE, C_END, C_CLOCK, C_CAPTURE) = range(1, 15)
+ C_CHECK_STUCK, C_WAIT_MODE, C_RESET_SWEEP, C_RATE, C_END, C_CLOCK, C_CAPTURE, C_HOLD_SWITCH) = range(1, 16)
 
 # PAIR FILE WORDS
 W_MARK, W_EPOCH, W_END, W_ROUTE = range(4)
@@ -278,7 +278,7 @@ class Case:
         word = kind << 40
         if kind in (C_SYNC_WAIT, C_RELEASE, C_SYSCLK, C_WAIT_MODE):
             return word | op[1]
-        if kind in (C_WAIT_PS, C_CHECK_STUCK):
+        if kind in (C_WAIT_PS, C_CHECK_STUCK, C_HOLD_SWITCH):
             return word | op[1]
         if kind == C_RESET:
             return word | (op[1] << 39) | op[2]
@@ -364,11 +364,47 @@ def extreme_set(layer=m.LAYER_B):
     return packet_tmcc([layer] * m.SEGMENTS, modulation, rate)
 
 
+# Layer A alone in segment 0 at 64QAM 7/8 beside layer B at 16QAM. The rule of
+# the interface specification gives A floor(1536 / 54) = 28 words, room for
+# 504 carriers against a peak of 431. Sized as if B had six lanes, A would get
+# 19 words and room for 360, and the input would stall.
+RING_SET = ([m.LAYER_A] + [m.LAYER_B] * 12, [2, 1, 0], [4, 2, 0])
+RING_DECODERS = ((4, 0), (5, 1), (2, 7), (3, 7))
+
+
 def extreme(seed):
+    # First the ring set, with A and B on decoders of their own, or B on none:
+    # two segments leave a tail in both layers, then a whole symbol follows. A
+    # reset clears the tails, and the rest of the case is drawn as if it came
+    # first.
+    case = Case("extreme", seed, watchdog_us=6000)
+    start = case.rng.getstate()
+    case.packet(0, packet_rate_mode(True))
+    for channel in range(m.CHANNELS):
+        case.packet(channel, packet_assign([(3 * channel + layer, RING_DECODERS[channel][layer]) for layer in (0, 1)]))
+    case.sync([(C_WAIT_MODE, 1)])
+    for number in range(2):
+        case.sync([(C_RATE, 3 * c + layer, RING_DECODERS[c][layer]) for c in range(m.CHANNELS)
+                   for layer in (0, 1) if RING_DECODERS[c][layer] < 6])
+        state = case.rng.getstate()
+        for channel in range(m.CHANNELS):
+            case.rng.setstate(state)
+            if number == 0:
+                case.packet(channel, packet_tmcc(*RING_SET))
+                case.carrier(channel, 0, sof=1)
+                case.symbol(channel, segments=(0, 1), skip_first=True)
+            else:
+                case.op(channel, "nostall", 1)
+                case.symbol(channel)
+                case.op(channel, "nostall", 0)
+            case.drain(channel)
+    case.sync()
+    case.reset(lossy=False)
+    case.rng.setstate(start)
+
     # Every layer of every channel holds the extreme set in turn, each for two
     # symbols so that the second starts with the first one's tail. Each
     # channel's streams go to its own decoder.
-    case = Case("extreme", seed, watchdog_us=6000)
     case.packet(0, packet_rate_mode(True))
     for channel in range(m.CHANNELS):
         case.packet(channel, packet_assign([(3 * channel + layer, channel) for layer in (0, 2)]))
@@ -730,6 +766,17 @@ def capture(seed):
     # A stream given an extra credit by that reset overflows its FIFO here.
     case.control.append((C_READY, READY_HOLD, 0, 0b111111))
     fill()
+    case.drain_all()
+
+    # A switch to full-seg raises quiesce, and scan_clk stops in it. The
+    # reset comes and goes with scan_clk low, so the first edge after it must
+    # find every register at its reset value.
+    case.packet(0, packet_rate_mode(True))
+    case.reset(lossy=True, before=[(C_HOLD_SWITCH, 14)])
+    case.control.append((C_CLOCK, 1, 0, 0))
+    for channel in range(m.CHANNELS):
+        case.carrier(channel, 0, sof=1)
+        case.frame(channel, 200, gap_choices=(0, 0, 1), sof=False)
     case.drain_all()
     case.end()
     return case

@@ -31,6 +31,7 @@ module ldm_tb;
   localparam int C_END         = 12;
   localparam int C_CLOCK       = 13;
   localparam int C_CAPTURE     = 14;
+  localparam int C_HOLD_SWITCH = 15;
 
   localparam int W_MARK  = 0;
   localparam int W_EPOCH = 1;
@@ -189,7 +190,7 @@ module ldm_tb;
   int      failures;
   int      max_fail;
   bit      started;
-  bit      powerup;                   // first reset from an unknown state: nothing is judged
+  bit      powerup;                   // first reset from the start state: not judged
   bit      in_reset;
   realtime reset_time;
   int      reset_gen;
@@ -200,6 +201,7 @@ module ldm_tb;
   bit      capture;                   // test_mode high and scan_en low: the block runs from scan_clk
   realtime smp_period;                // the bench's sample clock, smp_clk or in capture scan_clk
   bit      smp_run;
+  int      release_edges;             // sample clock edges since the reset ended in capture
   int      hold_stream;               // hold the sample clock after this stream's next pairs
   int      hold_count;
   realtime sys_period;
@@ -367,6 +369,7 @@ module ldm_tb;
 
   always @(posedge tb_smp) begin
     reset_checks();
+    release_check();
     smp_checks();
     if (!nb_sel[0]) eq_edge();
     if (!nb_sel[1]) vd_edge();
@@ -461,6 +464,18 @@ module ldm_tb;
     end
     if (sys_clk_req !== 1'b0) fail("sys_clk_req not low in reset");
     if (nbr_clk_sel !== 1'b0) fail("nbr_clk_sel not low in reset");
+  endtask
+
+  // In capture the reset synchronizers are bypassed, so the block leaves reset
+  // at the release and every in_ready rises at the first scan_clk edge.
+  task automatic release_check();
+    if (!capture || in_reset || release_edges < 0) return;
+    release_edges++;
+    if (release_edges < 2) return;
+    for (int c = 0; c < 4; c++) begin
+      if (in_ready[c] !== 1'b1) fail($sformatf("ch%0d_in_ready not high after the first scan_clk edge after reset", c));
+    end
+    release_edges = -1;
   endtask
 
   // NEIGHBOUR CLOCK SOURCE
@@ -916,6 +931,8 @@ module ldm_tb;
     reset_gen++;
     rst_n = 1'b1;
     in_reset = 1'b0;
+    powerup = 1'b0;
+    release_edges = 0;
     last_progress = $realtime;
 
     // The first beat is offered from the first cycle after reset.
@@ -1112,6 +1129,14 @@ module ldm_tb;
           last_progress = $realtime;
         end
         C_CAPTURE: ;
+        C_HOLD_SWITCH: begin
+          while (!sw_active) @(posedge tb_smp);
+          repeat (int'(word[15:0])) @(posedge tb_smp);
+          smp_run = 1'b0;
+          @(negedge tb_smp);
+          #(DRIVE_DELAY + 0.5);
+          last_progress = $realtime;
+        end
         C_END: begin
           finish_case();
           return;
@@ -1140,6 +1165,7 @@ module ldm_tb;
     epoch = -1;
     last_progress = 0.0;
     smp_run = 1'b1;
+    release_edges = -1;
     hold_stream = -1;
     hold_count = 0;
     sys_edges_requested = 0;
@@ -1267,20 +1293,26 @@ module ldm_tb;
              case_name, beats[19], beats[20], watchdog_ns);
     started = 1'b1;
 
-    // Power-up from an unknown state. An event-driven simulation clears a
-    // register with an asynchronous reset only on a reset edge or on one of
-    // its clock edges, and core_clk is gated off in reset, so outputs are
-    // judged only from the second reset on. The inputs stay idle meanwhile.
-    for (int k = 0; k < 6; k++) vd_ready[k] = 1'b0;
+    // Power-up from the simulator's start state, which +verilator+rand+reset+2
+    // makes random. An event-driven simulation clears a register with an
+    // asynchronous reset only on a reset edge or on one of its clock edges,
+    // and a synchronized reset that starts low has no edge, so by default the
+    // ports are judged from a second reset on. +judge_powerup judges them
+    // from the release of the first, a reset of the shortest length.
     #1.0;
-    rst_n = 1'b0;
-    #(RESET_MIN);
-    rst_n = 1'b1;
-    repeat (20) @(posedge tb_smp);
-    powerup = 1'b0;
-    enter_reset();
-    #(RESET_MIN);
-    leave_reset(1'b0);
+    if ($test$plusargs("judge_powerup")) begin
+      do_reset(RESET_MIN, 1'b0);
+    end else begin
+      for (int k = 0; k < 6; k++) vd_ready[k] = 1'b0;
+      rst_n = 1'b0;
+      #(RESET_MIN);
+      rst_n = 1'b1;
+      repeat (20) @(posedge tb_smp);
+      powerup = 1'b0;
+      enter_reset();
+      #(RESET_MIN);
+      leave_reset(1'b0);
+    end
     run_control();
   end
 

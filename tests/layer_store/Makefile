@@ -3,7 +3,7 @@ BUILD    ?= $(ROOT)/build/store/tb$(SKID)
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 TEST     ?= workload
 SEED     ?= 1
-TESTS    := modes single extreme workload known two_layer flush marks reset backpressure credits quiesce
+TESTS    := modes single extreme workload ring known two_layer flush marks reset backpressure credits quiesce
 JOBS     ?= 2
 SKID     ?= 8
 
@@ -19,8 +19,9 @@ $(BUILD)/Vldm_layer_store_tb: ldm_layer_store_tb.sv $(RTL)
 build: $(BUILD)/Vldm_layer_store_tb
 
 # make TEST=extreme [SEED=3] [SKID=4] run
+# make TEST=set ARGS='+map=0111111111111 +mods=210 +rates=420' run
 run: build
-	$(BUILD)/Vldm_layer_store_tb +test=$(TEST) +seed=$(SEED)
+	$(BUILD)/Vldm_layer_store_tb +test=$(TEST) +seed=$(SEED) $(ARGS)
 
 all: build
 	@failed=0; \

@@ -234,6 +234,7 @@ module ldm_layer_store_tb;
   int       accepted;            // carriers accepted in the measured window
   int       first_stall;         // carriers accepted before its first stall
   int       peak_held;
+  int       peak_backlog [3];    // carriers of a layer taken and not yet emitted
   bit       quiesce_random;
 
   // MARK QUEUE ACTIVITY
@@ -339,6 +340,11 @@ module ldm_layer_store_tb;
         held = held_values();
         if (held > peak_held) begin
           peak_held = held;
+        end
+        for (int layer = 0; layer < 3; layer++) begin
+          if (count[layer] - out_j[layer] > peak_backlog[layer]) begin
+            peak_backlog[layer] = count[layer] - out_j[layer];
+          end
         end
       end
 
@@ -560,10 +566,11 @@ module ldm_layer_store_tb;
       queue_symbol(1'b1);
       stall_cycles = 0;
       peak_held    = 0;
+      peak_backlog = '{0, 0, 0};
       measure      = 1'b1;
       wait_source();
       measure = 1'b0;
-      $display("%s symbol %0d: %0d carriers, stall cycles %0d, peak values held %0d", name, symbol, 384 * used, stall_cycles, peak_held);
+      $display("%s symbol %0d: %0d carriers, stall cycles %0d, peak values held %0d, peak backlog %0d/%0d/%0d carriers", name, symbol, 384 * used, stall_cycles, peak_held, peak_backlog[0], peak_backlog[1], peak_backlog[2]);
       if (symbol == symbols - 1 || symbols == 1) begin
         $display("FIGURE %s_stall_cycles %0d", name, stall_cycles);
         $display("FIGURE %s_peak_values %0d", name, peak_held);
@@ -669,6 +676,49 @@ module ldm_layer_store_tb;
     new_rates = '{3'd4, 3'd4, 3'd4};
     change_set(map, new_mods, new_rates);
     run_symbols("two_layer", 1'b1, 3);
+  endtask
+
+  // Any set from +map=, +mods= and +rates=: thirteen layer codes (3 unused),
+  // then a digit per layer, as in +map=0111111111111 +mods=210 +rates=420.
+  task automatic test_set();
+    logic [1:0]      map [13];
+    logic [2:0][1:0] new_mods;
+    logic [2:0][2:0] new_rates;
+    string           text;
+    if (!$value$plusargs("map=%s", text) || text.len() != 13) begin
+      fail("+map= needs thirteen layer codes");
+      return;
+    end
+    for (int segment = 0; segment < 13; segment++) begin
+      map[segment] = 2'(text[segment] - "0");
+    end
+    if (!$value$plusargs("mods=%s", text) || text.len() != 3) begin
+      fail("+mods= needs three modulation codes");
+      return;
+    end
+    for (int layer = 0; layer < 3; layer++) begin
+      new_mods[layer] = 2'(text[layer] - "0");
+    end
+    if (!$value$plusargs("rates=%s", text) || text.len() != 3) begin
+      fail("+rates= needs three rate codes");
+      return;
+    end
+    for (int layer = 0; layer < 3; layer++) begin
+      new_rates[layer] = 3'(text[layer] - "0");
+    end
+    change_set(map, new_mods, new_rates);
+    run_symbols("set", 1'b1, 3);
+  endtask
+
+  // Layer A in segment 0 at 64QAM 7/8 beside B at 16QAM 3/4: A peaks at a
+  // backlog of 431 carriers against room for 504.
+  task automatic test_ring();
+    logic [1:0] map [13];
+    for (int segment = 0; segment < 13; segment++) begin
+      map[segment] = (segment == 0) ? 2'd0 : 2'd1;
+    end
+    change_set(map, {2'd0, 2'd1, 2'd2}, {3'd0, 3'd2, 3'd4});
+    run_symbols("ring", 1'b1, 3);
   endtask
 
   // A reset in mid-traffic, then the reset set from empty buffers.
@@ -864,6 +914,8 @@ module ldm_layer_store_tb;
       "workload": test_workload();
       "known":    test_known();
       "two_layer": test_two_layer();
+      "set":      test_set();
+      "ring":     test_ring();
       "flush":    test_flush();
       "marks":    test_marks();
       "reset":    test_reset();
