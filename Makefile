@@ -59,13 +59,14 @@ VARS_floorplan = CORE_HEIGHT CORE_MARGIN UTILIZATION GROWTH SCAN_FLOP_MAP SRAM C
 VARS_place = SCAN_CHAINS SCAN_FIRST_CHAIN SCAN_FLOP_MAP LOCKUP_LATCH LOCKUP_TIE CLOCK_GATE_CELL LDM_SCAN_EN_FREE FLOW_SDC
 VARS_cts = LDM_SCAN_EN_FREE FLOW_SDC BANK_CLOCK_OFFSET BANK_CLOCK_BUFFER CTS_TRUNK_SEGMENTS CTS_TRUNK_BUFFER CTS_TAP_BUFFER \
   CTS_BRANCH_CELLS CTS_BRANCH_TOLERANCE CTS_PARTITION_SKEW
-VARS_grt =
+VARS_grt = EDGE_DIODE_INPUTS
 VARS_route =
 VARS_final =
 FILES_synth =
 FILES_floorplan = flow/scripts/floorplan_area.tcl flow/scripts/pins.tcl flow/passaic_ldm/layout.tcl
 FILES_place = flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/passaic_ldm/unfence.tcl
 FILES_cts = flow/scripts/post_cts.tcl
+FILES_grt = flow/scripts/global_route_pre.tcl flow/scripts/antenna_diodes.tcl
 
 # The SDC is an input of the floorplan on, not of synthesis, which only copies it: an edit of the
 # constraints starts again at the floorplan.
@@ -426,7 +427,7 @@ check-tm2-bad:
 .PHONY: signoff signoff-ldm_channel signoff-passaic_ldm own-final-checks
 # A level's FAIL does not stop the rest: every check runs, and the target fails if any one did.
 OWN_FINAL_CHECKS = flat-timing clock-report switch-sim-final fourstate-netlist scan-shift-block latency check-tm2 \
-  check-floorplan-ldm_channel check-floorplan-passaic_ldm
+  check-floorplan-ldm_channel check-floorplan-passaic_ldm antenna-strict
 FINAL_NETLISTS = TOP_NETLIST=$(PROJECT_ROOT)/$(call results,passaic_ldm,$(ECO_VARIANT))/6_final.v \
   CHANNEL_NETLIST=$(PROJECT_ROOT)/$(call results,ldm_channel,$(ECO_VARIANT))/6_final.v
 SIGNOFF_CORES ?= 8
@@ -570,3 +571,37 @@ views-bad:
 	$(PYTHON_EXE) scripts/views/bad_block.py build/views_bad/passaic_ldm.gds
 	$(PYTHON_EXE) scripts/views/gds_cells.py build/views_bad/passaic_ldm.gds passaic_ldm $(VIEW_GDS_CELLS_passaic_ldm) 2>&1 \
 	  | grep 'VIEW_GDS FAIL: .*: 2 of 2 cells'
+
+# STRICT ANTENNA CHECK
+# The kit's antenna deck counts a gate as protected once any diffusion joins its net, even through a higher metal
+# only, and the partition's abstract carries no antenna data, so nets across its edge pass both that deck and the
+# flow's check. This copy of the deck, generated from the kit at run time, gives a gate no diode credit and counts
+# a layer's area only until a diffusion joins the net. It reads the block's flat GDS, which took 19 to 24 minutes
+# on two threads (run r15), and fails on any marker. KLayout exits with 0 even when it cannot write its report, so the report is
+# read for the deck's last category.
+KIT_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_GDS ?= $(call results,passaic_ldm,$(ECO_VARIANT))/6_final.gds
+ANTENNA_TOP ?= passaic_ldm
+ANTENNA_OUT ?= build/antenna_strict
+.PHONY: antenna-strict antenna-strict-bad antenna-deck
+antenna-deck:
+	@mkdir -p build
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $(KIT_DECKS)/antenna.drc > build/antenna_strict.drc
+	grep -q "put('has_diode', 0)" build/antenna_strict.drc
+	grep -q '{ "d" => diode, var =>' build/antenna_strict.drc
+	grep -q 'area(d) > 0.16 ? 0 : area(#{var})' build/antenna_strict.drc
+
+antenna-strict: antenna-deck
+	rm -rf $(ANTENNA_OUT)
+	@mkdir -p $(ANTENNA_OUT)
+	klayout -b -r build/antenna_strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOP) -rd threads=$(CORES) \
+	  -rd report=$(abspath $(ANTENNA_OUT))/report.lyrdb > $(ANTENNA_OUT)/klayout.log 2>&1
+	$(PYTHON_EXE) scripts/antenna_strict.py $(ANTENNA_OUT)/report.lyrdb $(ANTENNA_OUT)/markers.csv
+
+# Of three gates on long Metal1 wires, the one with no diffusion and the one whose diffusion joins only through
+# Metal2 must fail, at each of the seven metal steps. The kit's own deck passes the one joined through Metal2.
+antenna-strict-bad: antenna-deck
+	$(PYTHON_EXE) tests/cases/antenna_bad.py build/antenna_bad.gds
+	$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=build/antenna_bad.gds ANTENNA_TOP=antenna_bad \
+	  ANTENNA_OUT=build/antenna_strict_bad CORES=1 | grep 'ANTENNA_STRICT FAIL: 14 markers at 2 gates'

@@ -26,6 +26,10 @@ export SCAN_CHAINS = 4
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 
+# ROUTING
+# The top's routing reaches the partition's inputs without antenna data, so each input gets a diode.
+export EDGE_DIODE_INPUTS = 1
+
 # CLOCK TREE
 # The mux cells are kept at the clock pins and the banks are taken off the register tree while it is built.
 # Each bank is then hung on a tap that clocks it early by the planned offset, taken from the banks' hold times

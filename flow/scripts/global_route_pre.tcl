@@ -31,3 +31,7 @@ detailed_placement
 global_route -end_incremental
 global_connect
 check_placement -verbose
+
+# EDGE DIODES
+# Placed after the repairs, so that no new buffer comes between a diode and the gates it protects.
+source $::env(FLOW_SCRIPTS)/antenna_diodes.tcl
