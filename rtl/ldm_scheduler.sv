@@ -54,9 +54,7 @@ module ldm_scheduler (
   logic [17:0][3:0]  write_slot;
   logic [17:0][3:0]  read_pos;
   logic [17:0][10:0] write_ptr;
-  logic [17:0]       write_wrap;
   logic [17:0][10:0] read_ptr;
-  logic [17:0]       read_wrap;
   logic [17:0]       current_valid;
   logic [17:0]       dirty;          // the assembly word holds values that no bank has
 
@@ -74,8 +72,9 @@ module ldm_scheduler (
   // DERIVED LANE FLAGS
   logic [17:0]       lane_on;
   logic [17:0]       active;
-  logic [17:0]       ring_empty;
+  logic [17:0]       ring_empty;     // registered from the fill
   logic [17:0]       ring_full;
+  logic [17:0]       last_free;      // one free word left in the ring
   logic [17:0]       complete;
   logic [17:0]       crossing;
   logic [17:0]       waiting;
@@ -100,19 +99,17 @@ module ldm_scheduler (
   logic [4:0]        store_index;
   logic [10:0]       store_ptr;
   logic [10:0]       store_next;
-  logic              store_turn;
   logic [1:0]        store_bank;
 
   logic [2:0]        want;
   logic [2:0][2:0]   want_lane;
   logic [2:0][10:0]  want_ptr;
-  logic [2:0][10:0]  want_next;
-  logic [2:0]        want_turn;
   logic [2:0]        request;
   logic [2:0][2:0]   request_lane;
   logic [2:0][10:0]  request_ptr;
   logic [2:0][10:0]  request_next;
-  logic [2:0]        request_turn;
+  logic [2:0][10:0]  request_base;
+  logic [2:0][10:0]  request_limit;
   logic [2:0]        grant;
 
   // REGION SIZING
@@ -134,13 +131,13 @@ module ldm_scheduler (
   assign busy = region_busy;
 
   // Next word address of a lane ring, with the wrap to its base.
-  function automatic logic [11:0] ring_next(input logic [10:0] ptr, input logic [10:0] base, input logic [10:0] limit);
+  function automatic logic [10:0] ring_next(input logic [10:0] ptr, input logic [10:0] base, input logic [10:0] limit);
     logic [10:0] sum;
     sum = ptr + 11'd1;
     if (sum == limit) begin
-      return {1'b1, base};
+      return base;
     end
-    return {1'b0, sum};
+    return sum;
   endfunction
 
   // LANE FLAGS
@@ -152,8 +149,6 @@ module ldm_scheduler (
 
     assign lane_on[g]    = 3'(LANE) < lanes[LAYER];
     assign active[g]     = lane_on[g] & started[LAYER][LANE];
-    assign ring_empty[g] = (write_ptr[g] == read_ptr[g]) & (write_wrap[g] == read_wrap[g]);
-    assign ring_full[g]  = (write_ptr[g] == read_ptr[g]) & (write_wrap[g] != read_wrap[g]);
     assign complete[g]   = write_slot[g] == 4'd15;
     assign crossing[g]   = take[g] & (read_pos[g] == 4'd15);
     assign waiting[g]    = lane_on[g] & ~current_valid[g] & ~ring_empty[g];
@@ -262,7 +257,7 @@ module ldm_scheduler (
 
   assign store_index = 5'(6 * word_layer) + 5'(word_lane);
   assign store_ptr   = layer_store_ptr[word_layer];
-  assign {store_turn, store_next} = ring_next(store_ptr, layer_store_base[word_layer], layer_store_limit[word_layer]);
+  assign store_next  = ring_next(store_ptr, layer_store_base[word_layer], layer_store_limit[word_layer]);
 
   // The bank of the store is picked apart from the wide word select, from
   // each layer's completing lane, to keep the read arbitration short.
@@ -297,8 +292,6 @@ module ldm_scheduler (
     logic [2:0]       first_waiting;
     logic [2:0]       crosser;
     logic [5:0][10:0] layer_read;
-    logic [5:0][10:0] layer_base;
-    logic [10:0]      limit;
 
     assign any_waiting = |waiting[6 * layer +: 6];
     assign crosser     = next_cross[layer];
@@ -315,10 +308,7 @@ module ldm_scheduler (
     assign want_lane[layer] = any_waiting ? first_waiting : crosser;
     assign want[layer]      = ~land_busy[layer] & (any_waiting | (current_valid[6 * layer + crosser] & ~ring_empty[6 * layer + crosser]));
     assign layer_read       = read_ptr[6 * layer +: 6];
-    assign layer_base       = lane_base[6 * layer +: 6];
-    assign limit            = (want_lane[layer] == 3'd0) ? layer_end[layer] : layer_base[want_lane[layer] - 3'd1];
     assign want_ptr[layer]  = layer_read[want_lane[layer]];
-    assign {want_turn[layer], want_next[layer]} = ring_next(want_ptr[layer], layer_base[want_lane[layer]], limit);
   end
 
   // The fetch of a layer is picked a cycle ahead of its grant, so that the
@@ -330,17 +320,24 @@ module ldm_scheduler (
       request      <= '0;
       request_lane <= '0;
       request_ptr  <= '0;
-      request_next <= '0;
-      request_turn <= '0;
     end else if (init) begin
       request      <= '0;
     end else begin
       request      <= want & ~grant;
       request_lane <= want_lane;
       request_ptr  <= want_ptr;
-      request_next <= want_next;
-      request_turn <= want_turn;
     end
+  end
+
+  // The next read pointer is worked out from the request registers, to keep
+  // the ring adder off the lane pick.
+  for (genvar layer = 0; layer < 3; layer++) begin : g_request_next
+    logic [5:0][10:0] layer_base;
+
+    assign layer_base           = lane_base[6 * layer +: 6];
+    assign request_base[layer]  = layer_base[request_lane[layer]];
+    assign request_limit[layer] = (request_lane[layer] == 3'd0) ? layer_end[layer] : layer_base[request_lane[layer] - 3'd1];
+    assign request_next[layer]  = ring_next(request_ptr[layer], request_base[layer], request_limit[layer]);
   end
 
   // BANK ARBITRATION
@@ -389,8 +386,10 @@ module ldm_scheduler (
     localparam int LAYER = g / 6;
     localparam int LANE  = g % 6;
 
-    logic stored;
-    logic fetched;
+    logic        stored;
+    logic        fetched;
+    logic [10:0] limit;
+    logic [10:0] write_step;
 
     assign stored       = store_go & (store_index == 5'(g));
     assign fetched      = grant[LAYER] & (request_lane[LAYER] == 3'(LANE));
@@ -431,19 +430,48 @@ module ldm_scheduler (
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        write_ptr[g]  <= '0;
-        write_wrap[g] <= 1'b0;
-        read_ptr[g]   <= '0;
-        read_wrap[g]  <= 1'b0;
+        write_ptr[g] <= '0;
+        read_ptr[g]  <= '0;
       end else begin
         if (stored | lane_set[g]) begin
-          write_ptr[g]  <= write_bus[LAYER];
-          write_wrap[g] <= (write_wrap[g] ^ store_turn) & ~lane_set[g];
+          write_ptr[g] <= write_bus[LAYER];
         end
         if (fetched | lane_set[g]) begin
-          read_ptr[g]  <= read_bus[LAYER];
-          read_wrap[g] <= (read_wrap[g] ^ request_turn[LAYER]) & ~lane_set[g];
+          read_ptr[g] <= read_bus[LAYER];
         end
+      end
+    end
+
+    // RING FLAGS
+    // The flags follow the fill instead of comparing the pointers, so that
+    // the store and fetch picks start from flops, and they alone tell a
+    // full ring from an empty one. A store and a fetch in the same cycle
+    // leave the fill unchanged. No store or fetch meets the layout of a
+    // set, so a fetch moves the read pointer to request_next. Whether a
+    // store fills the ring is found from the lane's own pointers, because
+    // store_next arrives late.
+    if (LANE == 0) begin : g_limit_end
+      assign limit = layer_end[LAYER];
+    end else begin : g_limit_base
+      assign limit = lane_base[g - 1];
+    end
+
+    assign write_step   = write_ptr[g] + 11'd1;
+    assign last_free[g] = (write_step == read_ptr[g]) | ((write_step == limit) & (lane_base[g] == read_ptr[g]));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ring_empty[g] <= 1'b1;
+        ring_full[g]  <= 1'b0;
+      end else if (lane_set[g]) begin
+        ring_empty[g] <= 1'b1;
+        ring_full[g]  <= 1'b0;
+      end else if (stored & ~fetched) begin
+        ring_empty[g] <= 1'b0;
+        ring_full[g]  <= last_free[g];
+      end else if (fetched & ~stored) begin
+        ring_empty[g] <= request_next[LAYER] == write_ptr[g];
+        ring_full[g]  <= 1'b0;
       end
     end
 
