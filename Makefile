@@ -54,7 +54,8 @@ $(SRAM_LIB_DIR)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 
 # Own variables that each stage reads, beside the flow's.
 VARS_synth = SYNTH_SCRIPT CLOCK_GATE_CELL CLOCK_GATE_MIN_FLOPS BLOCK_LEF BLOCK_SLOW_LIB BLOCK_FAST_LIB
-VARS_floorplan = CORE_HEIGHT CORE_MARGIN UTILIZATION GROWTH SCAN_FLOP_MAP SRAM CHANNEL_GAP BAND_NORTH BAND_SOUTH \
+VARS_floorplan = CORE_MARGIN UTILIZATION GROWTH SCAN_FLOP_MAP SRAM STRIP_RATIO CHANNEL_GAP BAND_NORTH BAND_SOUTH \
+  TOP_CELL_AREA TOP_GROWTH BANK_SEAM_ROWS \
   LDM_SCAN_EN_FREE FLOW_SDC
 VARS_place = SCAN_CHAINS SCAN_FIRST_CHAIN SCAN_FLOP_MAP LOCKUP_LATCH LOCKUP_TIE CLOCK_GATE_CELL LDM_SCAN_EN_FREE FLOW_SDC
 VARS_cts = LDM_SCAN_EN_FREE FLOW_SDC BANK_CLOCK_OFFSET BANK_CLOCK_BUFFER CTS_TRUNK_SEGMENTS CTS_TRUNK_BUFFER CTS_TAP_BUFFER \
@@ -161,7 +162,7 @@ $(abstract)/ldm_channel.lef: $(call stamps,ldm_channel)/abstract.inputs
 CHECK_STAGE ?= $(OUT_place)
 CHECK_VARIANT ?= base
 CHECK_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_PLACE_HALO UTILIZATION SCAN_CHAINS SCAN_FIRST_CHAIN \
-  SCAN_FLOP_MAP LOCKUP_LATCH
+  SCAN_FLOP_MAP LOCKUP_LATCH STRIP_RATIO
 define check_rules
 .PHONY: check-floorplan-$(1)
 check-floorplan-$(1):
@@ -181,6 +182,14 @@ check-floorplan-bad:
 	! FLOORPLAN_LEVEL=ldm_channel FLOORPLAN_ODB=$(call results,ldm_channel)/$(CHECK_STAGE) \
 	  FLOORPLAN_SETTINGS=tests/cases/floorplan_bad_settings.txt \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan
+
+# A known bad input for the strip: the top's settings with the 5.7:1 ratio of run r15 must fail on a 5:1 block.
+.PHONY: check-floorplan-strip-bad
+check-floorplan-strip-bad:
+	! FLOORPLAN_LEVEL=passaic_ldm FLOORPLAN_ODB=$(call results,passaic_ldm)/$(CHECK_STAGE) \
+	  FLOORPLAN_SETTINGS=tests/cases/floorplan_bad_strip.txt \
+	  openroad -exit -no_init -no_splash scripts/check_floorplan > $(call work,passaic_ldm)/floorplan_strip_bad.txt
+	grep '^FAIL strip:' $(call work,passaic_ldm)/floorplan_strip_bad.txt
 
 # Each level's constraints held to its limits on its placed database, before routing.
 signoff-early:
@@ -427,7 +436,7 @@ check-tm2-bad:
 .PHONY: signoff signoff-ldm_channel signoff-passaic_ldm own-final-checks
 # A level's FAIL does not stop the rest: every check runs, and the target fails if any one did.
 OWN_FINAL_CHECKS = flat-timing clock-report switch-sim-final fourstate-netlist scan-shift-block latency check-tm2 \
-  check-floorplan-ldm_channel check-floorplan-passaic_ldm antenna-strict
+  check-floorplan-ldm_channel check-floorplan-passaic_ldm antenna-strict bank-seam-final
 FINAL_NETLISTS = TOP_NETLIST=$(PROJECT_ROOT)/$(call results,passaic_ldm,$(ECO_VARIANT))/6_final.v \
   CHANNEL_NETLIST=$(PROJECT_ROOT)/$(call results,ldm_channel,$(ECO_VARIANT))/6_final.v
 SIGNOFF_CORES ?= 8
@@ -605,3 +614,27 @@ antenna-strict-bad: antenna-deck
 	$(PYTHON_EXE) tests/cases/antenna_bad.py build/antenna_bad.gds
 	$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=build/antenna_bad.gds ANTENNA_TOP=antenna_bad \
 	  ANTENNA_OUT=build/antenna_strict_bad CORES=1 | grep 'ANTENNA_STRICT FAIL: 14 markers at 2 gates'
+
+# METAL2 ACROSS THE BANK SEAM
+# Banks 0 and 1 of the partition, streamed from its database at SEAM_STAGE with the cells' and the banks' GDS,
+# through the kit's Metal2 to Metal5 deck: no M2.b marker may touch the seam. bank-seam-final reads the final
+# GDS instead, and bank-seam-bad moves bank 1 up against bank 0 first, which must leave markers.
+SEAM_STAGE ?= $(OUT_place)
+SEAM_OUT = build/bank_seam/$(RUN)
+seam_stream = SEAM_ODB=$(PROJECT_ROOT)/$(call results,ldm_channel)/$(SEAM_STAGE) \
+  SEAM_LYT=$(PROJECT_ROOT)/$(call work,ldm_channel)/objects/ihp-sg13g2/ldm_channel/base/klayout.lyt \
+  SEAM_GDS_FILES="$(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(FLOW_HOME)/platforms/ihp-sg13g2/gds/$(SRAM).gds"
+.PHONY: bank-seam bank-seam-bad bank-seam-final seam-tech
+seam-tech:
+	$(call orfs,ldm_channel) do-klayout_tech do-klayout
+
+bank-seam: seam-tech
+	$(seam_stream) SEAM_OUT=$(SEAM_OUT)/placed SRAM=$(SRAM) SEAM_THREADS=$(CORES) scripts/bank_seam/run.sh
+
+bank-seam-bad: seam-tech
+	$(seam_stream) SEAM_OUT=$(SEAM_OUT)/abutted SRAM=$(SRAM) SEAM_THREADS=$(CORES) scripts/bank_seam/run.sh --abut \
+	  | grep '^BANK_SEAM M2.b: [1-9][0-9]* markers in the seam region'
+
+bank-seam-final:
+	SEAM_GDS=$(call results,ldm_channel,$(CHECK_VARIANT))/6_final.gds SEAM_OUT=$(SEAM_OUT)/final SRAM=$(SRAM) \
+	  SEAM_THREADS=$(CORES) scripts/bank_seam/run.sh

@@ -4,20 +4,75 @@ Passaic-LDM physical flow and constraints
 Floorplan sizes
 ---------------
 
-The partition's core height is fixed at 1,164.24 um (308 rows): three banks of 191.34 um, a north band of
-200.34 um above bank 0, a middle band of 170.10 um between banks 1 and 2, and about 220 um of south band. The
-width follows from the first synthesis: the core holds the cell area, with every register counted at its scan
-twin's area and ABC's buffers left out, grown by 20%, plus the three banks, at 52% utilization:
+The block is a 5:1 strip of core width over core height. Its width is four partition dies, two pair channels
+of 40 um and the centre column. Its height is the south band (102.06 um), the partition die and the north band
+(30.24 um), in whole rows of 3.78 um. The partition's height is therefore chosen for the strip, and its width
+for the area.
 
-    core area = (cell area x 1.20 + 450,307 um2) / 0.52,   width = core area / 1,164.24 um
+The partition's core holds the cells, with every register counted at its scan twin's area and ABC's buffers
+left out, grown by the tree, repair and ECO, plus the three banks, at 52% utilization:
 
-The PRE_FLOORPLAN hook prints both figures into the floorplan log ("Partition: ..."). The die adds 4.80 um in x
-and 7.56 um in y on each side.
+    core area = (cell area x 1.31 + 450,307 um2) / 0.52
 
-The block's height is the south band (102.06 um), the partition die and the north band (30.24 um). Its width is
-four partitions, two pair channels of 40 um and the centre column. The column holds the top's own cells, grown by
-20%, at 52% over the full block height. Its width therefore follows from the top's cell count and is printed
-into the top's floorplan log ("Top: ...").
+The growth is measured and rounded up: run r15's final layout holds 670,085 um2 of cells against 514,226 um2 at its
+floorplan (1.303). Counted in cells the growth is only 26% (35,792 against 28,482), since the added buffers
+and delay cells are small, so the area ratio is the one that sizes the core.
+
+The PRE_FLOORPLAN hook then takes the first height in whole rows at which the block is no wider than 5:1. For
+that it estimates the centre column from the top's cells at run r15's floorplan (198,020 um2), grown by 1.27
+(251,637 um2 in the column of r15's final layout) at 52% over the block's height. The width is the core area
+over that height, rounded up to the 0.48 um site. The die adds 4.80 um in x and 7.56 um in y on each side.
+Both hooks print their figures into the floorplan log ("Partition: ..." and "Top: ...").
+
+The top's hook closes the strip: the core width is five times the height, rounded up to the site, and the
+centre column is what the partitions and channels leave of it. The hook stops if that column is narrower than
+the top's own cells need at 52% with a growth of 1.27. scripts/check_floorplan holds the top's core to the
+ratio within one site of width (0.48 um, 0.0003 in the ratio), the only rounding that the grid allows.
+
+Run r17 floorplan trial gave these sizes, from the same netlist as run r15. The final figures will come from
+the next full run.
+
+==========================  ==========================  ==========================  ==========================
+level                       core (um)                   die (um)                    die area, goal (um2)
+==========================  ==========================  ==========================  ==========================
+ldm_channel                 1,677.12 x 1,288.98         1,686.72 x 1,304.10         2,199,652 of 2,240,000
+passaic_ldm                 7,182.24 x 1,436.40         7,191.84 x 1,451.52         10,439,100 of 10,600,000
+==========================  ==========================  ==========================  ==========================
+
+- The partition's core is 2,161,774 um2 for 2,161,430 needed. With run r15's final cells it would stand at
+  51.8%. It holds 31,850 cells at 46.6% at placement, and 35,008 cells at 51.5% after global routing, which
+  left no overflow.
+- The block is 5.0002:1. The centre column is 355.36 um wide against 336.69 um needed, and holds 41.7% at
+  placement.
+
+Bank stack
+----------
+
+The three banks (784.48 x 191.34 um) stand on the west edge of the partition's core. Bank 0 (MX) faces the
+north band, and banks 1 (R0) and 2 (MX) face each other across the middle band. The height beside the banks
+is shared between the bands in whole rows as in run r15: 34% north, 29% middle and the rest south.
+
+Banks 0 and 1 meet at their top edges, where each bank's own Metal2 stands 0.025 um inside its outline.
+Abutted they left 0.05 um of Metal2 space, against 0.21 um for M2.b and up to 0.60 um for M2.f. That gave 5,160
+M2.b markers in a flat DRC of the top (run r11, about 1,290 per partition), which sign-off does not see
+because it reads the banks as black boxes. One row (3.78 um) is left between them. It also lies inside the
+banks' 6 um row halo, so no cell is placed in it.
+
+======================  ==============  ============================================================
+band                    height (um)     holds
+======================  ==============  ============================================================
+north band              241.92          sorter, demapper and write assembly, at bank 0's pins
+bank 0, seam, bank 1    386.46          one row between the banks
+middle band             207.90          bank control and read capture of banks 1 and 2
+bank 2                  191.34
+south band              261.36          depuncturers and output registers
+======================  ==============  ============================================================
+
+`make bank-seam` streams the partition's placed database with the cells' and banks' GDS and runs the kit's
+Metal2 to Metal5 deck on it (scripts/bank_seam). It fails on any M2.b marker that touches the seam.
+`make bank-seam-final` reads the final GDS instead, and `make bank-seam-bad` moves bank 1 up against bank 0,
+which must leave markers. In run r17 floorplan trial the seam had no M2.b marker, and the abutted banks had
+1,288, all in the seam.
 
 Partition port budgets
 ----------------------
@@ -253,6 +308,10 @@ make abstract-ldm_channel               the partition's LEF and Liberty per corn
                                         finish or eco (default)
 make check-floorplan                    scripts/check_floorplan on both placed levels
 make check-floorplan-bad                the same check on tests/cases/floorplan_bad_settings.txt; must fail
+make check-floorplan-strip-bad          the top's check with a 5.7:1 strip ratio
+                                        (tests/cases/floorplan_bad_strip.txt); must fail on the strip
+make bank-seam, bank-seam-final         M2.b across the seam of banks 0 and 1 by the kit's deck, on the
+                                        placed partition or its final GDS; bank-seam-bad must fail
 make signoff-early                      signoff --early on both placed levels
 make signoff                            both levels to GDS, both whole sign-off runs and every own check on the
                                         final layout

@@ -35,6 +35,13 @@ export CLOCK_GATE_CELL = sg13g2_slgcp_1
 export CLOCK_GATE_MIN_FLOPS = 4
 
 # FLOORPLAN
+# The block's strip, which both levels' floorplans derive from. TOP_GROWTH is the final cell area of the top's
+# centre column over its floorplan estimate in run r15 (251,637 against 198,020 um2).
+export STRIP_RATIO = 5.0
+export CHANNEL_GAP = 40.0
+export BAND_NORTH = 30.24
+export BAND_SOUTH = 102.06
+export TOP_GROWTH = 1.27
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2

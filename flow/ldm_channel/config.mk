@@ -10,12 +10,16 @@ export FLOW_SDC = $(SDC_FILE)
 export LDM_SCAN_EN_FREE = 1
 
 # FLOORPLAN
-# The height holds the three banks and the north, middle and south bands. The width follows from the cell area.
+# The core holds the cells and the banks at 52%. Its height makes the block a 5:1 strip with a centre column
+# estimated from the top's cells, and the width follows from the area. The growth is the final layout's cell
+# area over the floorplan's estimate in run r15 (670,085 against 514,226 um2), and TOP_CELL_AREA the top's
+# floorplan estimate in that run.
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
-export CORE_HEIGHT = 1164.24
 export CORE_MARGIN = 4.8
 export UTILIZATION = 0.52
-export GROWTH = 1.20
+export GROWTH = 1.31
+export TOP_CELL_AREA = 198020
+export BANK_SEAM_ROWS = 1
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 2 6

@@ -20,11 +20,21 @@ if {[llength $banks] != 3} {
   error "expected three $::env(SRAM) banks, found [llength $banks]"
 }
 
+# BANK STACK
+# The height beside the banks and the seam is shared between the bands as in run r15 (north 34%, middle 29%,
+# south the rest), in whole rows.
 set bank_height [expr {[[[$block findInst [lindex $banks 0]] getMaster] getHeight] / double($dbu)}]
-set north_band 200.34
-set middle_band 170.10
+set free [expr {($top - [$core yMin] / double($dbu)) - 3 * $bank_height - $::env(BANK_SEAM_ROWS) * $row}]
+set north_band [expr {round(0.34 * $free / $row) * $row}]
+set middle_band [expr {round(0.29 * $free / $row) * $row}]
+puts [format "Partition: north band %.2f um, middle band %.2f um, south band %.2f um" \
+  $north_band $middle_band [expr {$free - $north_band - $middle_band}]]
+
+# Banks 0 and 1 meet at their top edges, where each has Metal2 0.025 um inside its outline. Abutted, that
+# left 0.05 um of Metal2 space (M2.b asks 0.21, M2.f up to 0.60), so a seam of whole rows is left between them.
+set seam [expr {$::env(BANK_SEAM_ROWS) * $row}]
 set bank0_y [expr {$top - $north_band - $bank_height}]
-set bank1_y [expr {$bank0_y - $bank_height}]
+set bank1_y [expr {$bank0_y - $seam - $bank_height}]
 set bank2_y [expr {$bank1_y - $middle_band - $bank_height}]
 
 place_macro -macro_name [lindex $banks 0] -location [list $left $bank0_y] -orientation MX

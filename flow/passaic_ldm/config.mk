@@ -17,15 +17,12 @@ export LDM_SCAN_EN_FREE = 1
 
 # FLOORPLAN
 # Four partitions west to east, 40 um pair channels and the centre column between u_chan1 and u_chan2. The
-# column's width follows from the top's own cells at the partition's utilization and growth.
+# column closes the 5:1 strip, and must hold the top's own cells at the partition's utilization.
 export LEVEL_DIR = $(PROJECT_ROOT)/flow/passaic_ldm
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export CORE_MARGIN = 4.8
 export UTILIZATION = 0.52
-export GROWTH = 1.20
-export CHANNEL_GAP = 40.0
-export BAND_NORTH = 30.24
-export BAND_SOUTH = 102.06
+export GROWTH = $(TOP_GROWTH)
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/blocks.tcl
 export MACRO_PLACE_HALO = 2 2
