@@ -236,12 +236,23 @@ The partition's tree is built by script around the stock builder (flow/ldm_chann
 - The banks' A_CLK pins are taken off before the tree is built, since the builder balanced them behind delay
   buffers against the clock gates and clocked them last. Each bank then gets its own buf_8 on the ungated tap
   whose arrival comes nearest 0.7 ns (BANK_CLOCK_OFFSET) before the mean register arrival.
+- The gate-open flags' clock pins (each flag's inverter and test mux) are taken off the source nets as well. On
+  them each flag is a gated tree of its own below the source, and the builder's latency balance then put about
+  1 ns of buf_16 ahead of both gates of the mux (run r16). After the tree each side's flag gets its own buffer
+  beside its test mux, of the cell that clocks the side's select synchronizer and fed from the same net, so the
+  flag is clocked from the level of the registers that launch its data, behind its inverter and test mux.
+- Clock wires are estimated at 1.0 ohm and 0.145 fF a micron (set_wire_rc -clock), about the mean of Metal3 to
+  Metal5, where the router puts them. With the platform's 2.5 ohm the balance below padded short branches
+  against long wires that routed faster: run r15's registers spread over 0.395 ns in the tree's estimate and
+  0.628 ns extracted. On run r15's routed netlist the new figures put the mean register arrival within 15 ps of
+  the extraction's, single registers within 0.25 ns.
 - The builder's options are repeated in CTS_ARGS with a fanout of 8, the kit's limit.
 - The builder leaves the roots of small gated trees driving 16 or 32 branch buffers, and hangs single registers
   on leaves up to 800 um away. Such loads are split by location behind a buf_16 each, in groups of eight at
   most, and registers more than 150 um from their driver apart from the rest (124 buffers in run r13).
-- Every leaf whose earliest register is more than 0.35 ns ahead of the tree's latest gets sg13g2_buf_2 cells at
-  its input (insert_buffer -load_pins, two passes).
+- Every leaf whose earliest register is more than 0.3 ns ahead of the tree's latest gets sg13g2_buf_2 cells at
+  its input (insert_buffer -load_pins, two passes). Leaves are taken from the root down, and a leaf below
+  another counts the delay already put above it.
 - A bank that its tap clocks more than 50 ps ahead of its target gets sg13g2_buf_2 cells at its clock pin,
   one at a time, up to four.
 - The shared stage after the tree (flow/scripts/post_cts.tcl) repairs slew, load and fanout, puts a buffer on
@@ -253,7 +264,11 @@ The top's sys_clk and smp_clk trunks are a matched pair built by flow/passaic_ld
 mid-north after each entry test mux, arms of equal buf_16 segments along the north band, and a tap at the top of
 each pair channel that drives both partitions' clock pins. Short branches feed the top's mux and its own sys_clk
 and smp_clk registers. The builder then runs only on the nets named in CTS_ARGS -clk_nets (the register
-branches, the mux output and the clock gates' outputs), so the trunk is not buffered again.
+branches, the mux output and the clock gates' outputs), so the trunk is not buffered again. The flags of the
+top's mux are kept off the register branches while the tree is built and then get a buffer each, as in the
+partition, so that the branch padding below moves them with the top's synchronizers. The top estimates its clock
+wires at the partition's figures. With the platform's figure its trunk read 1.29 ns at the partitions' pins
+against 0.89 ns extracted (run r15), so the padding put the top's registers past the partitions' latest.
 flow/passaic_ldm/cts_balance.tcl pads the branch below the top's mux, then the early source's gate branch and
 the test mux input, until the top's registers land at the partitions' register level read from the partition's
 view (its latest register less half its skew limit).

@@ -35,10 +35,11 @@ export PLACE_DENSITY = 0.60
 export EDGE_DIODE_INPUTS = 1
 
 # CLOCK TREE
-# The mux cells are kept at the clock pins and the banks are taken off the register tree while it is built.
-# Each bank is then hung on a tap that clocks it early by the planned offset, taken from the banks' hold times
-# at the slow corner. The tree builder's own options replace the stock cluster and distance settings, so the
-# kit's fanout limit of 8 is given here again.
+# The mux cells are kept at the clock pins, and the banks and the gate-open flags are taken off the tree while it
+# is built. Each bank is then hung on a tap that clocks it early by the planned offset, taken from the banks'
+# hold times at the slow corner, and each flag on a buffer beside its side's synchronizers. The tree builder's
+# own options replace the stock cluster and distance settings, so the kit's fanout limit of 8 is given here
+# again.
 export PRE_CTS_TCL = $(LEVEL_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_post.tcl
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \

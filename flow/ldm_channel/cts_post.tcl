@@ -1,6 +1,42 @@
 set block [ord::get_db_block]
 foreach inst $::mux_cells { $inst setPlacementStatus PLACED }
 
+# FLAG BRANCHES
+# Each side's flag clock pins get a buffer of their own beside the flag's test mux, fed in parallel with the leaf
+# buffer of the side's select synchronizer and of the same cell. The flag is then clocked from the level of the
+# registers that launch its data, behind its inverter and test mux.
+dict for {source pins} $::flag_clock_pins {
+  set register ""
+  foreach inst [$block getInsts] {
+    if {[string match "u_clk_mux.${source}_sel*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+      set register $inst
+    }
+  }
+  if {$register eq ""} {
+    error "no select synchronizer of ${source}_clk to clock the gate-open flag from"
+  }
+  set leaf [[$register findITerm CLK] getNet]
+  set driver [$leaf getFirstOutput]
+  if {$driver ne "NULL" && [string match clkbuf* [[$driver getInst] getName]]} {
+    set master [[$driver getInst] getMaster]
+    set feed [[[$driver getInst] findITerm A] getNet]
+  } else {
+    set master [[ord::get_db] findMaster sg13g2_buf_4]
+    set feed $leaf
+  }
+  set buffer [odb::dbInst_create $block $master u_clk_mux.${source}_flag_buffer]
+  set flag_net [odb::dbNet_create $block ${source}_flag_clock]
+  $flag_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $flag_net
+  foreach iterm $pins {
+    $iterm connect $flag_net
+  }
+  $buffer setLocation {*}[[[lindex $pins 0] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "Flag branch: $source from [$feed getName] by [$master getName]"
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -93,8 +129,10 @@ estimate_parasitics -placement
 # gets a chain of small buffers at its clock input, as far as its own latest flop allows.
 #
 # One sg13g2_buf_2 that drives a single clock input adds about 0.1 ns at the slow corner. A second pass
-# corrects the first.
-set window 0.35
+# corrects the first. A leaf can lie below another, such as a split buffer below the leaf that drives it, and
+# then counts the delay already put above it in the same pass. Counted twice, that delay moved the tree's latest
+# register later in the first pass.
+set window 0.3
 set step 0.1
 set added 0
 foreach pass {1 2} {
@@ -118,17 +156,33 @@ foreach pass {1 2} {
     }
     if {$arrivals eq {}} { continue }
     set input [expr {$driver_master eq $::env(CLOCK_GATE_CELL) ? "CLK" : "A"}]
-    lappend flop_clock_pins [list [$driver_inst getName]/$input [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    lappend flop_clock_pins [list [$driver_inst getName]/$input [tcl::mathfunc::min {*}$arrivals] \
+      [tcl::mathfunc::max {*}$arrivals] $driver_inst [$driver_inst findITerm $input] \
+      [get_property [get_pins [$driver_inst getName]/$input] arrival_max_rise]]
   }
 
   set latest [tcl::mathfunc::max {*}[lmap leaf $flop_clock_pins { lindex $leaf 2 }]]
   set earliest [tcl::mathfunc::min {*}[lmap leaf $flop_clock_pins { lindex $leaf 1 }]]
   puts [format "Clock balance: %d leaves, flops %.3f to %.3f ns" [llength $flop_clock_pins] $earliest $latest]
 
-  foreach leaf $flop_clock_pins {
-    lassign $leaf input first last
-    set delay [expr {min($latest - $window - $first, $latest - $last)}]
-    set count [expr {int($delay / $step + 0.5)}]
+  # Leaves are taken in the order of their input's arrival, so that a leaf comes after every leaf above it.
+  set added_above [dict create]
+  foreach leaf [lsort -real -index 5 $flop_clock_pins] {
+    lassign $leaf input first last driver_inst iterm
+    set above 0.0
+    while {[set driver [[$iterm getNet] getFirstOutput]] ne "NULL"} {
+      set name [[$driver getInst] getName]
+      if {[dict exists $added_above $name]} {
+        set above [dict get $added_above $name]
+        break
+      }
+      set iterm [[$driver getInst] findITerm A]
+      if {$iterm eq "NULL"} { set iterm [[$driver getInst] findITerm CLK] }
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { break }
+    }
+    set delay [expr {min($latest - $window - $first, $latest - $last) - $above}]
+    set count [expr {max(0, int($delay / $step + 0.5))}]
+    dict set added_above [$driver_inst getName] [expr {$above + $count * $step}]
     for {set i 0} {$i < $count} {incr i} {
       insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $input] -buffer_name clock_balance -net_name clock_balance_net
       incr added

@@ -1,5 +1,12 @@
 set block [ord::get_db_block]
 
+# CLOCK WIRES
+# The router puts clock nets on Metal3 to Metal5, at about 1 ohm a micron against the platform's 2.5. With the
+# platform's figure the balance after the tree padded the short branches against long wires that routed faster,
+# and the registers spread over 0.628 ns after routing where the tree's estimate gave 0.395 ns (run r15). These
+# values put the estimate of run r15's routed tree within 15 ps of its extraction on average.
+set_wire_rc -clock -resistance 1.0e-3 -capacitance 1.45e-4
+
 # CLOCK MUX
 # The gates, the OR and the test mux drive the whole tree, so each gets the two-times drive of its function.
 set stronger {
@@ -52,4 +59,28 @@ foreach inst [$block getInsts] {
   lappend ::bank_clock_pins $pin
   $pin disconnect
 }
-puts "Clock tree: [llength $::mux_cells] mux cells fixed, [llength $::bank_clock_pins] bank clocks taken off"
+
+# GATE-OPEN FLAGS
+# Each flag is clocked through an inverter and a test mux of its own. Left on the source net, that mux makes the
+# flag a gated tree below the source, and the builder's latency balance then put nine or ten buf_16 (about 1 ns)
+# ahead of each gate of the clock mux to match it (run r16). The flag clock pins leave the source nets here and
+# join the side's synchronizers once the tree stands.
+set ::flag_clock_pins {}
+foreach source {sys smp} {
+  foreach iterm [[[$block findBTerm ${source}_clk] getNet] getITerms] {
+    if {[string match "u_clk_mux.u_${source}_flag_*" [[$iterm getInst] getName]]} {
+      dict lappend ::flag_clock_pins $source $iterm
+    }
+  }
+}
+foreach source {sys smp} {
+  set flag_mux [$block findInst u_clk_mux.u_${source}_flag_mux.u_mux2]
+  if {$flag_mux ne "NULL" && ![dict exists $::flag_clock_pins $source]} {
+    error "the ${source}_clk flag's clock pins are not on the ${source}_clk net"
+  }
+}
+dict for {source pins} $::flag_clock_pins {
+  foreach iterm $pins { $iterm disconnect }
+}
+puts "Clock tree: [llength $::mux_cells] mux cells fixed, [llength $::bank_clock_pins] bank clocks and\
+  [llength [concat {*}[dict values $::flag_clock_pins]]] flag clock pins taken off"

@@ -38,9 +38,9 @@ export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 # CLOCK TREE
 # The sys_clk and smp_clk trunks are built by script as a matched H-tree from the clock pins to the tops of the
 # pair channels, with a branch to the top's own mux and registers. The stock tree builder then builds only the
-# trees below that branch and below the mux. The branch is padded after the tree so that the top's registers
-# sit at the level of the partitions' registers, which lie within the partition's skew limit below the latest
-# register of its view.
+# trees below that branch and below the mux. The mux's gate-open flags join the register branch after the tree.
+# The branch is padded after the tree so that the top's registers sit at the level of the partitions' registers,
+# which lie within the partition's skew limit below the latest register of its view.
 export PRE_CTS_TCL = $(LEVEL_DIR)/cts_trunk.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_balance.tcl
 export CTS_TRUNK_SEGMENTS = 3

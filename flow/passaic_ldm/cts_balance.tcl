@@ -16,6 +16,43 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
+# FLAG BRANCHES
+# Each side's flag clock pins get a buffer of their own beside the flag's test mux, fed in parallel with the leaf
+# buffer of the side's select synchronizer and of the same cell. The flag is then clocked from the level of the
+# registers that launch its data, behind its inverter and test mux, and follows the branch padding below.
+dict for {source pins} $::flag_clock_pins {
+  set register ""
+  foreach inst [$block getInsts] {
+    if {[string match "u_clk_mux.${source}_sel*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+      set register $inst
+    }
+  }
+  if {$register eq ""} {
+    error "no select synchronizer of ${source}_clk to clock the gate-open flag from"
+  }
+  set leaf [[$register findITerm CLK] getNet]
+  set driver [$leaf getFirstOutput]
+  if {$driver ne "NULL" && [string match clkbuf* [[$driver getInst] getName]]} {
+    set master [[$driver getInst] getMaster]
+    set feed [[[$driver getInst] findITerm A] getNet]
+  } else {
+    set master [[ord::get_db] findMaster sg13g2_buf_4]
+    set feed $leaf
+  }
+  set buffer [odb::dbInst_create $block $master u_clk_mux.${source}_flag_buffer]
+  set flag_net [odb::dbNet_create $block ${source}_flag_clock]
+  $flag_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $flag_net
+  foreach iterm $pins {
+    $iterm connect $flag_net
+  }
+  $buffer setLocation {*}[[[lindex $pins 0] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "Flag branch: $source from [$feed getName] by [$master getName]"
+}
+estimate_parasitics -placement
+
 proc ::ldm_view_insertion {path pin} {
   set file [open $path]
   set text [read $file]

@@ -7,6 +7,12 @@
 # builds only the trees below the register branch and below the mux.
 source $::env(LEVEL_DIR)/layout.tcl
 set block [ord::get_db_block]
+
+# Clock wires are estimated as in the partition, at the mean of Metal3 to Metal5 where the router puts them. With
+# the platform's figure the trunk read 1.29 ns at the partitions' pins against 0.89 ns extracted, and the branch
+# padding put the top's registers 0.24 ns past the partitions' latest (run r15).
+set_wire_rc -clock -resistance 1.0e-3 -capacitance 1.45e-4
+
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set places [ldm_partition_places]
@@ -54,6 +60,7 @@ foreach master [list $buffer $::env(CTS_TAP_BUFFER)] {
 }
 set ::ldm_trunk_cells {}
 set ::ldm_branch_nets {}
+set ::flag_clock_pins {}
 
 foreach source {sys smp} {
   set driver [$block findInst u_clk_entry.u_${source}_test_mux.u_mux2]
@@ -62,7 +69,9 @@ foreach source {sys smp} {
 
   # SINKS
   # The mux's gate takes the gate branch and its test mux input a test branch of its own, which is delayed to
-  # match the gate and OR in scan shift. Every other cell of the top takes the register branch.
+  # match the gate and OR in scan shift. The gate-open flag's clock pins stay off the tree while it is built,
+  # as in the partition, and join the register branch after it. Every other cell of the top takes the register
+  # branch.
   set partition_pins {}
   set gate_sinks {}
   set test_sinks {}
@@ -78,12 +87,19 @@ foreach source {sys smp} {
       lappend gate_sinks $iterm
     } elseif {[$inst getName] eq "u_clk_mux.u_test_mux.u_mux2"} {
       lappend test_sinks $iterm
+    } elseif {[string match u_clk_mux.u_${source}_flag_* [$inst getName]]} {
+      dict lappend ::flag_clock_pins $source $iterm
+      $iterm disconnect
     } else {
       lappend own_sinks $iterm
     }
   }
   if {[llength $gate_sinks] < 2} {
     error "${source}_clk reaches no gate of the top's mux"
+  }
+  set flag_mux [$block findInst u_clk_mux.u_${source}_flag_mux.u_mux2]
+  if {$flag_mux ne "NULL" && ![dict exists $::flag_clock_pins $source]} {
+    error "${source}_clk reaches no clock pin of the top's ${source} flag"
   }
   if {[lsort [dict keys $partition_pins]] ne {u_chan0 u_chan1 u_chan2 u_chan3}} {
     error "${source}_clk reaches partitions [dict keys $partition_pins], expected u_chan0 to u_chan3"
@@ -157,7 +173,8 @@ detailed_placement
 foreach inst $::ldm_trunk_cells {
   $inst setPlacementStatus FIRM
 }
-puts "Trunk: [llength $::ldm_trunk_cells] cells, own branches [lmap net $::ldm_branch_nets {$net getName}]"
+puts "Trunk: [llength $::ldm_trunk_cells] cells, own branches [lmap net $::ldm_branch_nets {$net getName}],\
+  [llength [concat {*}[dict values $::flag_clock_pins]]] flag clock pins taken off"
 
 # TREE BELOW THE BRANCHES
 # The tree builder gets the branch nets, the top's mux output and every gated clock below it. A gated net left
