@@ -16,6 +16,10 @@ export SRAM_FAST_LIB = $(SRAM_LIB_DIR)/$(SRAM)_fast_1p32V_m55C.lib
 export SLOW_LIB_FILES = $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIB) $(BLOCK_SLOW_LIB)
 export FAST_LIB_FILES = $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIB) $(BLOCK_FAST_LIB)
 export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Estimates are scaled to sign-off's RC at each corner, so that the repairs and the reports judge the slow
+# corner as sign-off does.
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
 export ADDITIONAL_LIBS = $(SRAM_SLOW_LIB) $(BLOCK_SLOW_LIB)
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(BLOCK_LEF)
 export ADDITIONAL_GDS = $(KIT)/gds/$(SRAM).gds $(BLOCK_GDS)
@@ -73,8 +77,9 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
 # ELECTRICAL MARGINS
-# The repairs read placement estimates. Routed nets came out longer (the top's repair buffers reached 790 fF in
-# run r11), so slew and capacitance are repaired to 80% of their limits.
+# The repairs read estimates. Long routed nets still came out longer, up to twice the estimate on the soft-bit
+# buffer's write buses in run r15, so slew and capacitance are repaired to 80% of their limits. The ECO stage
+# repairs them once more on the extraction.
 export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0.0
@@ -82,7 +87,7 @@ export SETUP_SLACK_MARGIN = 0.0
 # ROUTING
 # Setup misses after the tree come from its skew and insertion (run r09), which repair on global-route parasitics
 # does not mend, and that repair is slow at this size. The flow's repair at global routing is skipped, and an
-# own hook ahead of it repairs slew, capacitance and fanout alone.
+# own hook ahead of it repairs slew, capacitance and fanout, then setup, then the electrical limits again.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_pre.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

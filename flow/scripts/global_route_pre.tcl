@@ -29,6 +29,17 @@ repair_timing_helper -setup -skip_last_gasp -max_iterations 400
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+
+# ELECTRICAL REPAIR AFTER SETUP
+# The setup repair adds buffers and splits loads after the electrical pass above, and no later stage looked at
+# those nets before the ECO. One more electrical pass on the new routes follows it.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports test_mode]
+repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
 global_connect
 check_placement -verbose
 
