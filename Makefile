@@ -307,37 +307,45 @@ clock-report-bad:
 	  | grep 'CLOCK_REPORT FAIL: [0-9]* limits missed'
 
 # HOLD ECO
-# The flow repairs hold once, in full mode. This stage repairs it in every mode on each routed level: each mode
-# and corner is timed alone with its sign-off SDC and the final extraction, and one edit session adds delay cells
-# for all of them, routes them and writes 6_1_fill of the flow variant eco, which the flow's final report and
-# GDS steps finish. The lists before and after the ECO and its plan are kept in the variant's reports folder.
+# The flow repairs hold once, in full mode. This stage repairs it in every mode on each routed level, in two
+# passes. Each mode and corner is timed alone with its sign-off SDC and sign-off's own extraction of that
+# corner. The first pass (flow variant eco_repair) sizes cells on failing setup paths, adds delay cells for the
+# hold misses, repairs slew and capacitance on the extraction and routes the changed nets. Its electrical repair
+# and reroute move some hold slacks after the delay cells were chosen (14 endpoints at -0.126 ns in run r15e),
+# so a second pass times the first one's routed result again and adds delay cells alone, into the flow variant
+# eco, which the flow's final report and GDS steps finish. The lists before, between and after the passes, the
+# plans and the extractions are kept in the variant eco's reports folder.
 ECO_MODES = full partial shift
 ECO_CORNERS = slow fast
+ECO_REPAIR_VARIANT = eco_repair
 
-# Sign-off extracts each corner with its own RC (capacitance 1.12 and 0.88 times nominal), and read hold up to
-# 40 ps apart from the flow's nominal extraction on the top of runs base and r11, and 65 ps apart on the
-# partition's quiesce input after its ECO. Every endpoint under 80 ps is repaired.
+# The lists read sign-off's extraction, so the margin no longer covers a difference in RC. It is kept for the
+# nets that the ECO reroutes, which the edit session can only estimate.
 ECO_HOLD_MARGIN = 0.08
 
-# The flow's nominal extraction read more setup slack than sign-off's maximum RC on the worst full-mode path of
-# run r11, 0.55 ns on the top and 0.69 ns on the partition. A delay cell goes only where this much is left over.
-ECO_SETUP_MARGIN_ldm_channel = 0.75
-ECO_SETUP_MARGIN_passaic_ldm = 0.6
+# A delay cell goes only where this much setup slack is left over at the slow corner. The lists read sign-off's
+# extraction, and the edit session's estimate before routing read 0.12 ns more slack than the routed result
+# (run r15e); the margin is twice that.
+ECO_SETUP_MARGIN_ldm_channel = 0.25
+ECO_SETUP_MARGIN_passaic_ldm = 0.25
 
 ECO_VARS = ECO_MODES ECO_CORNERS ECO_HOLD_MARGIN ECO_SETUP_MARGIN
-ECO_FILES = flow/scripts/eco_hold_find.tcl flow/scripts/eco_hold.tcl
+ECO_FILES = flow/scripts/eco_hold_find.tcl flow/scripts/eco_hold.tcl flow/scripts/set_rc.tcl
 ECO_FILES_passaic_ldm = $(abstract)/ldm_channel_slow.lib $(abstract)/ldm_channel_fast.lib
 eco_reports = $(call work,$(1))/reports/ihp-sg13g2/$(1)/$(ECO_VARIANT)
-eco_orfs = $(call orfs,$(1)) FLOW_VARIANT=$(ECO_VARIANT) ECO_MODES="$(ECO_MODES)" ECO_CORNERS="$(ECO_CORNERS)" \
-  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1))
+eco_orfs = $(call orfs,$(1)) FLOW_VARIANT=$(or $(2),$(ECO_VARIANT)) ECO_MODES="$(ECO_MODES)" \
+  ECO_CORNERS="$(ECO_CORNERS)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1))
 
-# Each mode and corner of level $(1), variant $(2), in a session of its own, into folder $(3). Only the top reads
-# the partition's views.
+# Sign-off's extraction of level $(1), variant $(2), at each of its corners, in folder $(3)/rc. Each mode and
+# corner is then timed in a session of its own, into folder $(3). Only the top reads the partition's views.
+eco_views = $(if $(filter passaic_ldm,$(1)),-D views=$(abstract))
 define eco_find
 	@mkdir -p $(3)
+	signoff run signoff/$(1).toml -j $(CORES) -D run=$(RUN) -D variant=$(2) $(call eco_views,$(1)) \
+	  --only parasitics --out $(3)/rc
 	for corner in $(ECO_CORNERS); do for mode in $(ECO_MODES); do \
 	  ECO_LEVEL=$(1) ECO_MODE=$$mode ECO_CORNER=$$corner ECO_OUT=$(3) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  ECO_ODB=$(call results,$(1),$(2))/6_final.odb ECO_SPEF=$(call results,$(1),$(2))/6_final.spef \
+	  ECO_ODB=$(call results,$(1),$(2))/6_final.odb ECO_RC=$(3)/rc \
 	  PROJECT_ROOT=$(PROJECT_ROOT) KIT=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM=$(SRAM) SRAM_LIB_DIR=$(SRAM_LIB_DIR) \
 	  $(if $(filter passaic_ldm,$(1)),BLOCK_DIR=$(abstract)) \
 	  openroad -exit -no_init -no_splash -threads 1 flow/scripts/eco_hold_find.tcl > $(3)/$${mode}_$$corner.log 2>&1 \
@@ -364,29 +372,51 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
 
 # The steps of the stage, which also run alone on a finished level.
-ECO_STEPS = $(foreach step,hold before edit finish after,$(addprefix eco-$(step)-,$(LEVELS)))
+ECO_STEPS = $(foreach step,hold before edit finish between edit-hold finish-hold after, \
+  $(addprefix eco-$(step)-,$(LEVELS)))
 .PHONY: $(ECO_STEPS)
 $(filter eco-hold-%,$(ECO_STEPS)): eco-hold-%:
 	$(MAKE) eco-before-$*
 	$(MAKE) eco-edit-$*
 	$(MAKE) eco-finish-$*
+	$(MAKE) eco-between-$*
+	$(MAKE) eco-edit-hold-$*
+	$(MAKE) eco-finish-hold-$*
 	$(MAKE) eco-after-$*
 
 $(filter eco-before-%,$(ECO_STEPS)): eco-before-%:
-	rm -rf $(call eco_reports,$*)/before $(call eco_reports,$*)/after $(call eco_reports,$*)/plan.txt
+	rm -rf $(addprefix $(call eco_reports,$*)/,before between after plan.txt plan_hold.txt)
 	$(call eco_find,$*,base,$(call eco_reports,$*)/before)
 
-# A 6_1_fill.odb left from an earlier ECO is removed first, so that the final report never starts from it.
-$(filter eco-edit-%,$(ECO_STEPS)): eco-edit-%:
-	rm -f $(call results,$*,$(ECO_VARIANT))/6_1_fill.odb
-	ECO_ODB=$(PROJECT_ROOT)/$(call results,$*)/6_final.odb ECO_SDC=$(PROJECT_ROOT)/$(call results,$*)/6_final.sdc \
-	ECO_FIND=$(PROJECT_ROOT)/$(call eco_reports,$*)/before ECO_PLAN=$(PROJECT_ROOT)/$(call eco_reports,$*)/plan.txt \
-	  $(call eco_orfs,$*) RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold run
+# Level $(1): pass $(2) from variant $(3) into variant $(4), with the lists in folder $(5) and the plan $(6). A
+# 6_1_fill.odb left from an earlier ECO is removed first, so that the final report never starts from it.
+define eco_edit
+	rm -f $(call results,$(1),$(4))/6_1_fill.odb
+	ECO_PASS=$(2) ECO_ODB=$(PROJECT_ROOT)/$(call results,$(1),$(3))/6_final.odb \
+	ECO_SDC=$(PROJECT_ROOT)/$(call results,$(1),$(3))/6_final.sdc \
+	ECO_SPEF=$(PROJECT_ROOT)/$(5)/rc/parasitics/slow_1p08V_125C.spef \
+	ECO_FIND=$(PROJECT_ROOT)/$(5) ECO_PLAN=$(PROJECT_ROOT)/$(6) \
+	  $(call eco_orfs,$(1),$(4)) RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold run
+endef
 
-$(filter eco-finish-%,$(ECO_STEPS)): eco-finish-%:
+$(filter eco-edit-ldm_channel eco-edit-passaic_ldm,$(ECO_STEPS)): eco-edit-%:
+	$(call eco_edit,$*,repair,base,$(ECO_REPAIR_VARIANT),$(call eco_reports,$*)/before,$(call eco_reports,$*)/plan.txt)
+
+$(filter eco-finish-ldm_channel eco-finish-passaic_ldm,$(ECO_STEPS)): eco-finish-%:
+	$(call eco_orfs,$*,$(ECO_REPAIR_VARIANT)) do-6_report do-gds
+
+$(filter eco-between-%,$(ECO_STEPS)): eco-between-%:
+	rm -rf $(call eco_reports,$*)/between
+	$(call eco_find,$*,$(ECO_REPAIR_VARIANT),$(call eco_reports,$*)/between)
+
+$(filter eco-edit-hold-%,$(ECO_STEPS)): eco-edit-hold-%:
+	$(call eco_edit,$*,hold,$(ECO_REPAIR_VARIANT),$(ECO_VARIANT),$(call eco_reports,$*)/between,$(call eco_reports,$*)/plan_hold.txt)
+
+$(filter eco-finish-hold-%,$(ECO_STEPS)): eco-finish-hold-%:
 	$(call eco_orfs,$*) do-6_report do-gds
 
 $(filter eco-after-%,$(ECO_STEPS)): eco-after-%:
+	rm -rf $(call eco_reports,$*)/after
 	$(call eco_find,$*,$(ECO_VARIANT),$(call eco_reports,$*)/after)
 
 # LAYOUT PICTURES

@@ -95,37 +95,62 @@ dict for {pin corner_needs} $needs {
 }
 set asked $needs
 
+# The first pass (repair) sizes and repairs as well; the second (hold) adds delay cells alone.
+set repair_pass [expr {$::env(ECO_PASS) eq "repair"}]
+if {$::env(ECO_PASS) ni {repair hold}} {
+  error "eco_hold: ECO_PASS must be repair or hold, not $::env(ECO_PASS)"
+}
+
 # DESIGN
-foreach lib $::env(LIB_FILES) { read_liberty $lib }
+# The slow corner alone, timed with the flow's full-mode SDC on sign-off's extraction of the routed base at that
+# corner. Every net is first estimated from placement, so that a net which the edits change gets an estimate
+# with the corner's RC in place of its extraction.
+define_corners slow
+foreach lib $::env(LIB_FILES) { read_liberty -corner slow $lib }
 read_db $::env(ECO_ODB)
+read_sdc $::env(ECO_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+read_spef $::env(ECO_SPEF)
 set block [ord::get_db_block]
 source $::env(FASTROUTE_TCL)
 
+proc report_state {step} {
+  puts [format "ECO_STATE %s setup %s tns %s slew %d capacitance %d" $step \
+    [sta::format_time [sta::worst_slack_cmd max] 4] [sta::format_time [sta::total_negative_slack_cmd max] 2] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+report_state routed
+
 # Fillers go first, so that the legalizer finds the sites. The incremental router is started before any edit,
-# so that it sees every net that the edits touch.
+# so that it sees every net that the edits touch. The cells as they stand then tell which ones the edits add
+# or change.
 remove_fillers
 global_route -start_incremental
-set touched [dict create]
+set original [dict create]
+foreach instance [$block getInsts] { dict set original [$instance getName] [[$instance getMaster] getName] }
 
 # SETUP SIZING
 # The cells that the lists name on failing setup paths take their next drive strength in place, and move with
 # the new cells when those are legalized.
-set sized [dict create]
-foreach file [glob -nocomplain $find_dir/sizing_*.txt] {
+set sized 0
+foreach file [expr {$repair_pass ? [glob -nocomplain $find_dir/sizing_*.txt] : {}}] {
   set channel [open $file r]
   foreach line [split [read $channel] \n] {
     if {$line eq "" || [string index $line 0] eq "#"} { continue }
     lassign $line name cell
-    set instance [sta::sta_to_db_inst [get_cells $name]]
-    $instance swapMaster [[ord::get_db] findMaster $cell]
-    dict set sized [$instance getName] 1
-    foreach iterm [$instance getITerms] {
-      if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} { dict set touched [[$iterm getNet] getName] 1 }
-    }
+    replace_cell [get_cells $name] $cell
+    incr sized
   }
   close $channel
 }
-puts "ECO_SETUP sized [dict size $sized] cells"
+puts "ECO_SETUP sized $sized cells"
+
+# A cell swapped outside the resizer leaves its nets' parasitics stale, which stops insert_buffer (EST-0104).
+# No net changed, so the extraction is read again over fresh estimates.
+estimate_parasitics -placement
+read_spef $::env(ECO_SPEF)
+report_state sized
 
 # PLAN
 # Endpoints on one net share a chain up to the least need among them, so a net into a whole register bank (a
@@ -149,13 +174,11 @@ dict for {pin corner_needs} $needs {
 
 set inserted 0
 proc insert_chain {chain loads} {
-  global inserted touched
+  global inserted
   foreach cell [lreverse $chain] {
     set objects [lmap load $loads { expr {[string first / $load] >= 0 ? [get_pins $load] : [get_ports $load]} }]
     set instance [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins $objects -buffer_name eco_hold_ -net_name eco_hold_net_]]
     incr inserted
-    dict set touched [[[$instance findITerm A] getNet] getName] 1
-    dict set touched [[[$instance findITerm X] getNet] getName] 1
     set loads [list [$instance getName]/A]
   }
 }
@@ -196,27 +219,73 @@ dict for {net pins} $groups {
 }
 close $plan
 puts "ECO_HOLD inserted $inserted cells for [dict size $needs] endpoints, $short_endpoints left short"
+report_state hold
+
+# ELECTRICAL REPAIR ON THE EXTRACTION
+# The routed nets carry their extraction, where the repairs before routing saw estimates (the soft-bit buffer's
+# write buses at twice their estimate in run r15), and the cells sized above load their nets more. The repair
+# adds buffers and sizes up, and takes back no sizing and no delay cell. Clock nets are left to the tree.
+# The resizer plans its buffers on estimates, which left a dozen long nets at up to 360 fF on the extraction,
+# so wires longer than 800 um are split too. A limit of 400 um split 593 wires and cost 0.15 ns more setup.
+# The new buffers are placed on estimates as well, and 15 of them came out over 300 fF once routed (run r15e).
+proc repair_electrical {step} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length 800
+  set_case_analysis 0 [get_ports test_mode]
+  report_state $step
+}
+if {$repair_pass} {
+  repair_electrical repaired
+
+  # SECOND SIZING ROUND
+  # The lists size each slow cell once, from the base layout. The resizer then sizes again, by drive strength
+  # only, on the paths that still fail. This also mends the repair's own unit buffers: it counts the router's
+  # antenna diodes as loads, which sign-off leaves out, and split such nets behind a buf_1 on 220 fF (1.08 ns
+  # in run r15e). The delay cells have the function of a buffer, so they are held meanwhile, since the resizer
+  # would swap them for faster ones. A held load stops the electrical repair (RSZ-3006), so they are released
+  # before it. A new cell takes the hierarchy of its loads (a bank wrapper in run r13), so it is matched
+  # anywhere in its name.
+  set delay_cells [lmap instance [$block getInsts] {
+    if {![string match *eco_hold_* [$instance getName]]} { continue }
+    set instance
+  }]
+  foreach instance $delay_cells { $instance setDoNotTouch 1 }
+  repair_timing -setup -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -skip_size_down \
+    -skip_vt_swap -skip_crit_vt_swap -skip_last_gasp -max_iterations 300
+  foreach instance $delay_cells { $instance setDoNotTouch 0 }
+  report_state resized
+
+  # The electrical repair comes last again, so that no edit follows it.
+  repair_electrical final
+  report_check_types -max_slew -max_capacitance -violators
+  report_checks -path_delay max -group_path_count 1 -fields {capacitance slew fanout}
+}
 
 # LEGALIZE
-# Every other cell is locked, so only the new cells move. A new cell takes the hierarchy of its loads (a bank
-# wrapper in run r13), so it is matched anywhere in its name.
+# Only the cells that the edits added or sized move. Every other cell is locked.
+set changed {}
 set locked {}
 foreach instance [$block getInsts] {
-  if {[$instance getPlacementStatus] eq "PLACED" && ![string match *eco_hold_* [$instance getName]]
-      && ![dict exists $sized [$instance getName]]} {
+  set name [$instance getName]
+  if {![dict exists $original $name] || [dict get $original $name] ne [[$instance getMaster] getName]} {
+    lappend changed $instance
+  } elseif {[$instance getPlacementStatus] eq "PLACED"} {
     $instance setPlacementStatus LOCKED
     lappend locked $instance
   }
 }
+puts "ECO_CHANGED [llength $changed] cells added or sized"
 detailed_placement
 foreach instance $locked { $instance setPlacementStatus PLACED }
 check_placement -verbose
 
 # ROUTE
-# The wires of every net whose pins changed are removed, and the incremental router gives them new guides.
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+# The wires of every net on a changed cell are removed, and the incremental router gives them new guides.
+foreach instance $changed {
+  foreach iterm [$instance getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
 }
 global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]

@@ -20,7 +20,8 @@ read_db $::env(ECO_ODB)
 
 # CONSTRAINTS
 # The sign-off SDC of the mode, read from the project's root because it sources its helpers from there. The
-# extraction is read after it, and the clocks are propagated, as in sign-off.
+# clocks are propagated and sign-off's own extraction of this corner is read after it, as in sign-off, so that
+# the slow corner carries its maximum RC.
 set ::clock_tree_built 1
 cd $::env(PROJECT_ROOT)
 read_sdc constraints/${level}_$mode.sdc
@@ -28,7 +29,7 @@ foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $c
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
-read_spef $::env(ECO_SPEF)
+read_spef $::env(ECO_RC)/parasitics/[string map {sg13g2_stdcell_ {}} $cells].spef
 
 # HOLD VIOLATORS
 # Every endpoint below the margin, with the delay it needs at this corner. An endpoint that is checked against
