@@ -80,7 +80,7 @@ The architecture was reviewed against the requirements before design work starte
    * - S1
      - Layer A in segment 0, B in segments 1 to 6 and C in segments 7 to 12, all at 64QAM 7/8. Regions fixed for each layer's own peak need 25,327 values, while only about 20,800 are held at once, so ``in_ready`` stalls although the banks have room. Two layers at this rate fail the same way.
      - serious
-     - Open. The rings stay in fixed regions per layer. A shared pool was worked through and not built: pages of P words waste up to 2P words a lane, which breaks the single-layer extreme case (2 to 4 words of margin), and one-word pages need about 17,000 flops of links. The interface specification promises no stall only for single-layer sets and the workload set.
+     - Open. The rings stay in fixed regions per layer. A shared pool was worked through and not built: pages of P words waste up to 2P words a lane, which breaks the single-layer extreme case (2 to 4 words of margin), and one-word pages need about 17,000 flops of links. A third scheme, contiguous rings for single-layer sets and a pool of 8-word pages for multi-layer sets, removes the stall of both sets in the store model but adds about 3,500 cells and 400 flops, which take the partition past its area goal (design specification, Capacity of multi-layer sets). The interface specification promises no stall for every set whose peak fits its rings, and gives the rule.
      - unit bench of the layer store, +test=known (447 stall cycles a symbol, peak 20,622 values) and +test=two_layer (253 cycles, peak 23,104); both fail and are listed in signoff/pending
    * - S2
      - A new set resizes the rings at sof while the old layers still hold unread data, so carriers under the new set overwrite it.

@@ -451,8 +451,11 @@ first synthesis of ldm_channel          value
 ======================================  =================================
 cells                                   26,665 (ABC buffers removed, run r07)
 standard-cell area                      514,117 um2 (registers as scan flops)
-outline for 52% after 20% growth        1,763.04 x 1,164.24 um core (2.05 mm2)
+outline for 52% after 20% growth        1,763.04 x 1,164.24 um core (2.05 mm2), runs r10 to r15
+outline for 52% after 31% growth        1,677.12 x 1,288.98 um core (2.16 mm2), from r17
 ======================================  =================================
+
+The growth of 31% is the cell area measured from synthesis to the final layout of run r15 (514,226 to 670,085 um2). From run r17 on, the height is derived from the 5:1 strip and the width from the area, as the physical notes describe; the table below is the first estimate.
 
 Strip
 ~~~~~
