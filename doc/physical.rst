@@ -29,7 +29,7 @@ centre column is what the partitions and channels leave of it. The hook stops if
 the top's own cells need at 52% with a growth of 1.27. scripts/check_floorplan holds the top's core to the
 ratio within one site of width (0.48 um, 0.0003 in the ratio), the only rounding that the grid allows.
 
-Run r17 floorplan trial gave these sizes, from the same netlist as run r15. The final figures will come from
+Run r17 (a floorplan trial) gave these sizes, from the same netlist as run r15. The final figures will come from
 the next full run.
 
 ==========================  ==========================  ==========================  ==========================
@@ -71,7 +71,7 @@ south band              261.36          depuncturers and output registers
 `make bank-seam` streams the partition's placed database with the cells' and banks' GDS and runs the kit's
 Metal2 to Metal5 deck on it (scripts/bank_seam). It fails on any M2.b marker that touches the seam.
 `make bank-seam-final` reads the final GDS instead, and `make bank-seam-bad` moves bank 1 up against bank 0,
-which must leave markers. In run r17 floorplan trial the seam had no M2.b marker, and the abutted banks had
+which must leave markers. In run r17 the seam had no M2.b marker, and the abutted banks had
 1,288, all in the seam.
 
 Partition port budgets
