@@ -40,8 +40,8 @@ A commit with ``+`` ran with files of the work tree that were not committed yet 
 and r11, whose records name them; in r13 and r15 the comment text of flow/scripts/place_resize_pre.tcl, and in
 r15 the pre-route hook and the ECO scripts as committed right after). ``-``: r14 ran r13's tree with the flow's own
 repair at global routing, before the hook of 3bfffa9; r17 ran r15's netlist (RTL of 7f26c7b) with the floorplan
-scripts of 603bc23. r15e is r15's routed partition through the ECO of ab19698 in a working copy, timed by
-signoff's timing group. r13 to r15 come from signoff (r13 its timing group, r14
+scripts of 603bc23. r15e is r15's routed partition through the one-pass ECO on sign-off's extraction (in a
+working copy; ab19698 then split it into two passes), timed by signoff's timing group. r13 to r15 come from signoff (r13 its timing group, r14
 the flow's global-route estimate); r15 is the ECO variant, its top's DRC in a run of its own. The r10 partition's whole run ended without a verdict; its layout was not
 signed off in that run. ``err``: the r11 top's DRC could not finish (see its record, and the record of r15 for its later run of its own). The r06, r07 and r09 figures come
 from OpenSTA on the database with the sign-off SDC (r09 with propagated clocks), r10 to r12 from signoff; the others are the flow's own.
