@@ -223,6 +223,12 @@ Scan
   root of its own and has lockup latches beside it in chain 0 of each level. They are listed under [[allow]] as
   scan_lockup_*. In the layouts up to run r15 the flags were falling-edge registers on the raw clock pins and no
   latch was needed.
+- The flags moved to the rising edge in scan test because a falling-edge register leaves half of the 40 ns scan
+  period to a port that the scan budget lets arrive 20 ns after the rising edge: sign-off's shift timing of r15
+  read scan_en into their SCE at -8.75 ns (partition) and -3.95 ns (top), and rst_n recovery at -7.28 and
+  -3.78 ns. Scan coverage keeps the flags themselves, which still shift and capture. It loses the inverter in
+  each flag's clock path and the function input of its test mux, which test_mode deselects: a fault there is
+  not seen in scan test, only by the switch in functional test.
 
 Clock trees
 -----------
