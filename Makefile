@@ -389,11 +389,13 @@ $(filter eco-before-%,$(ECO_STEPS)): eco-before-%:
 	$(call eco_find,$*,base,$(call eco_reports,$*)/before)
 
 # Level $(1): pass $(2) from variant $(3) into variant $(4), with the lists in folder $(5) and the plan $(6). A
-# 6_1_fill.odb left from an earlier ECO is removed first, so that the final report never starts from it.
+# 6_1_fill.odb left from an earlier ECO is removed first, so that the final report never starts from it. The
+# flow's final report writes no SDC in a variant, so a variant's SDC is the one that its edit wrote.
+eco_sdc = $(call results,$(1),$(2))/$(if $(filter base,$(2)),6_final.sdc,6_1_fill.sdc)
 define eco_edit
 	rm -f $(call results,$(1),$(4))/6_1_fill.odb
 	ECO_PASS=$(2) ECO_ODB=$(PROJECT_ROOT)/$(call results,$(1),$(3))/6_final.odb \
-	ECO_SDC=$(PROJECT_ROOT)/$(call results,$(1),$(3))/6_final.sdc \
+	ECO_SDC=$(PROJECT_ROOT)/$(call eco_sdc,$(1),$(3)) \
 	ECO_SPEF=$(PROJECT_ROOT)/$(5)/rc/parasitics/slow_1p08V_125C.spef \
 	ECO_FIND=$(PROJECT_ROOT)/$(5) ECO_PLAN=$(PROJECT_ROOT)/$(6) \
 	  $(call eco_orfs,$(1),$(4)) RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold run
