@@ -4,7 +4,9 @@ source $::env(FLOW_SCRIPTS)/floorplan_area.tcl
 # West to east: u_chan0, a pair channel, u_chan1, the centre column, u_chan2, a pair channel, u_chan3. The
 # north band holds the input port buffers and clock trunks, the south band the partitions' buses to the
 # column. The column closes the strip at its ratio, which the partition's height was chosen for, and must hold
-# the top's own cells with their growth at 52% utilization over the full height.
+# the top's own cells with their growth at 52% utilization over the full height. The partition's height is
+# chosen from an estimate of the top's cells, so where the top came out larger (its decoder port stages, run
+# r18) the north band takes whole rows until the column holds them: each row widens the strip by five rows.
 set db [ord::get_db]
 set partition [$db findMaster ldm_channel]
 if {$partition eq "NULL"} {
@@ -17,9 +19,16 @@ set partition_height [expr {[$partition getHeight] / double($dbu)}]
 lassign [ldm_design_area] count cells macros
 set height [ldm_round_up [expr {$::env(BAND_SOUTH) + $partition_height + $::env(BAND_NORTH)}] 3.78]
 set gap $::env(CHANNEL_GAP)
-set width [ldm_round_up [expr {$::env(STRIP_RATIO) * $height}] 0.48]
-set column [expr {$width - 4 * $partition_width - 2 * $gap}]
-set needed [expr {$cells * $::env(GROWTH) / $::env(UTILIZATION) / $height}]
+for {set rows 0} {$rows <= 10} {incr rows} {
+  set width [ldm_round_up [expr {$::env(STRIP_RATIO) * $height}] 0.48]
+  set column [expr {$width - 4 * $partition_width - 2 * $gap}]
+  set needed [expr {$cells * $::env(GROWTH) / $::env(UTILIZATION) / $height}]
+  if {$column >= $needed} {
+    break
+  }
+  set height [expr {$height + 3.78}]
+}
+puts [format "Top: %d rows added to the north band" $rows]
 puts [format "Top: %d cells, %.0f um2 of cells with scan and without ABC buffers, partitions %.2f x %.2f um" \
   $count $cells $partition_width $partition_height]
 puts [format "Top: centre column %.2f um (%.2f um needed), core %.2f x %.2f um (%.4f:1)" \
