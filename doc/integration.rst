@@ -1,7 +1,7 @@
 Passaic-LDM integration notes
 =============================
 
-Passaic-LDM is a hard block of 7,530.72 x 1,326.78 um (die of run r15) that sits in the strip between the FFT and equalizer block and the Viterbi decoder pool. Its ports and their behaviour are given in the Passaic-LDM interface specification, and its design in the Passaic-LDM design specification.
+Passaic-LDM is a hard block of 7,286.40 x 1,470.42 um (die of run r18) that sits in the strip between the FFT and equalizer block and the Viterbi decoder pool. Its ports and their behaviour are given in the Passaic-LDM interface specification, and its design in the Passaic-LDM design specification.
 
 What the block needs from the chip
 ----------------------------------
@@ -25,29 +25,31 @@ The constraints assume a 50% duty cycle on every clock pin. The block's clock mu
 **Supply.** The block's supply pins are VDD and VSS on its TopMetal2 straps, 4 um wide at a 50 um pitch, running east-west over the whole block. Below them the top has TopMetal1 straps (4 um, 60 um pitch) and Metal1 rails, and each partition has its own TopMetal1 straps, which are its supply pins, with Metal5 straps over the banks. Signals route on Metal1 to Metal5 only, and TopMetal1 and TopMetal2 carry the grid. The block keeps its static IR drop within 3% per rail from its TopMetal2 straps (2% inside each partition and 1% at the top). The chip grid's own drop to the straps is outside this budget.
 
 ==================================  ========  ===================================================================
-static IR drop, workload, typical   budget    measured (signoff, run r15)
+static IR drop, workload, typical   budget    measured (signoff, run r18)
 ==================================  ========  ===================================================================
-partition                           2%        0.063%, supplies ideal at its TopMetal1 pins
-top                                 1%        0.042%, fed over every TopMetal2 strap
+partition                           2%        0.050%, supplies ideal at its TopMetal1 pins
+top                                 1%        0.044%, fed over every TopMetal2 strap
 ==================================  ========  ===================================================================
 
 The top's figure assumes a feed on every strap. A chip grid that reaches the straps at fewer points must be
 checked with its real feed points.
 
-**Clock latency.** The ports are timed from the mean core_clk arrival at the port registers. The insertion delay from the clock pins is at most 5.1 ns in ``full`` and ``partial``, with the two modes within 0.4 ns, and the neighbours' budgets must assume that latency. The figures below are those of run r15 (``make clock-report`` on both levels' final netlists and extractions, nominal RC, no derates), from the block's clock pin to every register clock pin. They will be replaced by those of the final run.
+**Clock latency.** The ports are timed from the mean core_clk arrival at the port registers. The insertion delay from the clock pins is at most 5.1 ns in ``full`` and ``partial``, with the two modes within 0.4 ns, and the neighbours' budgets must assume that latency. The figures below are those of run r18 (``make clock-report`` on both levels' final netlists and extractions, nominal RC, no derates), from the block's clock pin to every register clock pin. Both limits are missed in that run (see Status).
 
 =========  ======================  ======================  ========================  ==========================
 mode       slow, earliest-latest   fast, earliest-latest   slow, skew across block   slow, mean of the top
 =========  ======================  ======================  ========================  ==========================
-full       3.593 to 4.470 ns       1.630 to 1.999 ns       0.877 ns (limit 0.8)      4.270 ns
-partial    3.610 to 4.468 ns       1.638 to 2.002 ns       0.858 ns (limit 0.8)      4.267 ns
-shift      3.477 to 4.332 ns       1.584 to 1.947 ns       0.854 ns                  4.131 ns
+full       3.689 to 5.522 ns       1.678 to 2.663 ns       1.833 ns (limit 0.8)      5.243 ns
+partial    3.722 to 5.550 ns       1.694 to 2.676 ns       1.829 ns (limit 0.8)      5.254 ns
+shift      3.600 to 5.429 ns       1.644 to 2.626 ns       1.829 ns                  5.236 ns
 =========  ======================  ======================  ========================  ==========================
 
-``full`` and ``partial`` differ by 0.003 ns at the latest register. The partitions' registers arrive 3.84 to
-3.86 ns (slow) on average, the top's 4.27 ns, so the port registers of the carrier inputs (in the partitions)
-and of the decoder ports (in the top) differ by about 0.42 ns. The neighbours must allow for the latency of the
-registers behind the ports they face. Inside a partition the skew is 0.628 ns against 0.6 ns, an open item.
+``full`` and ``partial`` differ by 0.028 ns at the latest register. The latest registers are the 64 read
+registers of bank 0 in each partition, 1.6 ns after their partition's mean, behind a clock gate that drives a
+long routed clock wire; the other registers of a partition arrive 3.69 to 4.19 ns (slow). The partitions'
+registers arrive 3.88 ns (slow) on average, the top's 5.24 ns, so the port registers of the carrier inputs (in
+the partitions) and of the decoder ports (in the top) differ by about 1.37 ns. The neighbours must allow for the
+latency of the registers behind the ports they face.
 
 Pins
 ----
@@ -145,29 +147,32 @@ A full load takes 1,275 scan_clk cycles, 51 us. Shift mode is not yet met in tim
 Status
 ------
 
-The block is not signed off. Every open item stands in ``signoff/pending`` with its figure. Run r15 gives:
+The block is not signed off. Every open item stands in ``signoff/pending`` with its figure. Run r18, one
+``make signoff`` from a clean checkout, gives:
 
 ==========================================  ==================  ===========================================
-item                                        limit               run r15
+item                                        limit               run r18
 ==========================================  ==================  ===========================================
-setup, full, slow, partition                0                   -0.899 ns (318 endpoints)
-setup, full, slow, top                      0                   -0.433 ns (101 endpoints)
-setup, shift, slow                          0                   -8.75 ns partition, -3.95 ns top, at the
-                                                                clock mux's falling-edge flags
-hold, every mode and corner                 0                   met (+0.040 ns partition, +0.075 ns top)
-setup, partial                              0                   met
-clock insertion, full and partial           5.1 ns, 0.4 apart   4.470 and 4.468 ns, met
-register skew in a partition, across block  0.6 ns, 0.8 ns      0.628 ns and 0.877 ns, open
-bank clock offset                           0 to 0.8 ns early   -0.002 ns at the fast corner, open
-slew and capacitance                        kit and 300 fF      partition 15 slew and 33 load misses; top
-                                                                109 load misses
-static IR drop                              3% per rail         0.063% and 0.042%, met
+setup, full, slow, partition                0                   -0.997 ns (244 endpoints), open
+setup, full, slow, top                      0                   -0.042 ns (1 endpoint, scan_in[15]), open
+setup, partial and shift                    0                   met at both levels
+hold, every mode and corner                 0                   met (+0.067 ns partition, +0.070 ns top);
+                                                                flat timing reads -0.530 ns in shift
+                                                                between partitions and top
+clock insertion, full and partial           5.1 ns, 0.4 apart   5.522 and 5.550 ns, open
+register skew in a partition, across block  0.6 ns, 0.8 ns      1.828 ns and 1.833 ns, open
+partition port skew in shift                1.2 ns              1.85 ns, open
+bank clock offset                           0 to 0.8 ns early   -0.018 ns at the fast corner, open
+slew and capacitance                        kit and 300 fF      no slew miss; 34 pins over 300 fF in the
+                                                                partition, 8 at the top, open
+static IR drop                              3% per rail         0.050% and 0.044%, met
 mux output phases                           4.3 ns              4.347 ns shortest, met
-scan shift, four-state reset                                    both pass on the final netlist
-DRC and LVS                                 clean               top DRC with the partition as a black box
-                                                                passes; the banks' seam (M2.b) is open
-utilization, strip ratio                    52%, 5:1            54.6%, 5.7:1, open
-mutants, partition                          85%                 83.3%, open
+four-state reset                                                passes on the final netlist
+DRC and LVS                                 clean               pass at both levels; the banks' seam has no
+                                                                M2.b marker
+utilization, strip ratio                    52%, 5:1            52.3% partition, 5.0002:1, utilization open
+die area goals                              2.24 and 10.6 mm2   2.254 and 10.714 mm2, open
+mutants                                     85%                 93.3% at both levels, met
 ==========================================  ==================  ===========================================
 
 Power
@@ -181,9 +186,9 @@ with the partition's own figure.
 ==============================  =========  ================  ==================================
 level                           full       partial           source
 ==============================  =========  ================  ==================================
-partition                       14.97 mW   4.24 mW or less   signoff, r15; partial scaled
-of which clock                  9.57 mW    2.70 mW
-block                           70.74 mW   20.03 mW or less  signoff, r15; partial scaled
+partition                       15.74 mW   4.45 mW or less   signoff, r18; partial scaled
+of which clock                  9.99 mW    2.82 mW
+block                           74.98 mW   21.19 mW or less  signoff, r18; partial scaled
 ==============================  =========  ================  ==================================
 
 No testbench run exercises partial reception for power, so signoff gives no partial figure. The partial figure
