@@ -129,20 +129,22 @@ entry muxes put scan_clk on both clock trunks, and every clock mux passes it.
 3. Unload while the next pattern shifts in.
 
 A falling-edge register between two rising-edge ones shifts as a shadow of the register before it, so the shift
-depth of a chain is its count of rising-edge registers. The lengths below are those of run r15's final netlists,
-as ``make scan-shift-block`` flushed them.
+depth of a chain is its count of rising-edge registers. The lengths below are those of run r18's final netlists,
+as ``make scan-shift-block`` flushed them. The clock mux's gate-open flags shift on the rising edge in scan test,
+so every register of a chain counts.
 
 =========================================  ===========  =============================================
 chains                                     shift depth  registers
 =========================================  ===========  =============================================
-4c (first of partition c)                  1,275        1,277, with the clock mux's two falling-edge flags
-4c + 1, 4c + 2                             1,263        1,263
-4c + 3                                     1,262        1,262
-16                                         1,114        1,116, with the top mux's two falling-edge flags
-17                                         1,047        1,047
+4c (first of partition c)                  1,286        1,286, with the clock mux's two flags
+4c + 1, 4c + 2                             1,272        1,272
+4c + 3                                     1,271        1,271
+16                                         1,182        1,182, with the top mux's two flags
+17                                         1,113        1,113
 =========================================  ===========  =============================================
 
-A full load takes 1,275 scan_clk cycles, 51 us. Shift mode is not yet met in timing (see Status).
+A full load takes 1,286 scan_clk cycles, 51.4 us. Shift mode meets setup and hold in sign-off at both levels;
+flat timing reads a hold miss between partitions and top in shift (see Status).
 
 Status
 ------

@@ -101,6 +101,20 @@ The clock report (make clock-report, nominal extraction, no derates), from the b
   shift    slow   u_chan0       5087    3.601    5.429    3.787    1.828
   shift    fast   u_chan0       5087    1.644    2.625    1.735    0.981
 
+The switch simulation on the block's final netlist (make switch-sim-final), 200 switches each way at random
+phase:
+
+::
+
+  SWITCH_SIM mux=chan0 min_high_ns=4.347 min_low_ns=4.348 switched_to_full=200 switched_to_partial=200
+  SWITCH_SIM mux=chan1 min_high_ns=4.347 min_low_ns=4.348 switched_to_full=200 switched_to_partial=200
+  SWITCH_SIM mux=chan2 min_high_ns=4.347 min_low_ns=4.348 switched_to_full=200 switched_to_partial=200
+  SWITCH_SIM mux=chan3 min_high_ns=4.347 min_low_ns=4.348 switched_to_full=200 switched_to_partial=200
+  SWITCH_SIM mux=top min_high_ns=4.347 min_low_ns=4.348 switched_to_full=200 switched_to_partial=200
+  SWITCH_SIM    to_full phase_a_min_ns=0.065 phase_a_max_ns=8.654 of 8.695 bins=20 fewest_per_bin=3
+  SWITCH_SIM to_partial phase_a_min_ns=0.001 phase_a_max_ns=8.646 of 8.695 bins=20 fewest_per_bin=5
+  SWITCH_SIM PASS
+
 Diagnosis
 ---------
 
@@ -121,6 +135,20 @@ Diagnosis
 - The flat timing's shift hold miss (-0.530 ns) lies between the partitions and the top, whose registers are
   clocked 1.45 ns after the partitions' mean in shift; sign-off's top run, which reads the partition's view,
   does not see it.
+
+The scan shift through all 18 chains of the block's final netlist passes (depths 1,271 to 1,286 in the
+partitions, 1,182 and 1,113 at the top). The strict antenna deck on the block's GDS (make antenna-strict):
+
+::
+
+  Ant.b_Metal4                  2
+  Ant.b_Metal5                  2
+  Ant.b_TopMetal1               2
+  Ant.b_TopMetal2               2
+  ANTENNA_STRICT FAIL: 8 markers at 2 gates over the deck's limit, largest metal ratio 200.4
+
+Both gates belong to one cell inside the partition, on a Metal3 net without a diode; no marker lies at a
+partition edge, where r15 had 110 markers at 22 gates.
 
 Not checked in this run: the views were not read back into a fresh session except the full-mode SDC. The strict
 antenna check's result is given in the README.

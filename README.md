@@ -4,41 +4,78 @@ Passaic-LDM is the ISDB-T layer separator and soft demapper of a quad-channel fu
 
 ![Routed block](doc/img/passaic_ldm_gds.png)
 
-The picture shows the block's final GDS (run r15): four partitions with their three banks each, mirrored in pairs about the 40 um pair channels, and the centre column with the top's logic. Both levels are routed to GDS and pass through the ECO stage, whose result (flow variant `eco`) is the final layout. The partition of run r15 has had a whole sign-off run in all three modes, at the slow, typical and fast corners with extracted parasitics. The top of run r15 has had every check, its DRC in a run of its own. The design is **not signed off**: the open items, timing first, are listed in `signoff/pending`.
+The picture shows the block's final GDS of run r18: four partitions with their three banks each, mirrored in pairs about the 40 um pair channels, and the centre column with the top's logic.
+
+## Status: release 1.0, not signed off
+
+Release 1.0 is commit 9c5e975. Run r18 is one `make signoff` from a clean checkout (an empty build folder, 7 threads): both levels from RTL to GDS through the two-pass ECO, one whole `signoff run` per level, the hand-off views and every own check. The flow through routing ran on commit ab19698. Two script faults stopped the run and were mended on its way: the ECO's second pass read an SDC that the final report does not write (c995904, mended before the ECO ran), and the top's floorplan stopped where the strip left the centre column 10 um short of the top's cells (9c5e975, after which the top was built again from synthesis). The wall time of each step is in the run's record.
+
+| level | `signoff run` (whole run, r18) | open or failed items |
+|---|---|---|
+| `ldm_channel` | SIGNOFF FAIL | setup in `full` (-0.997 ns), pins over 300 fF, port skew in shift (bank 0's read registers), die area 0.6% over its goal |
+| `passaic_ldm` | SIGNOFF FAIL | setup in `full` (-0.042 ns at one scan input), 8 pins over 300 fF, die area 1.1% over its goal, and the partition's verdict |
+
+Both runs pass hold in every mode and corner, shift, DRC (the kit's decks with the extra rules), LVS, antennas, the grid, IR drop, equivalence, the crossings, the bench on RTL and netlist, coverage and the mutants. The own checks that fail are the clock report (skew and insertion, set by bank 0's read registers), flat timing and the partition's utilization (52.3%); see Own checks.
+
+Only `SIGNOFF PASS` signs a level off, so **the design is not signed off**. What is open stands in `signoff/pending`, each row with its figure; the main items are setup in `full` at the slow corner in the partition, pins over 300 fF at both levels, the banks' read registers clocked late in shift, and the die-area goal, which the partition misses by 0.6%.
 
 ## Targets
 
-Figures from run r15 (partition and top at commit d33f09d, the partition's tree from run r13, see the run record "Repair on routed lengths, split clock nets and the ECO stage") unless a row names another run.
+Figures from run r18 (record "One make signoff from a clean checkout") unless a row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| symbol input, full-seg mode 3 | at most 4,992 cycles | 4,992 cycles | bench `+case=workload`, RTL of 7f26c7b |
-| setup slack, slow corner, partition | 0 | full -0.90 ns (318 endpoints), partial met, shift -8.75 ns | signoff, r15 |
-| hold slack, partition | 0 | met in every mode (+0.040 ns worst) | signoff, r15 |
-| setup slack, slow corner, top | 0 | full -0.43 ns (101 endpoints), shift -3.95 ns | signoff, r15 |
-| hold slack, top | 0 | met in every mode | signoff, r15 |
-| flat timing, whole block | 0 | nominal extraction: full setup -0.23 ns (inside the partition), shift -8.92 ns; hold met; every partition-to-top path met in full and partial | `make flat-timing`, r15 |
-| partition cells | planned 16,000, locked ceiling 32,000 | 28,482 synthesized (26,604 logic cells), 35,792 placed after the tree, repair and ECO | signoff and `scripts/check_floorplan`, r15 |
-| top cells (own logic) | planned 13,000, locked ceiling 26,000 | 8,654 at skid depth 12 | r07 synthesis |
-| partition utilization | 52% | 54.6% of the core in the final layout; the top's centre column 55.0% | `scripts/check_floorplan`, r15 |
-| plain channels between partitions | at most 40 um | 40.0 and 40.0 um | `scripts/check_floorplan`, r15 |
-| partition die and core | | die 1,773.12 x 1,179.36 um, core 1,763.52 x 1,164.24 um | signoff, r11 and r15 |
-| block die and core | 5:1 strip | die 7,530.72 x 1,326.78 um, core 7,521.12 x 1,311.66 um (5.7:1) | signoff, r10, r11 and r15 |
-| clock insertion, `full` and `partial` | at most 5.1 ns, within 0.4 ns | 4.470 and 4.468 ns, 0.003 ns apart (slow) | `make clock-report`, r15 |
-| clock skew | 0.6 ns in a partition, 0.8 ns across the block | 0.628 ns and 0.877 ns (slow): both miss (0.512 and 0.520 ns in r11) | `make clock-report`, r15 |
-| bank clock offset | early by up to 0.8 ns | 0.310 to 0.693 ns at slow; -0.002 to 0.284 ns at fast, where one bank comes 2 ps after the mean | `make clock-report`, r15 |
-| output latency, partition register to port | at most 4 cycles | 3 cycles largest (67,247 of 67,255 pairs at 2, 8 at 3 behind table changes) | latency check on the RTL of 7f26c7b |
-| static IR drop | 3% per rail (2% partition) | partition 0.063% (supplies ideal at its TopMetal1 pins); top 0.042% | signoff, r15 |
-| power, workload | | partition 15.0 mW (clock 9.6 mW); block 70.7 mW | signoff, r15 |
-| mux output phases, 200 switches each way | no phase under 4.3 ns | shortest high 4.347 ns, low 4.348 ns at all five muxes | `make switch-sim-final`, block netlist of r15 |
-| line and branch coverage | 90% | top 99.6% and 99.3%; partition 100% and 100% | signoff, r11 and r15 |
-| mutants caught | 85%, and 70% in control | top 30 of 30 and 17 of 20; partition 25 of 30 (missed, listed) and 18 of 20 | signoff, r15 (same draw as r11) |
+| symbol input, full-seg mode 3 | at most 4,992 cycles | 4,992 cycles | signoff bench, r18 |
+| setup slack, slow corner, partition | 0 | full -0.997 ns (244 endpoints), partial +2.96 ns, shift +10.01 ns | signoff, r18 |
+| hold slack, partition | 0 | met in every mode and corner (+0.067 ns worst) | signoff, r18 |
+| setup slack, slow corner, top | 0 | full -0.042 ns (1 endpoint, scan_in[15]), partial met, shift +11.87 ns | signoff, r18 |
+| hold slack, top | 0 | met in every mode and corner (+0.070 ns worst) | signoff, r18 |
+| flat timing, whole block | 0 | nominal extraction: full setup -0.576 ns (inside the partition); shift hold -0.530 ns between partitions and top; full and partial hold -0.002 ns at fast | `make flat-timing`, r18 |
+| partition cells | planned 26,600 (design specification), locked ceiling 32,000 | 30,321 synthesized (28,095 logic cells), 38,393 placed after the tree, repair and ECO | signoff, r18 |
+| top cells (own logic) | locked ceiling 26,000 | 9,803 synthesized | signoff, r18 |
+| partition utilization | 52% | 52.3% of the core in the final layout; the top's centre column 51.2% | `scripts/check_floorplan`, r18 |
+| plain channels between partitions | at most 40 um | 40.0 and 40.0 um | `scripts/check_floorplan`, r18 |
+| partition die and core | die area goal at most 2,240,000 um2 | die 1,708.80 x 1,319.22 um (2,254,283 um2), core 1,699.20 x 1,304.10 um | signoff, r18 |
+| block die and core | 5:1 strip; die area goal at most 10,600,000 um2 | die 7,286.40 x 1,470.42 um (10,714,068 um2), core 7,276.80 x 1,455.30 um (5.0002:1) | signoff and `scripts/check_floorplan`, r18 |
+| clock insertion, `full` and `partial` | at most 5.1 ns, within 0.4 ns | 5.522 and 5.550 ns at the latest register, 0.028 ns apart (slow) | `make clock-report`, r18 |
+| clock skew | 0.6 ns in a partition, 0.8 ns across the block | 1.828 and 1.833 ns (slow), set by bank 0's 64 read registers; the other registers of a partition span 0.50 ns | `make clock-report`, r18 |
+| bank clock offset | early by up to 0.8 ns | 0.309 to 0.725 ns at slow; -0.018 to 0.315 ns at fast (bank 0 18 ps after the mean) | `make clock-report`, r18 |
+| output latency, partition register to port | at most 4 cycles | 3 cycles largest | `make latency`, RTL of r18 |
+| static IR drop | 3% per rail (2% partition) | partition 0.050% (supplies ideal at its TopMetal1 pins); top 0.044% | signoff, r18 |
+| mux output phases, 200 switches each way | no phase under 4.3 ns | shortest high 4.347 ns, low 4.348 ns at all five muxes | `make switch-sim-final`, block netlist of r18 |
+| line and branch coverage | 90% | top 99.6% and 99.4%; partition 100% and 100% | signoff, r18 |
+| mutants caught | 85%, and 70% in control | top 28 of 30 and 17 of 20; partition 28 of 30 and 18 of 20 | signoff, r18 |
+| Metal2 spacing at the bank seam | the kit's M2.b | 0 markers on the final partition GDS (1,288 in r15) | `make bank-seam-final`, r18 |
 
 Figures that rest on the SRAM's Liberty views come from the kit's slow, typical and fast views of `RM_IHPSG13_1P_512x64_c2_bm_bist`.
 
+## Power
+
+Sign-off's figure at the typical corner, from the workload bench's activity on the final netlist, in `full` (run r18). The partial-reception figures are estimates, not a measurement: the full-mode dynamic power scaled by the clock ratio 8.695 / 30.761, an upper bound, since partial reception carries one segment of thirteen.
+
+| level | full | partial (estimate) |
+|---|---|---|
+| partition | 15.7 mW (clock 10.0 mW) | at most 4.5 mW |
+| block | 75.0 mW | at most 21.2 mW |
+
+## Hand-off views
+
+`make views` writes every view from each level's final layout (flow variant `eco`) into `build/views/`; `make signoff` builds them after both sign-off runs. Nothing built is committed.
+
+| view | target | files in `build/views/` |
+|---|---|---|
+| GDS (block with partitions and banks merged; partition) | `make views-gds` | `passaic_ldm.gds`, `ldm_channel.gds` |
+| LEF abstract | `make views-lef` | `LEVEL.lef` |
+| Liberty, slow, typical and fast, one session each | `make views-liberty` | `LEVEL_slow.lib`, `LEVEL_typ.lib`, `LEVEL_fast.lib` |
+| netlist, without and with physical-only cells | `make views-netlist` | `LEVEL.v`, `LEVEL_physical.v` |
+| SPEF, maximum, nominal and minimum RC | `make views-spef` | `LEVEL_max.spef`, `LEVEL_nominal.spef`, `LEVEL_min.spef` |
+| SDC of each mode | `make views-sdc` | `LEVEL_full.sdc`, `LEVEL_partial.sdc`, `LEVEL_shift.sdc` |
+
+The integration notes (doc/integration.rst) give the pin map, the budgets per mode, the clock latency, the clock switch as the neighbours see it, reset, scan and supplies.
+
 ## RTL freeze
 
-The RTL is frozen at commit 7f26c7b. A later RTL change needs a reason from a report, a review or a failing test, and its commit names it. One change has been made and taken back since: commit cb02709 clocked the mux's gate-open flags from the source clock in scan test, for the shift misses that sign-off reports at them, and commit 317a1b6 took it back, since the partition's tree then delayed both source clocks by about 1 ns (run r16). `rtl/` is the same as at 7f26c7b. The open functional item is the layer store's stall on two- and three-layer sets at 64QAM 7/8 (`store-two-layer-78`, `store-three-layer-78` in `signoff/pending`).
+The RTL was frozen at commit 7f26c7b. A later change needs a reason from a report, a review or a failing test, and its commit names it. Since the freeze, each with sign-off's timing of run r15 as its reason: the soft buffer registers each lane's read value, the top stages each decoder port in two entries so that no `vdK_ready` reaches a clock gate's enable, and the clock mux's gate-open flags shift on the rising edge in scan test (29894ea); the scheduler keeps its ring flags in registers (afbec01). The open functional items are the layer store's stall on two- and three-layer sets at 64QAM 7/8 (`store-two-layer-78`, `store-three-layer-78`, `store-layer-splits-78` in `signoff/pending`), where a third storage scheme was worked through and does not fit the partition (design specification, Capacity of multi-layer sets).
 
 ## Test command
 
@@ -74,27 +111,30 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 |---|---|
 | `make ci` | what every landing runs |
 | `make bench` | `signoff --only lock,design,bench,mutants,coverage` at both levels |
-| `make signoff` | both levels to GDS, both whole sign-off runs, and every own check on the final layout |
-| `make eco` | both levels through the hold ECO, the final layouts (flow variant `eco`); `make eco-ldm_channel` and `make eco-passaic_ldm` run one level, and `signoff run ... -D variant=base` signs off the layout before the ECO |
+| `make signoff` | both levels to GDS through the two-pass ECO, both whole sign-off runs (the partition's beside the top's flow), the hand-off views, and every own check on the final layout; each step's wall time goes to `build/signoff_times.log` |
+| `make views` | the hand-off views of both final layouts |
+| `make eco` | both levels through the ECO (a repair pass, variant `eco_repair`, then a hold pass into the final layout, variant `eco`); `make eco-ldm_channel` and `make eco-passaic_ldm` run one level, and `signoff run ... -D variant=base` signs off the layout before the ECO |
 | `make place` | both levels through placement; `make synth-ldm_channel`, `make place-passaic_ldm` and the like run one stage |
 | `make check-floorplan` | the floorplan and scan check on both placed levels |
 | `make signoff-early` | `signoff --early` on both placed levels |
-| `make switch-sim`, `make fourstate`, `make latency`, `make scan-shift`, `make check-tm2` | own checks; the `-bad` targets show each one failing on a known bad input |
+| `make switch-sim`, `make fourstate`, `make latency`, `make scan-shift`, `make check-tm2`, `make bank-seam`, `make antenna-strict` | own checks; the `-bad` targets show each one failing on a known bad input |
 | `make images` | the layout pictures in `doc/img/` |
 
 ## Own checks
 
 These stand beside `signoff` for what it does not measure. Each fails when it cannot run, and each has a `-bad` target that must fail on a known bad input. `make signoff` runs them all on the final layout.
 
-| check | runs on | result, run r15 |
+| check | runs on | result, run r18 |
 |---|---|---|
-| flat timing (`scripts/flat_timing`, `make flat-timing`) | both levels' final netlists and extractions, every mode at both corners | fails: full setup -0.23 ns, shift -8.92 ns; hold met |
-| insertion, skew and bank offset (`scripts/clock_report`, `make clock-report`) | the same flat design, per mode and corner | fails on skew (0.628 ns in a partition, 0.877 ns across the block) and on the bank offset at the fast corner (-0.002 ns) |
+| flat timing (`scripts/flat_timing`, `make flat-timing`) | both levels' final netlists and extractions, every mode at both corners | fails: full setup -0.576 ns, shift hold -0.530 ns, fast hold -0.002 ns |
+| insertion, skew and bank offset (`scripts/clock_report`, `make clock-report`) | the same flat design, per mode and corner | fails: insertion 5.522 ns, skew 1.828 ns in a partition and 1.833 ns across the block, bank 0 18 ps after the mean at fast |
 | switch simulation (`scripts/switch_sim`, `make switch-sim-final`) | the block's final netlist, zero delay, all five mux outputs; `make switch-sim` runs the clock logic alone | passes |
 | four-state simulation (`scripts/fourstate`, `make fourstate-netlist`) | the block's final netlist in Icarus; `make fourstate` runs the RTL | passes |
-| scan shift (`scripts/scan_shift`, `make scan-shift-block`) | all 18 chains of the block's final netlist | passes |
-| floorplan and scan check (`scripts/check_floorplan`) | each level's placed or final database: utilization, channel widths, macros, pins, grid, chains | fails on utilization (54.6% and 55.0% against 52%) |
+| scan shift (`scripts/scan_shift`, `make scan-shift-block`) | all 18 chains of the block's final netlist | passes (18 chains, depths 1,271 to 1,286 in the partitions, 1,182 and 1,113 at the top) |
+| floorplan and scan check (`scripts/check_floorplan`) | each level's placed or final database: utilization, strip, channel widths, macros, pins, grid, chains | fails on the partition's utilization (52.3%); the strip (5.0002:1) and the column (51.2%) pass |
 | output latency (`scripts/latency`) | the RTL, where the cycle count is decided | passes |
-| TopMetal2 spacing (`scripts/check_tm2.tcl`) | the top's final layout | passes (56 straps, widest 4.00 um) |
+| TopMetal2 spacing (`scripts/check_tm2.tcl`) | the top's final layout | passes (60 shapes, widest 4.00 um) |
+| Metal2 at the bank seam (`scripts/bank_seam`, `make bank-seam-final`) | the partition's final GDS with the banks' GDS merged, the kit's Metal2 to Metal5 deck | passes (0 M2.b markers) |
+| strict antenna check (`make antenna-strict`) | the block's final GDS, flat, through a copy of the kit's antenna deck that gives no diode credit through a higher metal, generated at run time | fails: 8 markers at 2 gates of one cell inside the partition (ratio 200.4 against 200, a Metal3 net); r15 had 110 markers at 22 gates on partition input nets, ratios up to 1,379 |
 
 The SDCs set no limit on clock-path slew, so no slew script is needed.
