@@ -25,25 +25,32 @@ over that height, rounded up to the 0.48 um site. The die adds 4.80 um in x and 
 Both hooks print their figures into the floorplan log ("Partition: ..." and "Top: ...").
 
 The top's hook closes the strip: the core width is five times the height, rounded up to the site, and the
-centre column is what the partitions and channels leave of it. The hook stops if that column is narrower than
-the top's own cells need at 52% with a growth of 1.27. scripts/check_floorplan holds the top's core to the
-ratio within one site of width (0.48 um, 0.0003 in the ratio), the only rounding that the grid allows.
+centre column is what the partitions and channels leave of it. Where that column is narrower than the top's
+own cells need at 52% with a growth of 1.27, the north band takes one more row at a time, each widening the
+strip by five rows (one row in run r18, whose decoder port stages grew the top's cells to 209,422 um2).
+scripts/check_floorplan holds the top's core to the ratio within one site of width (0.48 um, 0.0003 in the
+ratio), the only rounding that the grid allows.
 
-Run r17 (a floorplan trial) gave these sizes, from the same netlist as run r15. The final figures will come from
-the next full run.
+Run r17 (a floorplan trial) gave the first sizes, from the netlist of run r15. Run r18 built them from the RTL
+after the changes of 29894ea and afbec01, which added 1,482 cells to the partition.
 
-==========================  ==========================  ==========================  ==========================
-level                       core (um)                   die (um)                    die area, goal (um2)
-==========================  ==========================  ==========================  ==========================
-ldm_channel                 1,677.12 x 1,288.98         1,686.72 x 1,304.10         2,199,652 of 2,240,000
-passaic_ldm                 7,182.24 x 1,436.40         7,191.84 x 1,451.52         10,439,100 of 10,600,000
-==========================  ==========================  ==========================  ==========================
+==========  ===========  ==========================  ==========================  ==========================
+level       run          core (um)                   die (um)                    die area, goal (um2)
+==========  ===========  ==========================  ==========================  ==========================
+partition   r17          1,677.12 x 1,288.98         1,686.72 x 1,304.10         2,199,652 of 2,240,000
+partition   r18          1,699.20 x 1,304.10         1,708.80 x 1,319.22         2,254,283 of 2,240,000
+block       r17          7,182.24 x 1,436.40         7,191.84 x 1,451.52         10,439,100 of 10,600,000
+block       r18          7,276.80 x 1,455.30         7,286.40 x 1,470.42         10,714,068 of 10,600,000
+==========  ===========  ==========================  ==========================  ==========================
 
-- The partition's core is 2,161,774 um2 for 2,161,430 needed. With run r15's final cells it would stand at
-  51.8%. It holds 31,850 cells at 46.6% at placement, and 35,008 cells at 51.5% after global routing, which
-  left no overflow.
-- The block is 5.0002:1. The centre column is 355.36 um wide against 336.69 um needed, and holds 41.7% at
-  placement.
+- r17: the partition's core is 2,161,774 um2 for 2,161,430 needed, and holds 35,008 cells at 51.5% after
+  global routing, which left no overflow. The centre column is 355.36 um wide against 336.69 um needed.
+- r18: the partition's final layout holds 38,393 cells at 52.3% of its core, the tree, repairs and both ECO
+  passes included (growth 1.32 over the floorplan's 535,694 um2, against the 1.31 allowed). The centre
+  column is 361.60 um wide against 351.45 um needed and uses 51.2%. Both die-area goals are missed (open in
+  the pending list). A partition die at the goal has a core of about 2,202,000 um2, which holds 1,145,000 um2
+  at 52%, so the final cells (709,683 um2) must shrink by about 15,000 um2 (2%) to meet both the goal and
+  the utilization.
 
 Bank stack
 ----------
