@@ -8,14 +8,14 @@ The picture shows the block's final GDS of run r18: four partitions with their t
 
 ## Status: release 1.0, not signed off
 
-Release 1.0 is commit 9c5e975. Run r18 is one `make signoff` from a clean checkout (an empty build folder, 7 threads): both levels from RTL to GDS through the two-pass ECO, one whole `signoff run` per level, the hand-off views and every own check. The flow through routing ran on commit ab19698. Two script faults stopped the run and were mended on its way: the ECO's second pass read an SDC that the final report does not write (c995904, mended before the ECO ran), and the top's floorplan stopped where the strip left the centre column 10 um short of the top's cells (9c5e975, after which the top was built again from synthesis). The wall time of each step is in the run's record.
+Release 1.0 is commit 9c5e975. Run r18 is one `make signoff` from a clean checkout (an empty build folder, 7 threads): both levels from RTL to GDS through the two-pass ECO, one whole `signoff run` per level, the hand-off views and every own check. The flow through routing ran on commit ab19698. Two script faults stopped the run and were mended on its way: the ECO's second pass read an SDC that the final report does not write (c995904, mended before the ECO ran), and the top's floorplan stopped where the strip left the centre column 10 um short of the top's cells (9c5e975, after which the top was built again from its floorplan). The wall time of each step is in the run's record.
 
 | level | `signoff run` (whole run, r18) | open or failed items |
 |---|---|---|
 | `ldm_channel` | SIGNOFF FAIL | setup in `full` (-0.997 ns), pins over 300 fF, port skew in shift (bank 0's read registers), die area 0.6% over its goal |
 | `passaic_ldm` | SIGNOFF FAIL | setup in `full` (-0.042 ns at one scan input), 8 pins over 300 fF, die area 1.1% over its goal, and the partition's verdict |
 
-Both runs pass hold in every mode and corner, shift, DRC (the kit's decks with the extra rules), LVS, antennas, the grid, IR drop, equivalence, the crossings, the bench on RTL and netlist, coverage and the mutants. The own checks that fail are the clock report (skew and insertion, set by bank 0's read registers), flat timing and the partition's utilization (52.3%); see Own checks.
+Both runs pass hold in every mode and corner, shift, DRC (862 KLayout rules of the kit; density not checked), LVS, antennas, the grid, IR drop, equivalence, the crossings, the bench on RTL and netlist, coverage and the mutants. The own checks that fail are the clock report (skew and insertion, set by bank 0's read registers), flat timing, the partition's utilization (52.3%) and the strict antenna check (one cell at a ratio of 200.4); see Own checks.
 
 Only `SIGNOFF PASS` signs a level off, so **the design is not signed off**. What is open stands in `signoff/pending`, each row with its figure; the main items are setup in `full` at the slow corner in the partition, pins over 300 fF at both levels, the banks' read registers clocked late in shift, and the die-area goal, which the partition misses by 0.6%.
 
