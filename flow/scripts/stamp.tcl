@@ -51,7 +51,8 @@ foreach file [concat $upstream $extra] {
   }
   lappend lines "$file [digest $file]"
 }
-set text "[join $lines \n]\n"
+# Paths count from the project's folder, so that a build folder copied to another checkout is reused.
+set text [string map [list "[pwd]/" ""] "[join $lines \n]\n"]
 
 set old ""
 if {[file exists $stamp]} {
