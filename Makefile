@@ -310,11 +310,12 @@ clock-report-bad:
 # The flow repairs hold once, in full mode. This stage repairs it in every mode on each routed level, in two
 # passes. Each mode and corner is timed alone with its sign-off SDC and sign-off's own extraction of that
 # corner. The first pass (flow variant eco_repair) sizes cells on failing setup paths, adds delay cells for the
-# hold misses, repairs slew and capacitance on the extraction and routes the changed nets. Its electrical repair
-# and reroute move some hold slacks after the delay cells were chosen (14 endpoints at -0.126 ns in run r15e),
-# so a second pass times the first one's routed result again and adds delay cells alone, into the flow variant
-# eco, which the flow's final report and GDS steps finish. The lists before, between and after the passes, the
-# plans and the extractions are kept in the variant eco's reports folder.
+# hold misses, mends any net that the extraction finds over a slew or capacitance limit, and routes the changed
+# nets. Its result is extracted and timed again, and it is kept only where the worst setup slack of every mode
+# is no worse than the base's: in run r18 it took -0.754 ns to -0.997 ns. The second pass times the kept result
+# and adds delay cells alone, into the flow variant eco, which the flow's final report and GDS steps finish.
+# The lists before, between and after the passes, the choice, the plans and the extractions are kept in the
+# variant eco's reports folder.
 ECO_MODES = full partial shift
 ECO_CORNERS = slow fast
 ECO_REPAIR_VARIANT = eco_repair
@@ -372,7 +373,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
 
 # The steps of the stage, which also run alone on a finished level.
-ECO_STEPS = $(foreach step,hold before edit finish between edit-hold finish-hold after, \
+ECO_STEPS = $(foreach step,hold before edit finish between choose edit-hold finish-hold after, \
   $(addprefix eco-$(step)-,$(LEVELS)))
 .PHONY: $(ECO_STEPS)
 $(filter eco-hold-%,$(ECO_STEPS)): eco-hold-%:
@@ -380,12 +381,13 @@ $(filter eco-hold-%,$(ECO_STEPS)): eco-hold-%:
 	$(MAKE) eco-edit-$*
 	$(MAKE) eco-finish-$*
 	$(MAKE) eco-between-$*
+	$(MAKE) eco-choose-$*
 	$(MAKE) eco-edit-hold-$*
 	$(MAKE) eco-finish-hold-$*
 	$(MAKE) eco-after-$*
 
 $(filter eco-before-%,$(ECO_STEPS)): eco-before-%:
-	rm -rf $(addprefix $(call eco_reports,$*)/,before between after plan.txt plan_hold.txt)
+	rm -rf $(addprefix $(call eco_reports,$*)/,before between after plan.txt plan_hold.txt kept.txt)
 	$(call eco_find,$*,base,$(call eco_reports,$*)/before)
 
 # Level $(1): pass $(2) from variant $(3) into variant $(4), with the lists in folder $(5) and the plan $(6). A
@@ -393,7 +395,7 @@ $(filter eco-before-%,$(ECO_STEPS)): eco-before-%:
 # flow's final report writes no SDC in a variant, so a variant's SDC is the one that its edit wrote.
 eco_sdc = $(call results,$(1),$(2))/$(if $(filter base,$(2)),6_final.sdc,6_1_fill.sdc)
 define eco_edit
-	rm -f $(call results,$(1),$(4))/6_1_fill.odb
+	rm -f $(call results,$(1),$(4))/6_1_fill.odb && \
 	ECO_PASS=$(2) ECO_ODB=$(PROJECT_ROOT)/$(call results,$(1),$(3))/6_final.odb \
 	ECO_SDC=$(PROJECT_ROOT)/$(call eco_sdc,$(1),$(3)) \
 	ECO_SPEF=$(PROJECT_ROOT)/$(5)/rc/parasitics/slow_1p08V_125C.spef \
@@ -411,8 +413,17 @@ $(filter eco-between-%,$(ECO_STEPS)): eco-between-%:
 	rm -rf $(call eco_reports,$*)/between
 	$(call eco_find,$*,$(ECO_REPAIR_VARIANT),$(call eco_reports,$*)/between)
 
+# The hold pass starts from the repair pass's result only where that kept setup as good as the base's.
+$(filter eco-choose-%,$(ECO_STEPS)): eco-choose-%:
+	python3 flow/scripts/eco_choose.py $(call eco_reports,$*)/before $(call eco_reports,$*)/between \
+	  $(ECO_REPAIR_VARIANT) $(call eco_reports,$*)/kept.txt "$(ECO_MODES)"
+
 $(filter eco-edit-hold-%,$(ECO_STEPS)): eco-edit-hold-%:
-	$(call eco_edit,$*,hold,$(ECO_REPAIR_VARIANT),$(ECO_VARIANT),$(call eco_reports,$*)/between,$(call eco_reports,$*)/plan_hold.txt)
+	if [ "$$(cat $(call eco_reports,$*)/kept.txt)" = base ]; then \
+	  $(call eco_edit,$*,hold,base,$(ECO_VARIANT),$(call eco_reports,$*)/before,$(call eco_reports,$*)/plan_hold.txt); \
+	else \
+	  $(call eco_edit,$*,hold,$(ECO_REPAIR_VARIANT),$(ECO_VARIANT),$(call eco_reports,$*)/between,$(call eco_reports,$*)/plan_hold.txt); \
+	fi
 
 $(filter eco-finish-hold-%,$(ECO_STEPS)): eco-finish-hold-%:
 	$(call eco_orfs,$*) do-6_report do-gds
@@ -420,6 +431,20 @@ $(filter eco-finish-hold-%,$(ECO_STEPS)): eco-finish-hold-%:
 $(filter eco-after-%,$(ECO_STEPS)): eco-after-%:
 	rm -rf $(call eco_reports,$*)/after
 	$(call eco_find,$*,$(ECO_VARIANT),$(call eco_reports,$*)/after)
+
+# CELL AREA BY CAUSE
+# Each level's standard-cell area at every stage of the flow and after the ECO, by the step that added the cells.
+CELL_AREA_STAGES = 1_synth 3_place 4_cts 5_1_grt 6_final
+.PHONY: cell-area
+cell-area:
+	@mkdir -p build/cell_area
+	for level in $(LEVELS); do \
+	  openroad -python -exit -no_splash scripts/cell_area/cell_area.py \
+	    $(foreach stage,$(CELL_AREA_STAGES),$(call results,$$level)/$(stage).odb) \
+	    $(call results,$$level,$(ECO_VARIANT))/6_final.odb > build/cell_area/$$level.txt 2>&1 || exit 1; \
+	  grep -q '^standard cells' build/cell_area/$$level.txt || exit 1; \
+	  grep -v '^\[\|^OpenROAD\|^Features\|licensed' build/cell_area/$$level.txt; \
+	done
 
 # LAYOUT PICTURES
 IMAGE_STAGE ?= $(OUT_place)

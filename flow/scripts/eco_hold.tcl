@@ -222,15 +222,17 @@ puts "ECO_HOLD inserted $inserted cells for [dict size $needs] endpoints, $short
 report_state hold
 
 # ELECTRICAL REPAIR ON THE EXTRACTION
-# The routed nets carry their extraction, where the repairs before routing saw estimates (the soft-bit buffer's
-# write buses at twice their estimate in run r15), and the cells sized above load their nets more. The repair
-# adds buffers and sizes up, and takes back no sizing and no delay cell. Clock nets are left to the tree.
-# The resizer plans its buffers on estimates, which left a dozen long nets at up to 360 fF on the extraction,
-# so wires longer than 800 um are split too. A limit of 400 um split 593 wires and cost 0.15 ns more setup.
-# The new buffers are placed on estimates as well, and 15 of them came out over 300 fF once routed (run r15e).
+# Slew and capacitance are repaired on global-route parasitics before detailed routing, so this pass only mends
+# a net that the extraction still finds over a limit, or that the sizing above loads more. The repair runs only
+# where such a net exists, and with no wire-length split: in run r18 that split and its reroute cost 0.24 ns of
+# setup. Clock nets are left to the tree.
 proc repair_electrical {step} {
+  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] == 0} {
+    puts "ECO_ELECTRICAL $step no net over a limit, no repair"
+    return
+  }
   unset_case_analysis [get_ports test_mode]
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length 800
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   set_case_analysis 0 [get_ports test_mode]
   report_state $step
 }
