@@ -59,7 +59,7 @@ VARS_floorplan = CORE_MARGIN UTILIZATION GROWTH SCAN_FLOP_MAP SRAM STRIP_RATIO C
   LDM_SCAN_EN_FREE FLOW_SDC
 VARS_place = SCAN_CHAINS SCAN_FIRST_CHAIN SCAN_FLOP_MAP LOCKUP_LATCH LOCKUP_TIE CLOCK_GATE_CELL LDM_SCAN_EN_FREE FLOW_SDC
 VARS_cts = LDM_SCAN_EN_FREE FLOW_SDC BANK_CLOCK_OFFSET BANK_CLOCK_BUFFER CTS_TRUNK_SEGMENTS CTS_TRUNK_BUFFER CTS_TAP_BUFFER \
-  CTS_BRANCH_CELLS CTS_BRANCH_TOLERANCE CTS_PARTITION_SKEW
+  CTS_BRANCH_CELLS CTS_BRANCH_TOLERANCE BLOCK_SLOW_CLOCK
 VARS_grt = EDGE_DIODE_INPUTS
 VARS_route =
 VARS_final =
@@ -134,8 +134,10 @@ cts grt route finish eco:
 
 # PARTITION ABSTRACT
 # The top reads the partition as a LEF and one Liberty file for each corner, by default from the partition after
-# its hold ECO. Each view is written in a session of its own, since with several corners loaded every view gets
-# the slow corner's clock-to-output. ABSTRACT_STAGE=place lets the top start from the placed partition.
+# its hold ECO. Beside each Liberty file, ldm_channel_CORNER.clock gives the partition's mean register arrival
+# behind each clock pin, which the top's registers are balanced to. Each view is written in a session of its
+# own, since with several corners loaded every view gets the slow corner's clock-to-output.
+# ABSTRACT_STAGE=place lets the top start from the placed partition.
 OUT_eco = 6_final.odb
 ABSTRACT_ODB = $(call results,ldm_channel,$(CHANNEL_VARIANT))/$(OUT_$(ABSTRACT_STAGE))
 .PHONY: abstract-ldm_channel
@@ -154,6 +156,7 @@ $(abstract)/ldm_channel.lef: $(call stamps,ldm_channel)/abstract.inputs
 	  KIT=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_LIB_DIR=$(SRAM_LIB_DIR) \
 	  openroad -exit -no_init -threads $(CORES) flow/ldm_channel/abstract.tcl > $(abstract)/$$corner.log 2>&1 \
 	  || { rm -f $@; exit 1; }; \
+	  test -s $(abstract)/ldm_channel_$$corner.clock || { rm -f $@; exit 1; }; \
 	done
 
 # CHECKS
@@ -259,6 +262,25 @@ fourstate:
 fourstate-bad:
 	! scripts/fourstate/fourstate.sh --broken-reset
 
+# The bench's reset case judged from the release of the power-up reset, with Verilator's edges from X at the
+# start values, which stand in for the level-sensitive reset. The sorter's error flag without its reset must
+# fail it.
+.PHONY: powerup powerup-bad
+powerup:
+	scripts/powerup/run.sh
+
+powerup-bad:
+	scripts/powerup/run.sh --broken-err | grep 'BENCH FAIL: ch[0-3]_err set with no carrier discarded'
+
+# The layer store's step register without its reset gives the region sizer the same steps. A register that
+# is never loaded must fail the proof.
+.PHONY: step-reset-proof step-reset-proof-bad
+step-reset-proof:
+	cd tests/formal/step_reset && sby -f -d $(PROJECT_ROOT)/build/formal/step_reset_prove step_reset.sby prove
+
+step-reset-proof-bad:
+	cd tests/formal/step_reset && sby -f -d $(PROJECT_ROOT)/build/formal/step_reset_bad step_reset.sby bad | grep 'DONE (FAIL, rc=2)'
+
 # OWN CHECKS ON THE FINAL NETLISTS
 # The top's 6_final.v of RUN with the partition's for the four u_chanN (TOP_NETLIST and CHANNEL_NETLIST
 # override them). A bad run passes only when its script reports the expected miss, so a missing netlist
@@ -284,6 +306,21 @@ scan-shift-block:
 # A register cut out of the partition's chain 1 must leave chains 1, 5, 9 and 13 one bit short.
 scan-shift-block-bad:
 	RUN=$(RUN) scripts/scan_shift/run.sh block --broken | grep '^SCAN_SHIFT FAIL: 4 of 18 chains off their depth'
+
+# SCAN INPUTS OF THE PARTITION
+# The structural proof behind the top's setup false path from scan_in into the partitions: on the partition's
+# final netlist every scan_in port reaches only SCD pins of scan flops whose SCE comes from scan_en.
+SCAN_PORTS_NETLIST = $(or $(CHANNEL_NETLIST),$(call results,ldm_channel,$(ECO_VARIANT))/6_final.v)
+SCAN_PORTS_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_LIB_DIR)/$(SRAM)_slow_1p08V_125C.lib
+.PHONY: scan-ports scan-ports-bad
+scan-ports: $(SRAM_VIEWS)
+	python3 scripts/scan_ports/check.py $(SCAN_PORTS_NETLIST) ldm_channel $(SCAN_PORTS_LIBS)
+
+# A flop enabled by test_mode, a NAND and a functional D pin behind three of four scan inputs must fail it.
+scan-ports-bad: $(SRAM_VIEWS)
+	python3 scripts/scan_ports/check.py tests/cases/scan_ports_bad.v ldm_channel $(SCAN_PORTS_LIBS) \
+	  | grep '^SCAN_PORTS FAIL: 3 of 4 scan inputs'
 
 # FLAT TIMING AND CLOCKS
 # Flat timing of the block from both levels' final netlists and extractions, every mode at both corners. A
@@ -472,6 +509,7 @@ ci:
 	signoff lock
 	$(MAKE) bench
 	$(MAKE) switch-sim switch-sim-bad fourstate fourstate-bad check-tm2-bad latency latency-bad
+	$(MAKE) powerup powerup-bad step-reset-proof step-reset-proof-bad scan-ports-bad
 	$(MAKE) ci-physical
 	$(MAKE) RUN=ci check-floorplan-bad CHECK_STAGE=3_3_place_gp.odb
 
@@ -492,7 +530,7 @@ check-tm2-bad:
 # build/signoff_times.log.
 .PHONY: signoff signoff-ldm_channel signoff-passaic_ldm own-final-checks
 # A level's FAIL does not stop the rest: every check runs, and the target fails if any one did.
-OWN_FINAL_CHECKS = flat-timing clock-report switch-sim-final fourstate-netlist scan-shift-block latency check-tm2 \
+OWN_FINAL_CHECKS = flat-timing clock-report switch-sim-final fourstate-netlist scan-shift-block scan-ports latency check-tm2 \
   check-floorplan-ldm_channel check-floorplan-passaic_ldm antenna-strict bank-seam-final
 FINAL_NETLISTS = TOP_NETLIST=$(PROJECT_ROOT)/$(call results,passaic_ldm,$(ECO_VARIANT))/6_final.v \
   CHANNEL_NETLIST=$(PROJECT_ROOT)/$(call results,ldm_channel,$(ECO_VARIANT))/6_final.v
@@ -507,7 +545,9 @@ signoff:
 	status=0; \
 	$(MAKE) -k -j 2 signoff-ldm_channel signoff-passaic_ldm || status=1; \
 	$(MAKE) views VIEWS_FROM= || status=1; \
+	$(MAKE) views-read || status=1; \
 	$(MAKE) own-final-checks || status=1; \
+	$(MAKE) power-partial || status=1; \
 	exit $$status
 
 signoff-ldm_channel:
@@ -528,6 +568,21 @@ own-final-checks:
 	$(MAKE) -k $(OWN_FINAL_CHECKS) CHECK_STAGE=$(OUT_finish) CHECK_VARIANT=$(ECO_VARIANT) VARIANT=$(ECO_VARIANT) \
 	  $(FINAL_NETLISTS); \
 	  status=$$?; echo "$$(date -u '+%F %T') end own checks, exit $$status" >> $(TIMES); exit $$status
+
+# POWER IN PARTIAL RECEPTION
+# Sign-off's power check on the final layouts with the partial-reception case in mode partial. The top counts
+# each partition at the figure of the partition's partial run, so that run comes first. It runs lvs as well,
+# because the top takes a partition's figure only from a report that has read the partition's GDS.
+.PHONY: power-partial power-partial-ldm_channel power-partial-passaic_ldm
+power-partial: power-partial-passaic_ldm
+
+power-partial-ldm_channel:
+	signoff run signoff/ldm_channel_partial.toml --only power,lvs -j $(SIGNOFF_CORES) -D run=$(RUN) -D variant=$(ECO_VARIANT) \
+	  --out build/signoff/ldm_channel_partial
+
+power-partial-passaic_ldm: power-partial-ldm_channel
+	signoff run signoff/passaic_ldm_partial.toml --only power -j $(SIGNOFF_CORES) -D run=$(RUN) -D variant=$(ECO_VARIANT) \
+	  -D views=$(abstract) -D channel_signoff=build/signoff/ldm_channel_partial --out build/signoff/passaic_ldm_partial
 
 # Output latency from a partition's output register to the decoder port, and a limit that must fail.
 .PHONY: latency latency-bad
@@ -630,6 +685,34 @@ views-liberty: $(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),$(VIEW
 views-netlist: $(foreach level,$(LEVELS),$(VIEWS)/$(level).v $(VIEWS)/$(level)_physical.v)
 views-spef: $(foreach level,$(LEVELS),$(foreach rc,max nominal min,$(VIEWS)/$(level)_$(rc).spef))
 views-sdc: $(foreach level,$(LEVELS),$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(level)_$(mode).sdc))
+
+# VIEWS READ BACK
+# Each SDC view on the hand-off netlist of its level, and each Liberty view alone, read in a fresh session. Any
+# warning or error of the read fails it. The top's netlist links the partition by its slow Liberty view.
+VIEW_READ = $(VIEWS)/read
+VIEW_READ_LIBS = $(VIEW_CELLS_slow) $(SRAM_LIB_DIR)/$(SRAM)_slow_1p08V_125C.lib
+VIEW_READ_BLOCK_passaic_ldm = $(VIEWS)/ldm_channel_slow.lib
+
+.PHONY: views-read views-read-bad
+views-read:
+	status=0; \
+	$(foreach level,$(LEVELS),$(foreach mode,$(VIEW_MODES), \
+	  READ_LIBS="$(VIEW_READ_LIBS) $(VIEW_READ_BLOCK_$(level))" READ_NETLIST=$(VIEWS)/$(level).v READ_TOP=$(level) \
+	    scripts/views/read_back.sh sdc $(VIEWS)/$(level)_$(mode).sdc $(VIEW_READ)/$(level)_$(mode).sdc.log || status=1;)) \
+	$(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS), \
+	  scripts/views/read_back.sh liberty $(VIEWS)/$(level)_$(corner).lib $(VIEW_READ)/$(level)_$(corner).lib.log \
+	    || status=1;)) \
+	exit $$status
+
+# An SDC that names a port the partition lacks, and a Liberty view cut short, must both fail.
+views-read-bad:
+	@mkdir -p build/views_bad
+	READ_LIBS="$(VIEW_READ_LIBS)" READ_NETLIST=$(VIEWS)/ldm_channel.v READ_TOP=ldm_channel \
+	  scripts/views/read_back.sh sdc tests/cases/view_read_bad.sdc build/views_bad/read_sdc.log \
+	  | grep '^VIEW_READ FAIL: tests/cases/view_read_bad.sdc: 1 warnings or errors'
+	head -n 200 $(VIEWS)/ldm_channel_slow.lib > build/views_bad/ldm_channel_cut.lib
+	scripts/views/read_back.sh liberty build/views_bad/ldm_channel_cut.lib build/views_bad/read_lib.log \
+	  | grep '^VIEW_READ FAIL: build/views_bad/ldm_channel_cut.lib: '
 
 # A block streamed with an empty partition and no banks must fail the GDS check.
 views-bad:

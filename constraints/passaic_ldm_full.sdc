@@ -81,6 +81,11 @@ set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en scan_in*}]
 set_output_delay {*}$core -max [expr {0.45 * $period}] [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
+# The kit's scan flops check SCD against the clock with no condition on SCE, so the partition's view keeps a
+# setup arc on each scan_in pin while scan_en is held low. Every scan_in pin of a partition feeds only the SCD
+# pins of flops whose SCE comes from scan_en (make scan-ports), so the arc is cut for setup. Hold stays checked.
+set_false_path -setup -from [get_ports scan_in*] -to [get_pins {u_chan0/scan_in* u_chan1/scan_in* u_chan2/scan_in* u_chan3/scan_in*}]
+
 # CLOCK HANDSHAKE
 set_output_delay {*}$smp -max [expr {0.45 * $smp_period}] [get_ports {sys_clk_req nbr_clk_sel}]
 set_output_delay {*}$smp -min 0 [get_ports {sys_clk_req nbr_clk_sel}]

@@ -180,23 +180,25 @@ mutants                                     85%                 93.3% at both le
 Power
 -----
 
-Power comes from signoff's power check: the workload run of the testbench (three full-seg mode 3 symbols on
-each channel) on the final netlist, with its extracted parasitics, at the typical corner in ``full``. Its
-per-pin activity comes from a zero-delay simulation, so glitches are left out. The top counts each partition
-with the partition's own figure.
+Power comes from signoff's power check on the final netlist, with its extracted parasitics, at the typical corner.
+In ``full`` the activity is that of the testbench's workload run (three full-seg mode 3 symbols on each channel).
+In ``partial`` it is that of the partial-reception run: from reset, three symbols of the centre segment on each
+channel at one carrier per smp_clk cycle, with the reset parameter set and decoder table, and sys_clk stopped
+once ``sys_clk_req`` is low. The per-pin activity comes from a zero-delay simulation, so glitches are left out.
+The top counts each partition with the partition's own figure in the same mode.
 
-==============================  =========  ================  ==================================
-level                           full       partial           source
-==============================  =========  ================  ==================================
-partition                       15.74 mW   4.45 mW or less   signoff, r18; partial scaled
-of which clock                  9.99 mW    2.82 mW
-block                           74.98 mW   21.19 mW or less  signoff, r18; partial scaled
-==============================  =========  ================  ==================================
+==============================  =========  =========  ==================================================
+level                           full       partial    source
+==============================  =========  =========  ==================================================
+partition                       15.74 mW   4.33 mW    signoff, r18; partial by ``make power-partial``
+of which clock                  9.99 mW    2.78 mW
+block                           74.98 mW   20.44 mW   signoff, r18; partial by ``make power-partial``
+of which the top's own clock    5.84 mW    1.68 mW
+==============================  =========  =========  ==================================================
 
-No testbench run exercises partial reception for power, so signoff gives no partial figure. The partial figure
-scales every dynamic component by the ratio of the periods (8.695 / 30.761 = 0.283) and keeps the leakage,
-which assumes the full-seg workload's toggles per cycle at smp_clk. Partial reception carries one segment of
-thirteen, so the real figure lies below it.
+Both runs send one carrier per core_clk cycle through each symbol, the block's full input rate. A broadcast
+delivers its carriers more slowly, so its power lies below these figures, by less in ``partial``, where the
+clock tree takes about two thirds of the partition's figure.
 
 Hand-off views
 --------------

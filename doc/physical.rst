@@ -5,9 +5,8 @@ Floorplan sizes
 ---------------
 
 The block is a 5:1 strip of core width over core height. Its width is four partition dies, two pair channels
-of 40 um and the centre column. Its height is the south band (102.06 um), the partition die and the north band
-(30.24 um), in whole rows of 3.78 um. The partition's height is therefore chosen for the strip, and its width
-for the area.
+of 40 um and the centre column, and its height the partition die and the two bands, in whole rows of 3.78 um.
+The partition's height is therefore chosen for the strip, and its width for the area.
 
 The partition's core holds the cells, with every register counted at its scan twin's area and ABC's buffers
 left out, grown by the tree, repair and ECO, plus the three banks, at 52% utilization:
@@ -24,12 +23,34 @@ that it estimates the centre column from the top's cells at run r15's floorplan 
 over that height, rounded up to the 0.48 um site. The die adds 4.80 um in x and 7.56 um in y on each side.
 Both hooks print their figures into the floorplan log ("Partition: ..." and "Top: ...").
 
-The top's hook closes the strip: the core width is five times the height, rounded up to the site, and the
-centre column is what the partitions and channels leave of it. Where that column is narrower than the top's
-own cells need at 52% with a growth of 1.27, the north band takes one more row at a time, each widening the
-strip by five rows (one row in run r18, whose decoder port stages grew the top's cells to 209,422 um2).
-scripts/check_floorplan holds the top's core to the ratio within one site of width (0.48 um, 0.0003 in the
-ratio), the only rounding that the grid allows.
+The top's hook sizes the strip from the top's own cells. The centre column must hold them, grown by 1.27, at
+52% over the full height H, so with the partitions' width P (four dies and two channels) the strip asks for
+
+    5 H = P + (cell area x 1.27 / 0.52) / H
+
+whose positive root, rounded up to whole rows, is the core height, unless the bands' needs beside the
+partition die ask for more. The width is five times the height, rounded up to the site, and the column is what
+the partitions and channels leave of it. The north band keeps its need, BAND_NORTH (30.24 um: the sys_clk and
+smp_clk trunks on its second and fifth rows and the input port buffers), and the south band takes the rest. The
+south band's need is the bus it carries beside the centre column: both partitions' south-edge pins (2 x 73
+nets) on the horizontal tracks of Metal3 and Metal5 (0.42 um apart, adjustments 0.5 and 0.15 at global
+routing), 3.21 tracks per um, so 45.5 um, or 49.14 um in whole rows. The repeaters sit in the rows under those
+wires (run r18: 54,354 um2 of cells in its south band, under 8% of it).
+
+In run r18 the block was 151.20 um taller than the partition die: the south band of 102.06 um and the north band
+of 30.24 um, both fixed, one row of 3.78 um that the north band took because the column came out short, and the
+die margins (2 x 7.56 um). With the bands sized from need the top's cells bind instead: the same partition gives
+a root of 1,453.4 um, 385 rows (1,455.30 um), so the block keeps r18's size, with a south band of 105.84 um
+against 49.14 um needed. scripts/check_floorplan holds the top's core to the ratio within one site of width
+(0.48 um, 0.0003 in the ratio), the only rounding that the grid allows, and the column to 52%.
+
+A partition die at its goal sets the block. Kept at r18's height (1,319.22 um), it is 1,697.76 um wide, and the
+root is 1,445.00 um, 383 rows (1,447.74 um). The block is then 7,248.48 x 1,462.86 um, 10,603,511 um2, still
+3,511 um2 over its goal, because the partition's height follows the old south band of 102.06 um (BAND_SOUTH,
+which the partition's floorplan reads). Chosen for the bands' needs (79.38 um together), a die of the same area
+1,341.90 um high and 1,668.96 um wide closes the strip at a root of 1,423.05 um, 377 rows (1,425.06 um), and the
+block comes to 7,135.20 x 1,440.18 um, 10,275,972 um2, with the column at 369.76 um against 358.91 um needed.
+These figures take the top's cells of run r18 (209,422 um2).
 
 Run r17 (a floorplan trial) gave the first sizes, from the netlist of run r15. Run r18 built them from the RTL
 after the changes of 29894ea and afbec01, which added 1,482 cells to the partition.
@@ -147,6 +168,10 @@ set_case_analysis 0 scan_en                            both    SE of every scan 
                                                                clock gate
 set_false_path -setup -from scan_en (flow only)        both    the same pins, with LDM_SCAN_EN_FREE set  the flow keeps shift paths for hold repair;
                                                                                                          shift setup is timed in shift at 40 ns
+set_false_path -setup, scan_in to u_chanN/scan_in      top     the setup arcs of the partitions' views   the scan flops' SCD check has no condition on
+                                                               on their scan_in pins                     SCE, and each scan_in pin feeds only SCD pins
+                                                                                                         under scan_en (make scan-ports); hold stays
+                                                                                                         checked
 set_disable_timing -from A -to X, u_smp_gate.u_and     both    smp_clk through the closed gate           the smp gate is closed in full; its latch and
                                                                                                          enable flops stay timed against smp_clk
 set_disable_inferred_clock_gating, u_clk_or.u_or2      both    the gating check the timer infers at the  the two gated clocks are never open at once;
@@ -181,13 +206,23 @@ set_false_path -from rst_n -to latch RESET_B  both    the clear of u_sys_gate.u_
                                                                                            deselects, so no register sees the latch
 ============================================  ======  ===================================  ===========================================
 
-There is no multicycle path and no clock group. Two exceptions lie inside one clock, and each needs a proof:
+There is no multicycle path and no clock group. Three exceptions lie inside one clock, and each needs a proof:
 
 - The shift false path to the gate latches (rst_n is timed against core_clk in shift, and the latches are clocked
   by scan_clk). The proof is structural. On the final netlist of run r15 each latch's Q drives only its AND's B,
   the two ANDs drive only the OR, and the OR drives only the test mux's A0 input, which test_mode high deselects.
   No testbench assertion or formal proof covers it. The sign-off configuration lists the same path as a crossing
   of scheme "other" with this reason.
+- The top's setup false path from the scan_in ports to the partitions' scan_in pins. The kit's scan flops
+  (sg13g2_sdfrbpq_1 and its kin) check SCD against CLK with no condition on SCE, so the partition's view keeps a
+  setup and hold arc on each scan_in pin although its SDC holds scan_en low (run r18: -1.72 ns setup on
+  scan_in[3], behind a hold delay cell of the shift repair, which left the top 0.042 ns short on scan_in[15]).
+  One view serves every mode, so the arc is cut in the top's full and partial SDCs, for setup alone. The proof
+  is structural: scripts/scan_ports/check.py reads the partition's final netlist with the kit's Liberty and
+  requires every scan_in port to reach, through buffers and delay cells alone, only SCD pins of scan flops
+  whose SCE comes from the scan_en port through buffers alone (``make scan-ports``; run r18: 4 of 4 ports, each
+  to one SCD pin). ``make scan-ports-bad`` runs it on tests/cases/scan_ports_bad.v, where scan_in[1] feeds a
+  flop enabled by test_mode, scan_in[2] a NAND and scan_in[3] a D pin, and must fail on 3 of 4 ports.
 - The flow's setup false path from scan_en. It is not read at sign-off, where scan_en is held low by case
   analysis in full and partial and timed in shift. It rests on the integration rule that scan_en is low outside
   scan test (Passaic-LDM integration notes, Test).
@@ -283,8 +318,14 @@ partition, so that the branch padding below moves them with the top's synchroniz
 wires at the partition's figures. With the platform's figure its trunk read 1.29 ns at the partitions' pins
 against 0.89 ns extracted (run r15), so the padding put the top's registers past the partitions' latest.
 flow/passaic_ldm/cts_balance.tcl pads the branch below the top's mux, then the early source's gate branch and
-the test mux input, until the top's registers land at the partitions' register level read from the partition's
-view (its latest register less half its skew limit).
+the test mux input, until the top's registers land at the partitions' register level: the mean arrival at the
+partitions' clock pins plus the level that the partition's tree builds to. The partition's view writer
+(flow/ldm_channel/abstract.tcl) measures that level at each corner as the mean arrival at the partition's
+registers behind each clock pin, with every clock gate held open and the banks left out, and writes it beside
+the Liberty view (ldm_channel_slow.clock). The view's latest register is not used, because one late group of
+registers inside a partition would then move the whole top. In run r18 the 64 read registers of bank 0 set
+that latest register at 4.60 ns against a mean of 2.96 ns (slow, from the partition's pin), and the top padded
+its registers 1.35 ns later than the partitions' mean.
 
 Routing
 -------
@@ -332,8 +373,12 @@ command                                 does
 ======================================  =====================================================================
 make synth-ldm_channel ... finish-*     one stage of one level; place-ldm_channel, place-passaic_ldm and so on
 make place                              both levels to placement (the top from the partition's views)
-make abstract-ldm_channel               the partition's LEF and Liberty per corner, ABSTRACT_STAGE=place,
-                                        finish or eco (default)
+make abstract-ldm_channel               the partition's LEF, Liberty and mean register arrival per corner,
+                                        ABSTRACT_STAGE=place, finish or eco (default)
+make scan-ports, scan-ports-bad         the proof behind the top's scan_in false path on the partition's final
+                                        netlist; the bad netlist must fail on 3 of 4 ports
+make views-read, views-read-bad         every SDC and Liberty view in build/views read back in a fresh session,
+                                        failing on any warning or error; a bad SDC and a cut Liberty must fail
 make check-floorplan                    scripts/check_floorplan on both placed levels
 make check-floorplan-bad                the same check on tests/cases/floorplan_bad_settings.txt; must fail
 make check-floorplan-strip-bad          the top's check with a 5.7:1 strip ratio

@@ -599,9 +599,10 @@ Verification
 A Python reference model takes the testbench's carrier streams and gives the expected pairs of every stream. The self-checking top-level testbench runs:
 
 * the workload, three full-seg mode 3 symbols on each channel, with gaps long enough for the layers to drain, every decoder ready, the four B streams on a decoder each and the four A streams sharing two. It prints ``FIGURE symbol_cycles N``, the input cycles of the middle symbol on the slowest channel, and gives the activity for power.
+* partial reception, three symbols of the centre segment on each channel from reset, at one carrier per smp_clk cycle with sys_clk stopped once ``sys_clk_req`` is low. It is run for the power in ``partial`` only, and is not one of the bench's sign-off runs.
 * the extreme single-layer set on every layer of every channel, two symbols each, which fails on any ``in_ready`` stall inside a symbol.
-* reconfiguration, clock switch, reset and traffic runs, a capture-mode run at ``scan_clk`` (resets that land on credit pulses, then skid FIFOs filled to their depth), and the skid run at depth 12 and, as a second bench, at depth 4 (``LDM_SKID_DEPTH``) with u_chan0 at full rate.
+* reconfiguration, clock switch, reset and traffic runs, a capture-mode run at ``scan_clk`` (resets that land on credit pulses, then skid FIFOs filled to their depth, then a switch to full-seg and back, which the scan clock on both trunks lets complete), and the skid run at depth 12 and, as a second bench, at depth 4 (``LDM_SKID_DEPTH``) with u_chan0 at full rate.
 
 The layer store also has a unit bench (tests/layer_store), whose two- and three-layer 64QAM 7/8 runs fail and are listed as open.
 
-The project's own scripts measure insertion, skew and the mode difference, the banks' clock offset, flat timing across the hierarchy, the mux-output phases over 200 random-phase switches each way, the scan shift through all 18 chains, four-state control outputs after reset, utilization and channel widths, TM2.bR spacing, and latency. The runs that check each review finding are listed in the Passaic-LDM design review.
+The project's own scripts measure insertion, skew and the mode difference, the banks' clock offset, flat timing across the hierarchy, the mux-output phases over 200 random-phase switches each way, the scan shift through all 18 chains, four-state control outputs after reset, the reset run judged from the power-up reset's release with the simulator's edges from X, the reset-free geometry step proved harmless, utilization and channel widths, TM2.bR spacing, and latency. The runs that check each review finding are listed in the Passaic-LDM design review.

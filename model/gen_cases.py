@@ -358,6 +358,26 @@ def workload(seed):
     return case
 
 
+# The power run of partial reception: segment 0 alone on every channel, with the
+# set and decoder table of reset. sys_clk stops once sys_clk_req is low, as the
+# chip may stop its oscillator.
+def partial(seed):
+    case = Case("partial", seed, watchdog_us=2500)
+    case.control.append((C_SYSCLK, SYSCLK_FOLLOW))
+    for number in range(3):
+        for channel in range(m.CHANNELS):
+            case.op(channel, "nostall", 1)
+            if number == 1:
+                case.op(channel, "measure", 1)
+            case.symbol(channel, segments=(0,))
+            if number == 1:
+                case.op(channel, "measure", 0)
+            case.op(channel, "nostall", 0)
+            case.drain(channel)
+    case.end()
+    return case
+
+
 def extreme_set(layer=m.LAYER_B):
     modulation = [2 if code == layer else 0 for code in range(3)]
     rate = [4 if code == layer else 0 for code in range(3)]
@@ -778,12 +798,28 @@ def capture(seed):
         case.carrier(channel, 0, sof=1)
         case.frame(channel, 200, gap_choices=(0, 0, 1), sof=False)
     case.drain_all()
+
+    # Both trunks carry scan_clk, so a switch to full-seg finds its sys_clk
+    # running and completes, and one back to partial reception follows.
+    case.packet(0, packet_rate_mode(True))
+    case.sync([(C_WAIT_MODE, 1)])
+    for channel in range(m.CHANNELS):
+        case.carrier(channel, 0, sof=1)
+        case.frame(channel, 200, gap_choices=(0, 0, 1), sof=False)
+    case.drain_all()
+    case.packet(0, packet_rate_mode(False))
+    case.sync([(C_WAIT_MODE, 0)])
+    for channel in range(m.CHANNELS):
+        case.carrier(channel, 0, sof=1)
+        case.frame(channel, 200, gap_choices=(0, 0, 1), sof=False)
+    case.drain_all()
     case.end()
     return case
 
 
 CASES = {
     "workload": workload,
+    "partial": partial,
     "extreme": extreme,
     "skid": skid,
     "reconfig": reconfig,

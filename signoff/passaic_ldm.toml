@@ -7,6 +7,7 @@ design = "design.json"
 run = "base"
 variant = "eco"
 views = "build/flow/ldm_channel/base/abstract"
+channel_signoff = "build/signoff/ldm_channel"
 
 [files]
 synth = "build/flow/passaic_ldm/$run/results/ihp-sg13g2/passaic_ldm/base/1_2_yosys.v"
@@ -37,7 +38,7 @@ name = "ldm_channel"
 lef = "$views/ldm_channel.lef"
 gds = "build/flow/ldm_channel/$run/results/ihp-sg13g2/ldm_channel/$variant/6_final.gds"
 lib = { slow = "$views/ldm_channel_slow.lib", typical = "$views/ldm_channel_typ.lib", fast = "$views/ldm_channel_fast.lib" }
-report = "build/signoff/ldm_channel/report.json"
+report = "$channel_signoff/report.json"
 
 # LATCHES
 [[allow]]

@@ -202,6 +202,7 @@ module ldm_tb;
   realtime smp_period;                // the bench's sample clock, smp_clk or in capture scan_clk
   bit      smp_run;
   int      release_edges;             // sample clock edges since the reset ended in capture
+  int      settle_edges;              // smp_clk edges since the reset ended, outside capture
   int      hold_stream;               // hold the sample clock after this stream's next pairs
   int      hold_count;
   realtime sys_period;
@@ -325,7 +326,7 @@ module ldm_tb;
       #(sys_period / 2.0 - CLOCK_SKEW);
       if (sys_run || tb_sys != sys_hold) begin
         tb_sys = ~tb_sys;
-      end else begin
+      end else if (!capture) begin
         sys_edges_requested = 0;
       end
       #(CLOCK_SKEW);
@@ -359,20 +360,28 @@ module ldm_tb;
   end
 
   // EDGES
-  always @(posedge tb_sys) begin
+  // In capture the block's entry puts scan_clk on both trunks, so the sample clock also stands for
+  // sys_clk: it counts as the requested sys_clk edges, and a neighbour on sys_clk runs from it.
+  task automatic count_sys_edge();
     if (sys_clk_req === 1'b1) sys_edges_requested++;
     else sys_edges_requested = 0;
+  endtask
+
+  always @(posedge tb_sys) begin
+    if (!capture) count_sys_edge();
     reset_checks();
-    if (nb_sel[0]) eq_edge();
-    if (nb_sel[1]) vd_edge();
+    if (nb_sel[0] && !capture) eq_edge();
+    if (nb_sel[1] && !capture) vd_edge();
   end
 
   always @(posedge tb_smp) begin
+    if (capture) count_sys_edge();
     reset_checks();
     release_check();
+    settle_check();
     smp_checks();
-    if (!nb_sel[0]) eq_edge();
-    if (!nb_sel[1]) vd_edge();
+    if (!nb_sel[0] || capture) eq_edge();
+    if (!nb_sel[1] || capture) vd_edge();
   end
 
   always @(posedge sys_clk) begin
@@ -476,6 +485,20 @@ module ldm_tb;
       if (in_ready[c] !== 1'b1) fail($sformatf("ch%0d_in_ready not high after the first scan_clk edge after reset", c));
     end
     release_edges = -1;
+  endtask
+
+  // Outside capture the smp_clk domains leave reset two smp_clk edges after the release, core_clk starts
+  // after them and each core_clk domain leaves reset two core_clk edges later, so every in_ready is still
+  // low up to the fourth smp_clk edge after the release.
+  task automatic settle_check();
+    if (capture || in_reset || settle_edges < 0) return;
+    settle_edges++;
+    for (int c = 0; c < 4; c++) begin
+      if (in_ready[c] !== 1'b0) begin
+        fail($sformatf("ch%0d_in_ready high at smp_clk edge %0d after the release of reset", c, settle_edges));
+      end
+    end
+    if (settle_edges >= 4) settle_edges = -1;
   endtask
 
   // NEIGHBOUR CLOCK SOURCE
@@ -933,6 +956,7 @@ module ldm_tb;
     in_reset = 1'b0;
     powerup = 1'b0;
     release_edges = 0;
+    settle_edges = 0;
     last_progress = $realtime;
 
     // The first beat is offered from the first cycle after reset.
@@ -1166,6 +1190,7 @@ module ldm_tb;
     last_progress = 0.0;
     smp_run = 1'b1;
     release_edges = -1;
+    settle_edges = -1;
     hold_stream = -1;
     hold_count = 0;
     sys_edges_requested = 0;

@@ -8,7 +8,6 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set left [expr {[$core xMin] / double($dbu)}]
 set right [expr {[$core xMax] / double($dbu)}]
-set bottom [expr {[$core yMin] / double($dbu) + $::env(BAND_SOUTH)}]
 set gap $::env(CHANNEL_GAP)
 set places [ldm_partition_places]
 

@@ -2,6 +2,7 @@ export DESIGN_NAME = passaic_ldm
 export DESIGN_NICKNAME = passaic_ldm
 export BLOCK_LEF = $(BLOCK_DIR)/ldm_channel.lef
 export BLOCK_SLOW_LIB = $(BLOCK_DIR)/ldm_channel_slow.lib
+export BLOCK_SLOW_CLOCK = $(BLOCK_DIR)/ldm_channel_slow.clock
 export BLOCK_FAST_LIB = $(BLOCK_DIR)/ldm_channel_fast.lib
 export BLOCK_GDS = $(CHANNEL_GDS)
 include $(PROJECT_ROOT)/flow/common.mk
@@ -40,7 +41,7 @@ export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 # pair channels, with a branch to the top's own mux and registers. The stock tree builder then builds only the
 # trees below that branch and below the mux. The mux's gate-open flags join the register branch after the tree.
 # The branch is padded after the tree so that the top's registers sit at the level of the partitions' registers,
-# which lie within the partition's skew limit below the latest register of its view.
+# the mean register arrival that the partition's view writer measures behind each clock pin.
 export PRE_CTS_TCL = $(LEVEL_DIR)/cts_trunk.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_balance.tcl
 export CTS_TRUNK_SEGMENTS = 3
@@ -48,4 +49,3 @@ export CTS_TRUNK_BUFFER = sg13g2_buf_16
 export CTS_TAP_BUFFER = sg13g2_buf_16
 export CTS_BRANCH_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2
 export CTS_BRANCH_TOLERANCE = 0.05
-export CTS_PARTITION_SKEW = 0.6

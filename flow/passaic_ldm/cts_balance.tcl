@@ -1,8 +1,9 @@
 # BRANCH DELAYS
 # Every register of the top must sit at the level of a partition's registers, that is the arrival at the
-# partition's clock pin plus the partition's own insertion. That insertion is read from the partition's slow
-# view: its latest register (max_clock_tree_path) less half the partition's skew limit, the middle of the window
-# in which its registers lie. Delay cells are added until the mean arrival at the top's registers lands there:
+# partition's clock pin plus the level that the partition's tree builds to, the mean arrival at its registers
+# from that pin. The partition's view writer measures it for each source at each corner (ldm_channel_slow.clock
+# beside the views). The view's latest register would let one late group inside a partition move the whole top.
+# Delay cells are added until the mean arrival at the top's registers lands there:
 # first at the mux output for both modes, then on the gate branch of the source that is still early, then on
 # the test branch, and last on the register branch of each source. The top's own sys_clk and smp_clk registers need it because the partial
 # and shift modes time the sequencer against core_clk without an exception.
@@ -53,20 +54,14 @@ dict for {source pins} $::flag_clock_pins {
 }
 estimate_parasitics -placement
 
-proc ::ldm_view_insertion {path pin} {
+proc ::ldm_partition_level {path clock} {
   set file [open $path]
   set text [read $file]
   close $file
-  set start [string first "pin(\"$pin\")" $text]
-  if {$start < 0} {
-    error "no pin $pin in $path"
+  if {![regexp -line "^$clock mean (\\S+) " $text -> level] || ![string is double -strict $level]} {
+    error "no mean register arrival of $clock in $path"
   }
-  set body [string range $text $start [expr {[string first "pin(" $text [expr {$start + 4}]] - 1}]]
-  if {![regexp {positive_unate;\s*timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
-      $body -> latest]} {
-    error "no max_clock_tree_path on pin $pin in $path"
-  }
-  return $latest
+  return $level
 }
 
 proc ::ldm_mean_arrival {pins} {
@@ -234,10 +229,9 @@ proc ::ldm_own_early {source} {
 }
 
 # TARGETS
-set half_skew [expr {$::env(CTS_PARTITION_SKEW) / 2.0}]
 foreach source {sys smp} {
   set partition_pins [get_pins "u_chan0/${source}_clk u_chan1/${source}_clk u_chan2/${source}_clk u_chan3/${source}_clk"]
-  set insertion [expr {[ldm_view_insertion $::env(BLOCK_SLOW_LIB) ${source}_clk] - $half_skew}]
+  set insertion [ldm_partition_level $::env(BLOCK_SLOW_CLOCK) ${source}_clk]
   set ::ldm_target($source) [expr {[ldm_mean_arrival $partition_pins] + $insertion}]
   set ::ldm_own($source) [ldm_registers_below [$block findNet ${source}_clk_own_net]]
   puts [format "Branch %s: partition pins %.3f, partition insertion %.3f, target %.3f" $source \

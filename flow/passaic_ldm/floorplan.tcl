@@ -1,12 +1,6 @@
 source $::env(FLOW_SCRIPTS)/floorplan_area.tcl
 
-# BLOCK SIZE
-# West to east: u_chan0, a pair channel, u_chan1, the centre column, u_chan2, a pair channel, u_chan3. The
-# north band holds the input port buffers and clock trunks, the south band the partitions' buses to the
-# column. The column closes the strip at its ratio, which the partition's height was chosen for, and must hold
-# the top's own cells with their growth at 52% utilization over the full height. The partition's height is
-# chosen from an estimate of the top's cells, so where the top came out larger (its decoder port stages, run
-# r18) the north band takes whole rows until the column holds them: each row widens the strip by five rows.
+# PARTITION
 set db [ord::get_db]
 set partition [$db findMaster ldm_channel]
 if {$partition eq "NULL"} {
@@ -16,25 +10,55 @@ set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set partition_width [expr {[$partition getWidth] / double($dbu)}]
 set partition_height [expr {[$partition getHeight] / double($dbu)}]
 
-lassign [ldm_design_area] count cells macros
-set height [ldm_round_up [expr {$::env(BAND_SOUTH) + $partition_height + $::env(BAND_NORTH)}] 3.78]
-set gap $::env(CHANNEL_GAP)
-for {set rows 0} {$rows <= 10} {incr rows} {
-  set width [ldm_round_up [expr {$::env(STRIP_RATIO) * $height}] 0.48]
-  set column [expr {$width - 4 * $partition_width - 2 * $gap}]
-  set needed [expr {$cells * $::env(GROWTH) / $::env(UTILIZATION) / $height}]
-  if {$column >= $needed} {
-    break
+# BAND NEEDS
+# The north band holds the two clock trunks and the input port buffers (BAND_NORTH). The south band carries,
+# beside the centre column, the buses of both partitions of one side on the horizontal layers Metal3 and Metal5,
+# at the track pitch of tracks.tcl and the adjustments of global_route.tcl, which must follow them. The
+# repeaters sit in the rows below those wires.
+set south_pins 0
+foreach mterm [$partition getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
   }
-  set height [expr {$height + 3.78}]
+  if {[[$mterm getBBox] yMin] == 0} {
+    incr south_pins
+  }
 }
-puts [format "Top: %d rows added to the north band" $rows]
+set track_pitch 0.42
+set tracks_per_um 0.0
+foreach {layer adjustment} {Metal3 0.5 Metal5 0.15} {
+  set tracks_per_um [expr {$tracks_per_um + (1.0 - $adjustment) / $track_pitch}]
+}
+set north $::env(BAND_NORTH)
+set south_need [ldm_round_up [expr {2 * $south_pins / $tracks_per_um}] 3.78]
+puts [format "Top: south band needs %.2f um for %d nets at %.2f tracks per um, north band %.2f um" \
+  $south_need [expr {2 * $south_pins}] $tracks_per_um $north]
+
+# STRIP
+# The core is ratio times as wide as it is high, and its width is four partitions, two pair channels and the
+# centre column, which holds the top's cells with their growth at the set utilization over the full height:
+# ratio x height = fixed + column area / height. The height is the root of that, in whole rows, unless the
+# bands' needs beside the partition's height ask for more. The south band takes what the north band leaves.
+lassign [ldm_design_area] count cells macros
+set column_area [expr {$cells * $::env(GROWTH) / $::env(UTILIZATION)}]
+set ratio $::env(STRIP_RATIO)
+set gap $::env(CHANNEL_GAP)
+set fixed [expr {4 * $partition_width + 2 * $gap}]
+set strip_height [expr {($fixed + sqrt($fixed * $fixed + 4 * $ratio * $column_area)) / (2 * $ratio)}]
+set height [ldm_round_up [expr {max($strip_height, $partition_height + $north + $south_need)}] 3.78]
+set width [ldm_round_up [expr {$ratio * $height}] 0.48]
+set column [expr {$width - $fixed}]
+set needed [expr {$column_area / $height}]
+set south [expr {$height - $partition_height - $north}]
 puts [format "Top: %d cells, %.0f um2 of cells with scan and without ABC buffers, partitions %.2f x %.2f um" \
   $count $cells $partition_width $partition_height]
+puts [format "Top: strip height %.2f um for the cells, %.2f um for the bands" $strip_height \
+  [expr {$partition_height + $north + $south_need}]]
 puts [format "Top: centre column %.2f um (%.2f um needed), core %.2f x %.2f um (%.4f:1)" \
   $column $needed $width $height [expr {$width / $height}]]
-if {$column < $needed} {
-  error [format "the strip leaves a centre column of %.2f um, and the top's cells need %.2f um" $column $needed]
+puts [format "Top: south band %.2f um (%.2f um needed), north band %.2f um" $south $south_need $north]
+if {$column < $needed - 1e-6 || $south < $south_need - 1e-6} {
+  error "the strip leaves the centre column or the south band short"
 }
 
 set margin_x [ldm_round_up $::env(CORE_MARGIN) 0.48]

@@ -5,9 +5,11 @@ proc ::ldm_partition_places {} {
   set core [$block getCoreArea]
   set master [[ord::get_db] findMaster ldm_channel]
   set width [expr {[$master getWidth] / double($dbu)}]
+  set height [expr {[$master getHeight] / double($dbu)}]
   set left [expr {[$core xMin] / double($dbu)}]
   set right [expr {[$core xMax] / double($dbu)}]
-  set bottom [expr {[$core yMin] / double($dbu) + $::env(BAND_SOUTH)}]
+  # The north band keeps its need and the south band takes the rest of the strip's height.
+  set bottom [expr {[$core yMax] / double($dbu) - $::env(BAND_NORTH) - $height}]
   set gap $::env(CHANNEL_GAP)
   return [dict create \
     u_chan0 [list $left $bottom R0] \

@@ -145,6 +145,7 @@ module fourstate_tb;
   endtask
 
   task check_controls;
+    integer channel;
     begin
       report("ch0_in_ready", in_ready[0]);
       report("ch1_in_ready", in_ready[1]);
@@ -162,6 +163,13 @@ module fourstate_tb;
       report("vd5_valid", vd_valid[5]);
       report("sys_clk_req", sys_clk_req);
       report("nbr_clk_sel", nbr_clk_sel);
+      // Every carrier here is on segment 0, which the reset set maps to layer A, so none is discarded.
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        if (err[channel] === 1'b1) begin
+          $display("FOURSTATE FAIL: ch%0d_err high with no carrier discarded at %0.3f ns", channel, $realtime);
+          errors = errors + 1;
+        end
+      end
       if (errors > 0) begin
         $display("FOURSTATE FAIL: %0d unknown control outputs", errors);
         $finish;

@@ -51,12 +51,14 @@ Figures that rest on the SRAM's Liberty views come from the kit's slow, typical 
 
 ## Power
 
-Sign-off's figure at the typical corner, from the workload bench's activity on the final netlist, in `full` (run r18). The partial-reception figures are estimates, not a measurement: the full-mode dynamic power scaled by the clock ratio 8.695 / 30.761, an upper bound, since partial reception carries one segment of thirteen.
+Sign-off's figure at the typical corner, on each level's final netlist with its extracted parasitics. In `full` the activity comes from the workload run of the bench (run r18). In `partial` it comes from the partial-reception run (`+case=partial`, `make power-partial` on the final layouts of r18): from reset, three symbols of the centre segment (384 carriers) on each channel at one carrier per smp_clk cycle, with the parameter set and decoder table that reset leaves, and sys_clk stopped once `sys_clk_req` is low. The block's figure counts each partition at the partition's figure in the same mode.
 
-| level | full | partial (estimate) |
+| level | full (r18) | partial (r18 layouts, `make power-partial`) |
 |---|---|---|
-| partition | 15.7 mW (clock 10.0 mW) | at most 4.5 mW |
-| block | 75.0 mW | at most 21.2 mW |
+| partition | 15.7 mW (clock 10.0 mW) | 4.33 mW (clock 2.78 mW) |
+| block | 75.0 mW (top's own clock 5.8 mW) | 20.4 mW (top's own clock 1.68 mW) |
+
+Both workloads send one carrier per core_clk cycle through each symbol, the block's full input rate, so they bound the power of broadcast traffic, whose carriers arrive more slowly. In `partial` the clock tree takes about two thirds of the partition's figure.
 
 ## Hand-off views
 
@@ -117,7 +119,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 | `make place` | both levels through placement; `make synth-ldm_channel`, `make place-passaic_ldm` and the like run one stage |
 | `make check-floorplan` | the floorplan and scan check on both placed levels |
 | `make signoff-early` | `signoff --early` on both placed levels |
-| `make switch-sim`, `make fourstate`, `make latency`, `make scan-shift`, `make check-tm2`, `make bank-seam`, `make antenna-strict` | own checks; the `-bad` targets show each one failing on a known bad input |
+| `make switch-sim`, `make fourstate`, `make powerup`, `make step-reset-proof`, `make latency`, `make scan-shift`, `make check-tm2`, `make bank-seam`, `make antenna-strict` | own checks; the `-bad` targets show each one failing on a known bad input |
 | `make images` | the layout pictures in `doc/img/` |
 
 ## Own checks
