@@ -91,6 +91,8 @@ The modulation and rate inputs are already decoded and never carry an unused cod
 
 Each lane ring keeps its empty and full flags in registers. A store adds one word to the ring and a fetch takes one, and both in one cycle leave it as it was. The flags are therefore set from the lane's pointers before the step, and whether a store fills the ring is found from the lane's own pointers, not from the store address. The next read pointer of a fetch is formed from the request registers after the lane is picked. The store and fetch picks, the bank arbitration and the enables of the soft buffer's words thus start from flops, and the pointers carry no wrap bit.
 
+The word that a store or a copy takes is selected without the carrier's acceptance, so that ``quiesce`` and the ready logic stay off the 64-bit word select. The select is formed from the write slots and ring flags, and ``flush`` alone tells a padded word from a completed one. A bank's write data register and lane 0's read word then load whenever they would take the word, accepted or not. Neither is read before the store or the copy has happened, so the ports see no difference.
+
 The soft bit at each lane's read slot is held in a 4-bit value register in ``ldm_softbuf``, which the depuncturer reads. The register is loaded a cycle ahead with the value at the slot after the edge: from the landing word when it moves in, from the read word when the slot moves on, and for lane 0, while it reads its assembly word, from that word or from ``dm_soft`` when the carrier brings the value itself. The read slot and the 16-way word select therefore end at these registers and no longer reach the depuncturers' output registers, and no cycle is added. The register differs from the word select only while its layer's depuncturer has received no carrier since the swap, when no pair can form.
 
 The banks have ample access bandwidth. Writes need at most 6/16 of a word per cycle (one carrier of six lanes per cycle). Reads need at most 2/16 of a word per layer per cycle, because a layer leaves at most one pair, that is two soft bits at rate 1/2, per cycle. Even with every ring in one bank, the load is 6/16 + 3 x 2/16 = 0.75 accesses per cycle against one port.

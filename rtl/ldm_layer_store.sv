@@ -63,6 +63,8 @@ module ldm_layer_store (
   logic [1:0]           word_layer;
   logic [2:0]           word_lane;
   logic [2:0]           copy_first;
+  logic [2:0]           copy_ready;
+  logic [2:0]           bank_fill;
   logic [2:0]           bank_go;
   logic [2:0]           bank_write;
   logic [2:0][8:0]      bank_addr;
@@ -147,6 +149,8 @@ module ldm_layer_store (
     .word_layer     (word_layer),
     .word_lane      (word_lane),
     .copy_first     (copy_first),
+    .copy_ready     (copy_ready),
+    .bank_fill      (bank_fill),
     .bank_go        (bank_go),
     .bank_write     (bank_write),
     .bank_addr      (bank_addr),
@@ -167,9 +171,10 @@ module ldm_layer_store (
     .first_slot     (first_slot),
     .word_layer     (word_layer),
     .word_lane      (word_lane),
-    .copy_first     (copy_first),
+    .copy_ready     (copy_ready),
     .bank_go        (bank_go),
     .bank_write     (bank_write),
+    .bank_fill      (bank_fill),
     .bank_addr      (bank_addr),
     .land_load      (land_load),
     .land_bank      (land_bank),

@@ -25,6 +25,8 @@ module ldm_scheduler (
   output logic [1:0]            word_layer,
   output logic [2:0]            word_lane,
   output logic [2:0]            copy_first,
+  output logic [2:0]            copy_ready,     // lane 0 of the layer would take its completed word
+  output logic [2:0]            bank_fill,      // the bank would take the word
   output logic [2:0]            bank_go,
   output logic [2:0]            bank_write,
   output logic [2:0][8:0]       bank_addr,
@@ -79,6 +81,7 @@ module ldm_scheduler (
   logic [17:0]       crossing;
   logic [17:0]       waiting;
   logic [17:0]       pad;            // flush: shift a filler value into a partial word
+  logic [17:0]       push_ready;     // the word would be stored under flush
   logic [17:0]       push_want;
   logic [17:0]       full_next;      // the next carrier would complete a word into a full ring
 
@@ -156,13 +159,15 @@ module ldm_scheduler (
 
     if (LANE == 0) begin : g_first
       assign pad[g]        = 1'b0;
-      assign push_want[g]  = 1'b0;
+      assign push_ready[g] = 1'b0;
       assign lane_ready[g] = lane_on[g] & (current_valid[g] | bypass[LAYER]);
     end else begin : g_other
       assign pad[g]        = flush & dirty[g];
-      assign push_want[g]  = pad[g] & (write_slot[g] == 4'd15) & ~ring_full[g];
+      assign push_ready[g] = dirty[g] & (write_slot[g] == 4'd15) & ~ring_full[g];
       assign lane_ready[g] = lane_on[g] & current_valid[g];
     end
+
+    assign push_want[g] = flush & push_ready[g];
   end
 
   assign read_slot = read_pos;
@@ -219,24 +224,47 @@ module ldm_scheduler (
   assign word_go = accept & complete_any[dm_layer];
   assign copy    = word_go & (complete_lane[dm_layer] == 3'd0) & bypass[dm_layer];
 
+  // Each layer picks its padded word first, then the layer is picked, to
+  // keep the pick two short priority chains.
+  logic [2:0]      push_any;
+  logic [2:0][2:0] push_select;
+
   always_comb begin
-    push_layer = 2'd0;
-    push_lane  = 3'd0;
-    for (int g = 17; g >= 0; g--) begin
-      if (push_want[g]) begin
-        push_layer = 2'(g / 6);
-        push_lane  = 3'(g % 6);
+    for (int layer = 0; layer < 3; layer++) begin
+      push_any[layer]    = |push_ready[6 * layer +: 6];
+      push_select[layer] = 3'd0;
+      for (int lane = 5; lane >= 0; lane--) begin
+        if (push_ready[6 * layer + lane]) begin
+          push_select[layer] = 3'(lane);
+        end
       end
     end
   end
 
+  always_comb begin
+    push_layer = 2'd0;
+    for (int layer = 2; layer >= 0; layer--) begin
+      if (push_any[layer]) begin
+        push_layer = 2'(layer);
+      end
+    end
+  end
+
+  assign push_lane = push_select[push_layer];
+
+  // The word select does not wait for the accept. Flush refuses every
+  // carrier and pads only while it is high, so flush alone tells a padded
+  // word from a completed one. It comes last, so that the rest of the select
+  // is formed from flops alone. Where nothing is stored, the word and its
+  // ring pointer are not used.
   assign push_go    = |push_want;
-  assign word_layer = word_go ? dm_layer : push_layer;
-  assign word_lane  = word_go ? complete_lane[dm_layer] : push_lane;
+  assign word_layer = flush ? push_layer : dm_layer;
+  assign word_lane  = flush ? push_lane : complete_lane[dm_layer];
   assign store_go   = (word_go & ~copy) | push_go;
 
   for (genvar layer = 0; layer < 3; layer++) begin : g_copy
     assign copy_first[layer] = copy & (dm_layer == 2'(layer));
+    assign copy_ready[layer] = complete[6 * layer] & bypass[layer];
   end
 
   // Each layer picks its lane first, then the layer is picked.
@@ -262,6 +290,7 @@ module ldm_scheduler (
   // The bank of the store is picked apart from the wide word select, from
   // each layer's completing lane, to keep the read arbitration short.
   logic [2:0][1:0] complete_bank;
+  logic [2:0][1:0] push_banks;
   logic [1:0]      push_bank;
 
   for (genvar layer = 0; layer < 3; layer++) begin : g_store_bank
@@ -271,16 +300,22 @@ module ldm_scheduler (
     assign complete_bank[layer] = pointers[complete_lane[layer]][10:9];
   end
 
-  always_comb begin
-    push_bank = 2'd0;
-    for (int g = 17; g >= 0; g--) begin
-      if (push_want[g]) begin
-        push_bank = write_ptr[g][10:9];
-      end
-    end
+  for (genvar layer = 0; layer < 3; layer++) begin : g_push_bank
+    logic [5:0][10:0] pointers;
+
+    assign pointers          = write_ptr[6 * layer +: 6];
+    assign push_banks[layer] = pointers[push_select[layer]][10:9];
   end
 
-  assign store_bank = word_go ? complete_bank[dm_layer] : push_bank;
+  assign push_bank = push_banks[push_layer];
+
+  assign store_bank = flush ? push_bank : complete_bank[dm_layer];
+
+  // The bank's write data register loads whenever a word would go to the
+  // bank, accepted or not, because the bank only reads it with a write.
+  for (genvar bank = 0; bank < 3; bank++) begin : g_bank_fill
+    assign bank_fill[bank] = (flush ? push_go : complete_any[dm_layer]) & (store_bank == 2'(bank));
+  end
 
   // FETCH
   // A lane whose read word is used up and whose next word is in its ring is

@@ -7,9 +7,10 @@ module ldm_softbuf (
   input  logic [2:0][3:0]   first_slot,     // write slot of lane 0 of each layer
   input  logic [1:0]        word_layer,     // lane whose assembly word goes to a bank or to its read word
   input  logic [2:0]        word_lane,
-  input  logic [2:0]        copy_first,     // lane 0 of the layer takes its completed word as read word
+  input  logic [2:0]        copy_ready,     // lane 0 of the layer would take its completed word as read word
   input  logic [2:0]        bank_go,
   input  logic [2:0]        bank_write,
+  input  logic [2:0]        bank_fill,      // the bank would take the word
   input  logic [2:0][8:0]   bank_addr,
   input  logic [2:0]        land_load,      // read data of land_bank arrive in the layer's landing word
   input  logic [2:0][2:0]   land_bank,      // one-hot
@@ -82,7 +83,7 @@ module ldm_softbuf (
       bank_wdata_q <= '0;
     end else begin
       for (int bank = 0; bank < 3; bank++) begin
-        if (bank_write[bank]) begin
+        if (bank_fill[bank]) begin
           bank_wdata_q[bank] <= word;
         end
       end
@@ -147,10 +148,13 @@ module ldm_softbuf (
     assign loaded    = take[lane] ? landing_after[lane / 6] : landing_value[lane / 6];
 
     if (lane % 6 == 0) begin : g_first
+      // The read word takes the completed word whether or not the carrier
+      // is accepted, to keep the accept off the word select. It is not
+      // valid then, so nothing reads it, and no landing word can move in.
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           current[lane] <= '0;
-        end else if (copy_first[lane / 6]) begin
+        end else if (copy_ready[lane / 6]) begin
           current[lane] <= word;
         end else if (cur_load[lane]) begin
           current[lane] <= landing[lane / 6];
