@@ -44,7 +44,9 @@ export CLOCK_GATE_MIN_FLOPS = 4
 export STRIP_RATIO = 5.0
 export CHANNEL_GAP = 40.0
 export BAND_NORTH = 30.24
-export BAND_SOUTH = 102.06
+# The south band carries the partitions' buses to the centre column: 146 nets on Metal3 and Metal5 need 49.14 um
+# (the top's floorplan derives it from the partition's pins), and the partition's height allows 18 rows.
+export BAND_SOUTH = 68.04
 export TOP_GROWTH = 1.27
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl

@@ -12,12 +12,13 @@ export LDM_SCAN_EN_FREE = 1
 # FLOORPLAN
 # The core holds the cells and the banks at 52%. Its height makes the block a 5:1 strip with a centre column
 # estimated from the top's cells, and the width follows from the area. The growth is the final layout's cell
-# area over the floorplan's estimate in run r15 (670,085 against 514,226 um2), and TOP_CELL_AREA the top's
-# floorplan estimate in that run.
+# area over the floorplan's estimate: 709,683 against 535,694 um2 in run r18 (1.325), less about 31,000 um2 that
+# the gated trees' buf_4 leaves save against the builder's buf_16 trees (a tree trial on r18's placement), which
+# gives 1.267, and a margin of 2%. TOP_CELL_AREA is the top's floorplan estimate in run r15.
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export CORE_MARGIN = 4.8
 export UTILIZATION = 0.52
-export GROWTH = 1.31
+export GROWTH = 1.29
 export TOP_CELL_AREA = 198020
 export BANK_SEAM_ROWS = 1
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl

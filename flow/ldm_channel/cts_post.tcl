@@ -40,6 +40,253 @@ dict for {source pins} $::flag_clock_pins {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# ROUTES AROUND BANKS
+# Clock nets route on Metal3 to Metal5. A bank blocks Metal1 to Metal4 and carries the Metal5 straps, so a net
+# between two points on opposite sides of it goes around its nearer end. The banks start at the core's west edge,
+# where no route passes.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set ::core_west [expr {[$core xMin] / double($dbu)}]
+set ::bank_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} { continue }
+  set box [$inst getBBox]
+  lappend ::bank_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
+}
+
+proc ::ldm_detour {x0 y0 x1 y1} {
+  set detour 0.0
+  foreach box $::bank_boxes {
+    lassign $box left bottom right top
+    if {min($y0, $y1) < $bottom && max($y0, $y1) > $top && min($x0, $x1) > $left && max($x0, $x1) < $right} {
+      set around [expr {2 * ($right - max($x0, $x1))}]
+      if {$left - $::core_west > 20} { set around [expr {min($around, 2 * (min($x0, $x1) - $left))}] }
+      set detour [expr {max($detour, $around)}]
+    }
+    if {min($x0, $x1) < $left && max($x0, $x1) > $right && min($y0, $y1) > $bottom && max($y0, $y1) < $top} {
+      set detour [expr {max($detour, 2 * min($top - max($y0, $y1), min($y0, $y1) - $bottom))}]
+    }
+  }
+  return $detour
+}
+
+# GATED TREES
+# The tree builder clusters the sinks of a net only above about 200 of them, so each gated net of 4 to 64
+# registers got a bare H-tree over the box of its registers. Bank 0's read registers lie north of bank 0, east of
+# the banks and south of bank 1, so that box was mostly bank, and the legalizer moved the tree's buffers up to
+# 430 um from every register they drive. The routes then went around the banks, and those registers came 1.6 ns
+# late through 230 to 450 fF nets that the estimates read as 80 to 125 fF (run r18).
+#
+# Each gated tree is built again. Its registers are clustered like the ungated tree's leaves (eight at most,
+# 100 um across), a buffer drives each cluster from its centre, and buf_16 levels of eight join the clusters,
+# 200 um across and then 400 um, up to a buf_16 right at the gate's output. Clusters that the gate reaches only
+# around a bank get a copy of the gate in their midst, clocked from the buffer of the ungated tree that comes
+# nearest the gate's own clock arrival, as the banks' taps are chosen below.
+set leaf_size 8
+set leaf_span 100.0
+
+# A leaf drives eight clock pins within 100 um, about 45 fF with routed wire, which a buf_4 drives in
+# 0.15 ns. With a buf_16 at each of the 942 leaves the gated trees took 43,000 um2 (trial on run r18's placement).
+set leaf_cell sg13g2_buf_4
+set region_span 400.0
+
+proc ::ldm_cluster {loads size span} {
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= $size && $width + $height <= $span} { return [list $loads] }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+
+  # A wide gap, such as a bank between two rows of registers, is cut first.
+  set cut [expr {[llength $sorted] / 2}]
+  set widest 0.0
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted $i-1 $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set at $i
+    }
+  }
+  if {$widest > $span / 4.0} { set cut $at }
+  return [concat [ldm_cluster [lrange $sorted 0 $cut-1] $size $span] [ldm_cluster [lrange $sorted $cut end] $size $span]]
+}
+
+# The centre of some loads, or the load nearest it where that centre lies on a bank.
+proc ::ldm_spot {loads} {
+  set x [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]] / [llength $loads]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 2 }]] / [llength $loads]}]
+  foreach box $::bank_boxes {
+    lassign $box left bottom right top
+    if {$x > $left - 5 && $x < $right + 5 && $y > $bottom - 5 && $y < $top + 5} {
+      set nearest [lindex [lsort -real -index 0 [lmap load $loads {
+        list [expr {abs([lindex $load 1] - $x) + abs([lindex $load 2] - $y)}] [lindex $load 1] [lindex $load 2]
+      }]] 0]
+      return [lrange $nearest 1 2]
+    }
+  }
+  return [list $x $y]
+}
+
+proc ::ldm_drive {loads name {cell sg13g2_buf_16}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [ldm_spot $loads] x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm X] connect $net
+  foreach load $loads { [lindex $load 0] connect $net }
+  return [list [$buffer findITerm A] $x $y]
+}
+
+proc ::ldm_center {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Buffers of the ungated tree after the mux, with their arrival, as clock sources of the gates' copies.
+set sources {}
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_[^/]*core_clk[^/]*$} [$inst getName]]} { continue }
+  set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
+  if {$arrival eq ""} { continue }
+  lappend sources [list [$inst findITerm X] $arrival {*}[ldm_center [$inst findITerm X]]]
+}
+
+set gates 0
+set copies 0
+set removed 0
+set added 0
+set gate_list [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq $::env(CLOCK_GATE_CELL) ? $inst : [continue]}
+}]
+foreach gate $gate_list {
+  set root [[$gate findITerm GCLK] getNet]
+  if {$root eq "NULL"} { continue }
+
+  # Sinks below the builder's buffers; its dummy loads go with them.
+  set sinks {}
+  set tree {}
+  set nets {}
+  set queue [list $root]
+  while {$queue ne {}} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {[string match clkload* [$inst getName]]} {
+        lappend tree $inst
+      } elseif {[regexp {^(clkbuf|delaybuf)_} [$inst getName]]} {
+        lappend tree $inst
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+          lappend queue $output
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  if {$sinks eq {}} { continue }
+  set clock_arrival [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
+  foreach iterm $sinks { $iterm disconnect }
+  foreach inst $tree { odb::dbInst_destroy $inst }
+  foreach net $nets { odb::dbNet_destroy $net }
+  incr removed [llength $tree]
+
+  # Leaf clusters
+  set leaves {}
+  foreach cluster [ldm_cluster [lmap iterm $sinks { list $iterm {*}[ldm_center $iterm] }] $leaf_size $leaf_span] {
+    lappend leaves [ldm_drive $cluster gate_leaf_$added $leaf_cell]
+    incr added
+  }
+
+  # Regions across a bank
+  lassign [ldm_center [$gate findITerm GCLK]] gate_x gate_y
+  set home {}
+  set away {}
+  foreach leaf $leaves {
+    if {[ldm_detour $gate_x $gate_y {*}[lrange $leaf 1 2]] > 0} { lappend away $leaf } else { lappend home $leaf }
+  }
+  set regions {}
+  if {$home ne {}} { lappend regions [list $gate $home] }
+  foreach group [expr {$away eq {} ? {} : [ldm_cluster $away 100000 $region_span]}] {
+    if {$regions eq {}} {
+      lassign [ldm_spot $group] x y
+      $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      lappend regions [list $gate $group]
+      continue
+    }
+    lassign [ldm_spot $group] x y
+    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$copies]
+    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $copy setPlacementStatus PLACED
+    foreach iterm [$gate getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} { continue }
+      [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+    }
+    set best {}
+    set best_error 1e9
+    foreach source $sources {
+      lassign $source output arrival source_x source_y
+      set distance [expr {abs($source_x - $x) + abs($source_y - $y) + [ldm_detour $source_x $source_y $x $y]}]
+      set error [expr {abs($arrival + 0.0002 * $distance - $clock_arrival) + 0.0005 * $distance}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best $output
+      }
+    }
+    [$copy findITerm CLK] connect [$best getNet]
+    set copy_net [odb::dbNet_create $block [$gate getName]_copy${copies}_clock]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    lappend regions [list $copy $group]
+    incr copies
+  }
+
+  # Levels of eight up to a buffer at each gate
+  foreach region $regions {
+    lassign $region driver nodes
+    set span $leaf_span
+    while {[llength $nodes] > $leaf_size} {
+      set span [expr {min(2 * $span, $region_span)}]
+      set next {}
+      foreach group [ldm_cluster $nodes $leaf_size $span] {
+        if {[llength $group] == 1} {
+          lappend next [lindex $group 0]
+          continue
+        }
+        lappend next [ldm_drive $group gate_branch_$added]
+        incr added
+      }
+      if {[llength $next] == [llength $nodes]} { set region_span [expr {2 * $region_span}] }
+      set nodes $next
+    }
+    set gate_buffer [ldm_drive $nodes gate_buffer_$added]
+    incr added
+    lassign [$driver getLocation] x y
+    [[lindex $gate_buffer 0] getInst] setLocation $x $y
+    [lindex $gate_buffer 0] connect [[$driver findITerm GCLK] getNet]
+  }
+  set region_span 400.0
+  incr gates
+}
+puts "Gated trees: $gates built again with $copies copies of their gates, $removed builder cells removed,\
+  $added buffers"
+estimate_parasitics -placement
+
 # CLOCK FANOUT
 # The builder leaves the root of each small gated tree driving its 16 or 32 branch buffers directly, past the
 # kit's fanout limit of 8, and hangs single registers on leaves up to 800 um away (397 ps of clock slew at the
@@ -62,10 +309,9 @@ proc ::ldm_clock_group {driver loads} {
   foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $driver]]] {
     dict set by_name [get_full_name $pin] $pin
   }
-  set x [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]] / [llength $loads] / double($dbu)}]
-  set y [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 2 }]] / [llength $loads] / double($dbu)}]
+  set spot [ldm_spot [lmap load $loads { list {} [expr {[lindex $load 1] / double($dbu)}] [expr {[lindex $load 2] / double($dbu)}] }]]
   set pins [lmap load $loads { dict get $by_name [lindex $load 0] }]
-  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location [list $x $y] \
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location $spot \
     -buffer_name clock_split -net_name clock_split_net
 }
 
@@ -122,6 +368,57 @@ foreach entry $split_nets {
 }
 puts "Clock fanout: [llength $split_nets] nets split, $groups buffers"
 estimate_parasitics -placement
+
+# CLOCK LOAD
+# Every clock pin stays under 300 fF with routed wire. A net whose estimate with its detour around a bank comes
+# over 250 fF has its loads split in two by location, each half behind a buf_16 at its centre. The mux cells and
+# the root buffer's wire to the tree are left as they are.
+set load_limit 250e-15
+set slow_wire 2.15e-16
+set scene [sta::find_scene slow]
+set load_splits 0
+for {set round 0} {true} {incr round} {
+  set heavy {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} { continue }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match "u_clk_mux.*" [[$driver getInst] getName]]} { continue }
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL" || $sta_net eq ""} { continue }
+    lassign [ldm_center $driver] driver_x driver_y
+    set loads {}
+    set detour 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      lassign [ldm_center $iterm] x y
+      set detour [expr {max($detour, [ldm_detour $driver_x $driver_y $x $y])}]
+      lappend loads [list [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName] $x $y]
+    }
+    if {[llength $loads] < 2} { continue }
+    set load [expr {[sta::Net_pin_capacitance $sta_net $scene max] + [sta::Net_wire_capacitance $sta_net $scene max] \
+      + $detour * $slow_wire}]
+    if {$load > $load_limit} {
+      lappend heavy [list [[$driver getInst] getName]/[[$driver getMTerm] getName] $loads]
+    }
+  }
+  if {$heavy eq {} || $round == 3} { break }
+  foreach entry $heavy {
+    lassign $entry driver loads
+    set by_name [dict create]
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $driver]]] {
+      dict set by_name [get_full_name $pin] $pin
+    }
+    foreach half [ldm_cluster $loads [expr {[llength $loads] - 1}] 1e9] {
+      set pins [lmap load $half { expr {[dict exists $by_name [lindex $load 0]] ? [dict get $by_name [lindex $load 0]] : [continue]} }]
+      if {[llength $pins] < 2 || [llength $pins] != [llength $half]} { continue }
+      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location [ldm_spot $half] \
+        -buffer_name clock_load -net_name clock_load_net
+      incr load_splits
+    }
+  }
+  estimate_parasitics -placement
+}
+puts "Clock load: $load_splits buffers, [llength $heavy] nets left over [expr {round($load_limit * 1e15)}] fF"
 
 # REGISTER BALANCE
 # The builder balances the gated branches only coarsely. Every leaf driver, a buffer or a clock gate that
@@ -218,6 +515,7 @@ foreach inst [$block getInsts] {
 }
 
 # A tap costs about one buffer and 0.2 ps a micron of wire, and every 100 um away counts as 50 ps of error.
+# Each tap serves one bank. Three banks on one tap put 487 fF on its net at global routing (run r18).
 set tap_buffer [[ord::get_db] findMaster $::env(BANK_CLOCK_BUFFER)]
 set buffer_delay 0.15
 set wire_delay 0.0002
@@ -241,6 +539,7 @@ foreach pin $::bank_clock_pins {
     }
   }
   lassign $best driver net arrival
+  set taps [lsearch -all -inline -not -exact $taps $best]
   set buffer [odb::dbInst_create $block $tap_buffer bank_clock_buffer_$index]
   set bank_net [odb::dbNet_create $block bank_clock_$index]
   $bank_net setSigType CLOCK

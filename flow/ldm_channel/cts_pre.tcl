@@ -3,9 +3,11 @@ set block [ord::get_db_block]
 # CLOCK WIRES
 # The router puts clock nets on Metal3 to Metal5, at about 1 ohm a micron against the platform's 2.5. With the
 # platform's figure the balance after the tree padded the short branches against long wires that routed faster,
-# and the registers spread over 0.628 ns after routing where the tree's estimate gave 0.395 ns (run r15). These
-# values put the estimate of run r15's routed tree within 15 ps of its extraction on average.
-set_wire_rc -clock -resistance 1.0e-3 -capacitance 1.45e-4
+# and the registers spread over 0.628 ns after routing where the tree's estimate gave 0.395 ns (run r15).
+# The capacitance is that of the routed clock nets in run r18's extraction, 0.192 fF a micron over its 1,348
+# clock nets longer than 50 um, scaled to each corner as sign-off does.
+set_wire_rc -clock -corner slow -resistance 1.0e-3 -capacitance 2.15e-4
+set_wire_rc -clock -corner fast -resistance 1.0e-3 -capacitance 1.69e-4
 
 # CLOCK MUX
 # The gates, the OR and the test mux drive the whole tree, so each gets the two-times drive of its function.

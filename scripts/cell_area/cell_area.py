@@ -15,7 +15,7 @@ CLASSES = [
     ("ties", lambda name, master: master in ("sg13g2_tielo", "sg13g2_tiehi")),
     ("hold, ECO", lambda name, master: "eco_hold_" in name),
     ("hold, flow", lambda name, master: re.search(r"(^|[./])hold\d+$", name) is not None),
-    ("clock tree, project script", lambda name, master: re.search(r"(clock_split|clock_balance|bank_clock_buffer|bank_pad|flag_buffer|clock_gate_buffer)", name) is not None),
+    ("clock tree, project script", lambda name, master: re.search(r"(clock_split|clock_balance|clock_load|bank_clock_buffer|bank_pad|flag_buffer|gate_leaf|gate_branch|gate_buffer|_copy\d)", name) is not None),
     ("clock tree, builder", lambda name, master: re.search(r"(^|[./])(clkbuf|clkload|delaybuf|cts_)", name) is not None),
     ("port buffers", lambda name, master: re.search(r"(^|[./])(input|output)\d+$", name) is not None),
     ("fanout buffers", lambda name, master: re.search(r"(^|[./])fanout\d+$", name) is not None),
