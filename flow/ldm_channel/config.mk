@@ -34,6 +34,7 @@ export PLACE_DENSITY = 0.60
 # ROUTING
 # The top's routing reaches the partition's inputs without antenna data, so each input gets a diode.
 export EDGE_DIODE_INPUTS = 1
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/detail_route_post.tcl
 
 # CLOCK TREE
 # The mux cells are kept at the clock pins, and the banks and the gate-open flags are taken off the tree while it

@@ -49,3 +49,6 @@ export CTS_TRUNK_BUFFER = sg13g2_buf_16
 export CTS_TAP_BUFFER = sg13g2_buf_16
 export CTS_BRANCH_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2
 export CTS_BRANCH_TOLERANCE = 0.05
+
+# ROUTING
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/detail_route_post.tcl
