@@ -11,11 +11,14 @@ The partition's height is therefore chosen for the strip, and its width for the 
 The partition's core holds the cells, with every register counted at its scan twin's area and ABC's buffers
 left out, grown by the tree, repair and ECO, plus the three banks, at 52% utilization:
 
-    core area = (cell area x 1.31 + 450,307 um2) / 0.52
+    core area = (cell area x 1.29 + 450,307 um2) / 0.52
 
-The growth is measured and rounded up: run r15's final layout holds 670,085 um2 of cells against 514,226 um2 at its
-floorplan (1.303). Counted in cells the growth is only 26% (35,792 against 28,482), since the added buffers
-and delay cells are small, so the area ratio is the one that sizes the core.
+The growth is measured: run r18's final layout holds 709,683 um2 of cells against 535,694 um2 at its floorplan
+(1.325). Of that, 98,839 um2 is clock tree, 83,038 um2 of it the builder's buf_16 buffers, 1,476 of them in the
+small gated trees (``make cell-area``). The gated trees are now built again with a buf_4 at each leaf (see Clock
+trees), which saves about 31,000 um2, so the growth comes to 1.267, and 1.29 leaves 2%. Counted in cells the
+growth is only 37% (38,393 against 28,112), since the added buffers and delay cells are small, so the area ratio
+is the one that sizes the core.
 
 The PRE_FLOORPLAN hook then takes the first height in whole rows at which the block is no wider than 5:1. For
 that it estimates the centre column from the top's cells at run r15's floorplan (198,020 um2), grown by 1.27
@@ -46,11 +49,11 @@ against 49.14 um needed. scripts/check_floorplan holds the top's core to the rat
 
 A partition die at its goal sets the block. Kept at r18's height (1,319.22 um), it is 1,697.76 um wide, and the
 root is 1,445.00 um, 383 rows (1,447.74 um). The block is then 7,248.48 x 1,462.86 um, 10,603,511 um2, still
-3,511 um2 over its goal, because the partition's height follows the old south band of 102.06 um (BAND_SOUTH,
-which the partition's floorplan reads). Chosen for the bands' needs (79.38 um together), a die of the same area
-1,341.90 um high and 1,668.96 um wide closes the strip at a root of 1,423.05 um, 377 rows (1,425.06 um), and the
-block comes to 7,135.20 x 1,440.18 um, 10,275,972 um2, with the column at 369.76 um against 358.91 um needed.
-These figures take the top's cells of run r18 (209,422 um2).
+3,511 um2 over its goal, because the partition's height followed the old south band of 102.06 um. The
+partition's floorplan now reads a south band of 68.04 um (BAND_SOUTH, 18 rows, the 13 rows of need and 5 spare),
+so its die comes out taller and narrower for the same area. With the growth of 1.29 and r18's floorplan
+estimate, the hooks' arithmetic gives a partition die of 1,673.76 x 1,334.34 um (2,233,365 um2) and a block of about
+10,330,000 um2. These figures take the top's cells of run r18 (209,422 um2).
 
 Run r17 (a floorplan trial) gave the first sizes, from the netlist of run r15. Run r18 built them from the RTL
 after the changes of 29894ea and afbec01, which added 1,482 cells to the partition.
@@ -289,11 +292,23 @@ The partition's tree is built by script around the stock builder (flow/ldm_chann
   1 ns of buf_16 ahead of both gates of the mux (run r16). After the tree each side's flag gets its own buffer
   beside its test mux, of the cell that clocks the side's select synchronizer and fed from the same net, so the
   flag is clocked from the level of the registers that launch its data, behind its inverter and test mux.
-- Clock wires are estimated at 1.0 ohm and 0.145 fF a micron (set_wire_rc -clock), about the mean of Metal3 to
-  Metal5, where the router puts them. With the platform's 2.5 ohm the balance below padded short branches
-  against long wires that routed faster: run r15's registers spread over 0.395 ns in the tree's estimate and
-  0.628 ns extracted. On run r15's routed netlist the new figures put the mean register arrival within 15 ps of
-  the extraction's, single registers within 0.25 ns.
+- Clock wires are estimated at 1.0 ohm a micron (set_wire_rc -clock), about the mean of Metal3 to Metal5, where
+  the router puts them. With the platform's 2.5 ohm the balance below padded short branches against long wires
+  that routed faster: run r15's registers spread over 0.395 ns in the tree's estimate and 0.628 ns extracted.
+  The capacitance is that of run r18's routed clock nets, 0.192 fF a micron over the 1,348 nets longer than
+  50 um, scaled to 0.215 at the slow corner and 0.169 at the fast one.
+- The builder clusters the sinks of a net only above about 200 of them, so every gated net (4 to 64 registers)
+  got a bare H-tree over its registers' box. For bank 0's read registers that box was mostly banks, the
+  legalizer moved the tree's buffers south of bank 1, 430 um from the registers in the north band, and the routes
+  went around the banks' east end. The gate's output read 79 fF in the placement estimate, 226 fF at global
+  routing and 311 fF routed, and the 64 registers came 1.6 ns late (run r18, runs/r18_bank0_clock.png). Every
+  gated tree is therefore built again after the builder. Its registers are clustered like the ungated tree's
+  leaves (eight at most, 100 um across) behind a buf_4 at the cluster's centre, and buf_16 levels of eight join
+  the clusters, 200 um and then 400 um across, up to a buf_16 at the gate's output. Clusters that the gate can
+  reach only around a bank get a copy of the gate in their midst, clocked from the ungated tap whose arrival
+  comes nearest the gate's own. New buffers are kept off the banks.
+- A clock net whose estimate, with its detour around a bank added, is over 250 fF is split in two by location,
+  up to three times.
 - The builder's options are repeated in CTS_ARGS with a fanout of 8, the kit's limit.
 - The builder leaves the roots of small gated trees driving 16 or 32 branch buffers, and hangs single registers
   on leaves up to 800 um away. Such loads are split by location behind a buf_16 each, in groups of eight at
@@ -338,9 +353,19 @@ Routing
   global-route parasitics, with the flow's incremental steps. The flow then routes again. Placement estimates
   had missed the partition's long nets: unit drivers on 150 to 200 fF read +0.2 ns after the tree and -1.62 ns
   at sign-off (run r13).
+- The last electrical pass of that hook limits wires to 1,150 um, 240 fF at the 0.196 fF a micron that run
+  r18's routed signal nets carry at the slow corner. Nets that cross the bank column, where Metal1 to Metal4 are
+  blocked, route around its end at two to three times their Steiner length, and the repair buffers along the
+  Steiner tree, so it puts no buffer on the detour (bank 0's rdata[6]: 109 fF estimated, 425 fF at global
+  routing, 486 fF routed over 2,245 um in r18). Each net still over 240 fF on global-route parasitics then gets
+  a buf_4 halfway along its routed path to the farthest load, off the banks, in up to three rounds.
 - The tree's non-default rule is cleared from every net ahead of global routing. With it the top's antenna
   repair stopped with GRT-0183 on a clock net (run r10).
-- Antennas are repaired after global routing (up to five rounds) and after detailed routing.
+- Antennas are repaired after global routing (up to five rounds) and after detailed routing. The router's check
+  leaves out the Metal1 of each gate's own pin, which the kit's deck counts (up to 4.3 on the cells in use, 0.95
+  on the scan flop's D pin), and r18's one strict-deck marker was a Metal3 net at 200.4 where the router read
+  199.5. After detailed routing the antennas are therefore repaired again to 95% of each ratio
+  (flow/scripts/detail_route_post.tcl), up to three rounds, each followed by detailed routing.
 - The top's GDS merges the partition's GDS (BLOCK_GDS).
 
 Kit issues met
@@ -363,7 +388,10 @@ Kit issues met
   generated clock gets the slow corner's latency at the fast corner too. The ECO stage (make eco-LEVEL)
   repairs hold per mode and corner on each routed level. It also gives the next drive strength to every cell
   slower than 0.35 ns on the worst path to each endpoint that fails setup in full mode at the slow corner, since
-  the router leaves some nets longer than global routing estimated.
+  the router leaves some nets longer than global routing estimated. Its first pass is extracted and timed again
+  and kept only where no mode's worst setup slack got worse (r18's pass went from -0.754 to -0.997 ns through
+  its wire-length split and reroute); its electrical repair runs only on nets that the extraction finds over a
+  limit.
 
 Commands
 --------
