@@ -483,6 +483,24 @@ cell-area:
 	  grep -v '^\[\|^OpenROAD\|^Features\|licensed' build/cell_area/$$level.txt; \
 	done
 
+# SETUP GROUPS
+# The endpoints that fail setup in a mode at the slow corner, grouped by start and end register, on the layout
+# and extraction of a level's last sign-off run.
+GROUP_MODE ?= full
+GROUP_COUNT ?= 20
+.PHONY: setup-groups
+setup-groups:
+	@mkdir -p build/setup_groups
+	for level in $(LEVELS); do \
+	  view=; [ $$level = passaic_ldm ] && view=$(abstract)/ldm_channel_slow.lib; \
+	  GROUP_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(SRAM)_slow_1p08V_125C.lib $$view" \
+	  GROUP_ODB=build/signoff/$$level/layout/final.odb GROUP_SPEF=build/signoff/$$level/parasitics/slow_1p08V_125C.spef \
+	  GROUP_SDC=constraints/$${level}_$(GROUP_MODE).sdc GROUP_COUNT=$(GROUP_COUNT) \
+	  openroad -exit -no_init -no_splash -threads $(CORES) scripts/setup_groups/groups.tcl > build/setup_groups/$$level.log 2>&1 \
+	  || exit 1; \
+	  grep -A$$(( $(GROUP_COUNT) + 1 )) '^SETUP_GROUPS' build/setup_groups/$$level.log || exit 1; \
+	done
+
 # LAYOUT PICTURES
 IMAGE_STAGE ?= $(OUT_place)
 .PHONY: images
