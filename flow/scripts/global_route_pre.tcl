@@ -177,9 +177,9 @@ proc buffer_detours {target buffer_cell} {
     set location [list [ord::dbu_to_microns [expr {$origin_x + $x * $pitch_x + $pitch_x / 2}]] \
       [ord::dbu_to_microns [expr {$origin_y + $y * $pitch_y + $pitch_y / 2}]]]
     if {[llength $moved] == 1} {
-      insert_buffer -buffer_cell $buffer_cell -load_pins $moved -location $location -buffer_name detour -net_name detour
+      insert_buffer -buffer_cell $buffer_cell -load_pins $moved -location $location -buffer_name detour -net_name detour_net
     } else {
-      insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $moved -location $location -buffer_name detour -net_name detour
+      insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $moved -location $location -buffer_name detour -net_name detour_net
     }
     incr inserted
   }
