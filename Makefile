@@ -483,6 +483,26 @@ cell-area:
 	  grep -v '^\[\|^OpenROAD\|^Features\|licensed' build/cell_area/$$level.txt; \
 	done
 
+# CLOCK NET LOADS
+# Every clock net of the partition at the tree's placement estimate against global-route parasitics, both at the
+# slow corner. A net more than twice its estimate, or over 300 fF, fails it.
+CLOCK_NETS = build/clock_nets
+clock_nets_session = CLOCK_NETS_ODB=$(call results,ldm_channel)/$(1) CLOCK_NETS_PARASITICS=$(2) \
+  CLOCK_NETS_OUT=$(CLOCK_NETS)/$(3) CLOCK_NETS_SDC=constraints/ldm_channel_full.sdc PROJECT_ROOT=$(PROJECT_ROOT) \
+  KIT=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_LIB=$(SRAM_LIB_DIR)/$(SRAM)_slow_1p08V_125C.lib CLOCK_GATE_CELL=sg13g2_slgcp_1 \
+  openroad -exit -no_init -no_splash -threads $(CORES) scripts/clock_nets/loads.tcl > $(CLOCK_NETS)/$(3).log 2>&1
+.PHONY: clock-nets clock-nets-bad
+clock-nets: $(SRAM_VIEWS)
+	@mkdir -p $(CLOCK_NETS)
+	$(call clock_nets_session,4_cts.odb,placement,estimate.txt)
+	$(call clock_nets_session,5_1_grt.odb,global_route,global_route.txt)
+	python3 scripts/clock_nets/compare.py $(CLOCK_NETS)/estimate.txt $(CLOCK_NETS)/global_route.txt
+
+# A leaf net at three times its estimate must fail it.
+clock-nets-bad:
+	python3 scripts/clock_nets/compare.py tests/cases/clock_nets_estimate.txt tests/cases/clock_nets_bad.txt \
+	  | grep '^CLOCK_NETS FAIL: 1 nets over twice their estimate, 0 over 300 fF'
+
 # SETUP GROUPS
 # The endpoints that fail setup in a mode at the slow corner, grouped by start and end register, on the layout
 # and extraction of a level's last sign-off run.
@@ -527,7 +547,7 @@ ci:
 	signoff lock
 	$(MAKE) bench
 	$(MAKE) switch-sim switch-sim-bad fourstate fourstate-bad check-tm2-bad latency latency-bad
-	$(MAKE) powerup powerup-bad step-reset-proof step-reset-proof-bad scan-ports-bad
+	$(MAKE) powerup powerup-bad step-reset-proof step-reset-proof-bad scan-ports-bad clock-nets-bad
 	$(MAKE) ci-physical
 	$(MAKE) RUN=ci check-floorplan-bad CHECK_STAGE=3_3_place_gp.odb
 
@@ -548,7 +568,7 @@ check-tm2-bad:
 # build/signoff_times.log.
 .PHONY: signoff signoff-ldm_channel signoff-passaic_ldm own-final-checks
 # A level's FAIL does not stop the rest: every check runs, and the target fails if any one did.
-OWN_FINAL_CHECKS = flat-timing clock-report switch-sim-final fourstate-netlist scan-shift-block scan-ports latency check-tm2 \
+OWN_FINAL_CHECKS = flat-timing clock-report clock-nets switch-sim-final fourstate-netlist scan-shift-block scan-ports latency check-tm2 \
   check-floorplan-ldm_channel check-floorplan-passaic_ldm antenna-strict bank-seam-final
 FINAL_NETLISTS = TOP_NETLIST=$(PROJECT_ROOT)/$(call results,passaic_ldm,$(ECO_VARIANT))/6_final.v \
   CHANNEL_NETLIST=$(PROJECT_ROOT)/$(call results,ldm_channel,$(ECO_VARIANT))/6_final.v
