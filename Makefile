@@ -584,8 +584,7 @@ signoff:
 	$(MAKE) -k -j 2 signoff-ldm_channel signoff-passaic_ldm || status=1; \
 	$(MAKE) views VIEWS_FROM= || status=1; \
 	$(MAKE) views-read || status=1; \
-	$(MAKE) own-final-checks || status=1; \
-	$(MAKE) power-partial || status=1; \
+	$(MAKE) -k -j 2 own-final-checks power-partial || status=1; \
 	exit $$status
 
 signoff-ldm_channel:
@@ -603,7 +602,7 @@ signoff-passaic_ldm:
 
 own-final-checks:
 	$(call stamp_time,start own checks)
-	$(MAKE) -k $(OWN_FINAL_CHECKS) CHECK_STAGE=$(OUT_finish) CHECK_VARIANT=$(ECO_VARIANT) VARIANT=$(ECO_VARIANT) \
+	$(MAKE) -k -j 3 $(OWN_FINAL_CHECKS) CHECK_STAGE=$(OUT_finish) CHECK_VARIANT=$(ECO_VARIANT) VARIANT=$(ECO_VARIANT) \
 	  $(FINAL_NETLISTS); \
 	  status=$$?; echo "$$(date -u '+%F %T') end own checks, exit $$status" >> $(TIMES); exit $$status
 
