@@ -29,7 +29,9 @@ ECO_VARIANT = eco
 VARIANT_eco = $(ECO_VARIANT)
 CHANNEL_VARIANT = $(or $(VARIANT_$(ABSTRACT_STAGE)),base)
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# A stage's goals of the flow run one after another. Under make signoff's -j 2 the top's fill step started beside
+# its detailed route and found no routed database (run r19).
+orfs = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
   WORK_HOME=$(PROJECT_ROOT)/$(call work,$(1)) \
   PROJECT_ROOT=$(PROJECT_ROOT) \
