@@ -96,6 +96,15 @@ foreach partition $partitions {
     set_disable_inferred_clock_gating [get_cells $partition/u_clk_mux.u_clk_or.u_or2]
   }
 }
+
+# In full and partial the block's SDC cuts setup from scan_in to the partitions' scan_in pins, which are the
+# view's endpoints there and hierarchical pins here (warning 1551). The flat netlist gets the same cut through
+# them; make scan-ports proves that each reaches only scan data pins under scan_en.
+if {$mode in {full partial}} {
+  foreach partition $partitions {
+    set_false_path -setup -from [get_ports scan_in*] -through [get_pins $partition/scan_in*]
+  }
+}
 set_propagated_clock [all_clocks]
 
 # A known bad input adds its own constraints or delays here.

@@ -84,12 +84,14 @@ flat_sessions() {
 # netlist brings with the block's SDC:
 # - 418, the SDC's stop of the idle source at each partition's clock pin, a hierarchical pin (replaced by
 #   the partition's own mux exceptions in load.tcl);
-# - 1010, no common period of sys_clk and smp_clk, whose crossings carry max-delay bounds.
+# - 1010, no common period of sys_clk and smp_clk, whose crossings carry max-delay bounds;
+# - 1551, the setup cut into each partition's scan_in pins, hierarchical pins here (replaced in load.tcl).
 flat_log_check() {
   local log=$1
   local results=$2
   local allowed="^Warning 418: passaic_ldm_(full|partial)\.sdc line [0-9]+, hierarchical pin 'u_chan[0-3]/(sys|smp)_clk' not supported\.$"
   allowed="$allowed|^Warning 1010: No common period was found between clocks (sys|smp|core)_clk and (sys|smp|core)_clk\.$"
+  allowed="$allowed|^Warning 1551: constraints/passaic_ldm_(full|partial)\.sdc line [0-9]+, 'u_chan[0-3]/scan_in\[[0-3]\]' is not a valid endpoint\.$"
   allowed="$allowed|^FLAT annotated, [0-9]+ drivers without a net or load$|^FLAT development run without parasitics$"
   allowed="$allowed|^FLAT bad input: .*$"
   [ -s "$log" ] || return 1

@@ -4,47 +4,47 @@ Passaic-LDM is the ISDB-T layer separator and soft demapper of a quad-channel fu
 
 ![Routed block](doc/img/passaic_ldm_gds.png)
 
-The picture shows the block's final GDS of run r18: four partitions with their three banks each, mirrored in pairs about the 40 um pair channels, and the centre column with the top's logic.
+The picture shows the block's final GDS of run r19: four partitions with their three banks each, mirrored in pairs about the 40 um pair channels, and the centre column with the top's logic.
 
-## Status: release 1.0, not signed off
+## Status: not signed off
 
-Release 1.0 is commit 9c5e975. Run r18 is one `make signoff` from a clean checkout (an empty build folder, 7 threads): both levels from RTL to GDS through the two-pass ECO, one whole `signoff run` per level, the hand-off views and every own check. The flow through routing ran on commit ab19698. Two script faults stopped the run and were mended on its way: the ECO's second pass read an SDC that the final report does not write (c995904, mended before the ECO ran), and the top's floorplan stopped where the strip left the centre column 10 um short of the top's cells (9c5e975, after which the top was built again from its floorplan). The wall time of each step is in the run's record.
+Run r19 is one `make signoff` from a clean checkout (an empty build folder, 8 threads for the flow and 7 for each sign-off run): both levels from RTL to GDS through the two-pass ECO, one whole `signoff run` per level, the hand-off views, the views read back, every own check and the partial-mode power runs. Its figures all come from commit 62a14dc. Two faults stopped the run on its way, and it was restarted on the fixed commit from the stage that each fix changes, so that every earlier stage kept inputs of the same content: the detour buffers' nets shared their names with buffers (119c26f, the partition again from global routing), and the flow's goals of one stage ran side by side under `make signoff`'s `-j 2` (62a14dc, the top again from detailed routing). The wall time of each step is in the run's record. Release 1.0 (commit 9c5e975, run r18) stays the last release.
 
-| level | `signoff run` (whole run, r18) | open or failed items |
+| level | `signoff run` (whole run, r19) | open items |
 |---|---|---|
-| `ldm_channel` | SIGNOFF FAIL | setup in `full` (-0.997 ns), pins over 300 fF, port skew in shift (bank 0's read registers), die area 0.6% over its goal |
-| `passaic_ldm` | SIGNOFF FAIL | setup in `full` (-0.042 ns at one scan input), 8 pins over 300 fF, die area 1.1% over its goal, and the partition's verdict |
+| `ldm_channel` | SIGNOFF FAIL | setup in `full` at the slow corner (-0.300 ns at 16 endpoints), 3 pins over 300 fF (two clock nets and one bank read register) |
+| `passaic_ldm` | SIGNOFF FAIL | 4 pins over 300 fF (wire buffers on long nets), and the partition's verdict |
 
-Both runs pass hold in every mode and corner, shift, DRC (862 KLayout rules of the kit; density not checked), LVS, antennas, the grid, IR drop, equivalence, the crossings, the bench on RTL and netlist, coverage and the mutants. The own checks that fail are the clock report (skew and insertion, set by bank 0's read registers), flat timing, the partition's utilization (52.3%) and the strict antenna check (one cell at a ratio of 200.4); see Own checks.
+Both runs pass hold in every mode and corner, shift, the clock checks (port skew included), the die-area goals, DRC (the kit's KLayout rules; density not checked), LVS, antennas, the grid, IR drop, equivalence, the crossings, the bench on RTL and netlist, coverage and the mutants. Both verdicts also name the pending rows that run r19 no longer fails (the partition's clocks and die area, the top's setup and die area); those rows were removed after the run. OWN_CHECKS_STATUS
 
-Only `SIGNOFF PASS` signs a level off, so **the design is not signed off**. What is open stands in `signoff/pending`, each row with its figure; the main items are setup in `full` at the slow corner in the partition, pins over 300 fF at both levels, the banks' read registers clocked late in shift, and the die-area goal, which the partition misses by 0.6%.
+Only `SIGNOFF PASS` signs a level off, so **the design is not signed off**. What is open stands in `signoff/pending`, each row with its figure, cause and attempts.
 
 ## Targets
 
-Figures from run r18 (record "One make signoff from a clean checkout") unless a row names another run.
+Figures from run r19 (record "Closure round: the gated bank clock, the word select and routed electrical") unless a row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| symbol input, full-seg mode 3 | at most 4,992 cycles | 4,992 cycles | signoff bench, r18 |
-| setup slack, slow corner, partition | 0 | full -0.997 ns (244 endpoints), partial +2.96 ns, shift +10.01 ns | signoff, r18 |
-| hold slack, partition | 0 | met in every mode and corner (+0.067 ns worst) | signoff, r18 |
-| setup slack, slow corner, top | 0 | full -0.042 ns (1 endpoint, scan_in[15]), partial met, shift +11.87 ns | signoff, r18 |
-| hold slack, top | 0 | met in every mode and corner (+0.070 ns worst) | signoff, r18 |
+| symbol input, full-seg mode 3 | at most 4,992 cycles | 4,992 cycles | signoff bench, r19 |
+| setup slack, slow corner, partition | 0 | full -0.300 ns (16 endpoints, r18 -0.997 ns at 244), partial +3.36 ns, shift +10.53 ns | signoff, r19 |
+| hold slack, partition | 0 | met in every mode and corner (+0.080 ns worst) | signoff, r19 |
+| setup slack, slow corner, top | 0 | full and partial met (0 ns at the mux's time-borrowing latches, every other path positive), shift +12.92 ns | signoff, r19 |
+| hold slack, top | 0 | met in every mode and corner (+0.059 ns worst) | signoff, r19 |
 | flat timing, whole block | 0 | nominal extraction: full setup -0.576 ns (inside the partition); shift hold -0.530 ns between partitions and top; full and partial hold -0.002 ns at fast | `make flat-timing`, r18 |
-| partition cells | planned 26,600 (design specification), locked ceiling 32,000 | 30,321 synthesized (28,095 logic cells), 38,393 placed after the tree, repair and ECO | signoff, r18 |
-| top cells (own logic) | locked ceiling 26,000 | 9,803 synthesized | signoff, r18 |
+| partition cells | planned 26,600 (design specification), locked ceiling 32,000 | 30,249 synthesized (28,043 logic cells), 38,994 placed after the tree, repair and ECO | signoff, r19 |
+| top cells (own logic) | locked ceiling 26,000 | 9,803 synthesized | signoff, r19 |
 | partition utilization | 52% | 52.3% of the core in the final layout; the top's centre column 51.2% | `scripts/check_floorplan`, r18 |
 | plain channels between partitions | at most 40 um | 40.0 and 40.0 um | `scripts/check_floorplan`, r18 |
-| partition die and core | die area goal at most 2,240,000 um2 | die 1,708.80 x 1,319.22 um (2,254,283 um2), core 1,699.20 x 1,304.10 um | signoff, r18 |
-| block die and core | 5:1 strip; die area goal at most 10,600,000 um2 | die 7,286.40 x 1,470.42 um (10,714,068 um2), core 7,276.80 x 1,455.30 um (5.0002:1) | signoff and `scripts/check_floorplan`, r18 |
+| partition die and core | die area goal at most 2,240,000 um2 | die 1,677.60 x 1,330.56 um (2,232,147 um2), core 1,668.00 x 1,315.44 um | signoff, r19 |
+| block die and core | 5:1 strip; die area goal at most 10,600,000 um2 | die 7,173.12 x 1,447.74 um (10,384,813 um2), core 7,163.52 x 1,432.62 um (5.0003:1) | signoff, r19 |
 | clock insertion, `full` and `partial` | at most 5.1 ns, within 0.4 ns | 5.522 and 5.550 ns at the latest register, 0.028 ns apart (slow) | `make clock-report`, r18 |
 | clock skew | 0.6 ns in a partition, 0.8 ns across the block | 1.828 and 1.833 ns (slow), set by bank 0's 64 read registers; the other registers of a partition span 0.50 ns | `make clock-report`, r18 |
 | bank clock offset | early by up to 0.8 ns | 0.309 to 0.725 ns at slow; -0.018 to 0.315 ns at fast (bank 0 18 ps after the mean) | `make clock-report`, r18 |
 | output latency, partition register to port | at most 4 cycles | 3 cycles largest | `make latency`, RTL of r18 |
-| static IR drop | 3% per rail (2% partition) | partition 0.050% (supplies ideal at its TopMetal1 pins); top 0.044% | signoff, r18 |
+| static IR drop | 3% per rail (2% partition) | partition 0.045% (supplies ideal at its TopMetal1 pins); top 0.040% | signoff, r19 |
 | mux output phases, 200 switches each way | no phase under 4.3 ns | shortest high 4.347 ns, low 4.348 ns at all five muxes | `make switch-sim-final`, block netlist of r18 |
-| line and branch coverage | 90% | top 99.6% and 99.4%; partition 100% and 100% | signoff, r18 |
-| mutants caught | 85%, and 70% in control | top 28 of 30 and 17 of 20; partition 28 of 30 and 18 of 20 | signoff, r18 |
+| line and branch coverage | 90% | top 99.6% and 99.4%; partition 100% and 100% | signoff, r19 |
+| mutants caught | 85%, and 70% in control | top 29 of 30 and 17 of 20; partition 27 of 30 and 19 of 20 (survivors in the run's record) | signoff, r19 |
 | Metal2 spacing at the bank seam | the kit's M2.b | 0 markers on the final partition GDS (1,288 in r15) | `make bank-seam-final`, r18 |
 
 Figures that rest on the SRAM's Liberty views come from the kit's slow, typical and fast views of `RM_IHPSG13_1P_512x64_c2_bm_bist`.
