@@ -1,7 +1,7 @@
 Passaic-LDM integration notes
 =============================
 
-Passaic-LDM is a hard block of 7,286.40 x 1,470.42 um (die of run r18) that sits in the strip between the FFT and equalizer block and the Viterbi decoder pool. Its ports and their behaviour are given in the Passaic-LDM interface specification, and its design in the Passaic-LDM design specification.
+Passaic-LDM is a hard block of 7,173.12 x 1,447.74 um (die of run r19) that sits in the strip between the FFT and equalizer block and the Viterbi decoder pool. Its ports and their behaviour are given in the Passaic-LDM interface specification, and its design in the Passaic-LDM design specification.
 
 What the block needs from the chip
 ----------------------------------
@@ -25,31 +25,30 @@ The constraints assume a 50% duty cycle on every clock pin. The block's clock mu
 **Supply.** The block's supply pins are VDD and VSS on its TopMetal2 straps, 4 um wide at a 50 um pitch, running east-west over the whole block. Below them the top has TopMetal1 straps (4 um, 60 um pitch) and Metal1 rails, and each partition has its own TopMetal1 straps, which are its supply pins, with Metal5 straps over the banks. Signals route on Metal1 to Metal5 only, and TopMetal1 and TopMetal2 carry the grid. The block keeps its static IR drop within 3% per rail from its TopMetal2 straps (2% inside each partition and 1% at the top). The chip grid's own drop to the straps is outside this budget.
 
 ==================================  ========  ===================================================================
-static IR drop, workload, typical   budget    measured (signoff, run r18)
+static IR drop, workload, typical   budget    measured (signoff, run r19)
 ==================================  ========  ===================================================================
-partition                           2%        0.050%, supplies ideal at its TopMetal1 pins
-top                                 1%        0.044%, fed over every TopMetal2 strap
+partition                           2%        0.045%, supplies ideal at its TopMetal1 pins
+top                                 1%        0.040%, fed over every TopMetal2 strap
 ==================================  ========  ===================================================================
 
 The top's figure assumes a feed on every strap. A chip grid that reaches the straps at fewer points must be
 checked with its real feed points.
 
-**Clock latency.** The ports are timed from the mean core_clk arrival at the port registers. The insertion delay from the clock pins is at most 5.1 ns in ``full`` and ``partial``, with the two modes within 0.4 ns, and the neighbours' budgets must assume that latency. The figures below are those of run r18 (``make clock-report`` on both levels' final netlists and extractions, nominal RC, no derates), from the block's clock pin to every register clock pin. Both limits are missed in that run (see Status).
+**Clock latency.** The ports are timed from the mean core_clk arrival at the port registers. The insertion delay from the clock pins is at most 5.1 ns in ``full`` and ``partial``, with the two modes within 0.4 ns, and the neighbours' budgets must assume that latency. The figures below are those of run r19 (``make clock-report`` on both levels' final netlists and extractions, nominal RC, no derates), from the block's clock pin to every register clock pin. Insertion and the skew across the block are met; the skew inside a partition at the slow corner (0.675 ns against 0.6) is not (see Status).
 
 =========  ======================  ======================  ========================  ==========================
 mode       slow, earliest-latest   fast, earliest-latest   slow, skew across block   slow, mean of the top
 =========  ======================  ======================  ========================  ==========================
-full       3.689 to 5.522 ns       1.678 to 2.663 ns       1.833 ns (limit 0.8)      5.243 ns
-partial    3.722 to 5.550 ns       1.694 to 2.676 ns       1.829 ns (limit 0.8)      5.254 ns
-shift      3.600 to 5.429 ns       1.644 to 2.626 ns       1.829 ns                  5.236 ns
+full       4.055 to 4.743 ns       1.784 to 2.261 ns       0.688 ns (limit 0.8)      4.372 ns
+partial    4.055 to 4.739 ns       1.761 to 2.268 ns       0.685 ns (limit 0.8)      4.313 ns
+shift      3.935 to 4.620 ns       1.735 to 2.216 ns       0.685 ns                  4.155 ns
 =========  ======================  ======================  ========================  ==========================
 
-``full`` and ``partial`` differ by 0.028 ns at the latest register. The latest registers are the 64 read
-registers of bank 0 in each partition, 1.6 ns after their partition's mean, behind a clock gate that drives a
-long routed clock wire; the other registers of a partition arrive 3.69 to 4.19 ns (slow). The partitions'
-registers arrive 3.88 ns (slow) on average, the top's 5.24 ns, so the port registers of the carrier inputs (in
-the partitions) and of the decoder ports (in the top) differ by about 1.37 ns. The neighbours must allow for the
-latency of the registers behind the ports they face.
+``full`` and ``partial`` differ by 0.004 ns at the latest register. The partitions' registers arrive 4.24 ns
+(slow) on average and the top's 4.37 ns, since the top's tree now balances its registers to the mean register
+arrival that the partition's view writer measures, not to the view's latest register (r18: 3.88 and 5.24 ns).
+The port registers of the carrier inputs (in the partitions) and of the decoder ports (in the top) thus differ
+by about 0.13 ns.
 
 Pins
 ----
@@ -129,7 +128,7 @@ entry muxes put scan_clk on both clock trunks, and every clock mux passes it.
 3. Unload while the next pattern shifts in.
 
 A falling-edge register between two rising-edge ones shifts as a shadow of the register before it, so the shift
-depth of a chain is its count of rising-edge registers. The lengths below are those of run r18's final netlists,
+depth of a chain is its count of rising-edge registers. The lengths below are those of run r19's final netlists,
 as ``make scan-shift-block`` flushed them. The clock mux's gate-open flags shift on the rising edge in scan test,
 so every register of a chain counts.
 
@@ -143,38 +142,37 @@ chains                                     shift depth  registers
 17                                         1,113        1,113
 =========================================  ===========  =============================================
 
-A full load takes 1,286 scan_clk cycles, 51.4 us. Shift mode meets setup and hold in sign-off at both levels;
-flat timing reads a hold miss between partitions and top in shift (see Status).
+A full load takes 1,286 scan_clk cycles, 51.4 us. Shift mode meets setup and hold in sign-off at both levels and in flat timing.
 
 Status
 ------
 
-The block is not signed off. Every open item stands in ``signoff/pending`` with its figure. Run r18, one
+The block is not signed off. Every open item stands in ``signoff/pending`` with its figure. Run r19, one
 ``make signoff`` from a clean checkout, gives:
 
 ==========================================  ==================  ===========================================
-item                                        limit               run r18
+item                                        limit               run r19
 ==========================================  ==================  ===========================================
-setup, full, slow, partition                0                   -0.997 ns (244 endpoints), open
-setup, full, slow, top                      0                   -0.042 ns (1 endpoint, scan_in[15]), open
+setup, full, slow, partition                0                   -0.300 ns (16 endpoints), open
+setup, full, slow, top                      0                   met
 setup, partial and shift                    0                   met at both levels
-hold, every mode and corner                 0                   met (+0.067 ns partition, +0.070 ns top);
-                                                                flat timing reads -0.530 ns in shift
-                                                                between partitions and top
-clock insertion, full and partial           5.1 ns, 0.4 apart   5.522 and 5.550 ns, open
-register skew in a partition, across block  0.6 ns, 0.8 ns      1.828 ns and 1.833 ns, open
-partition port skew in shift                1.2 ns              1.85 ns, open
-bank clock offset                           0 to 0.8 ns early   -0.018 ns at the fast corner, open
-slew and capacitance                        kit and 300 fF      no slew miss; 34 pins over 300 fF in the
-                                                                partition, 8 at the top, open
-static IR drop                              3% per rail         0.050% and 0.044%, met
+hold, every mode and corner                 0                   met (+0.080 ns partition, +0.059 ns top);
+                                                                flat timing meets setup and hold
+clock insertion, full and partial           5.1 ns, 0.4 apart   4.743 and 4.739 ns, met
+register skew in a partition, across block  0.6 ns, 0.8 ns      0.675 ns (open) and 0.688 ns (met)
+partition port skew in shift                1.2 ns              met in sign-off
+bank clock offset                           0 to 0.8 ns early   bank 0 0.062 ns after the earliest
+                                                                register at the fast corner, open
+slew and capacitance                        kit and 300 fF      no slew miss; 3 pins over 300 fF in the
+                                                                partition, 4 at the top, open
+static IR drop                              3% per rail         0.045% and 0.040%, met
 mux output phases                           4.3 ns              4.347 ns shortest, met
 four-state reset                                                passes on the final netlist
 DRC and LVS                                 clean               pass at both levels; the banks' seam has no
                                                                 M2.b marker
-utilization, strip ratio                    52%, 5:1            52.3% partition, 5.0002:1, utilization open
-die area goals                              2.24 and 10.6 mm2   2.254 and 10.714 mm2, open
-mutants                                     85%                 93.3% at both levels, met
+utilization, strip ratio                    52%, 5:1            51.1% partition, 5.0003:1, met
+die area goals                              2.24 and 10.6 mm2   2.232 and 10.385 mm2, met
+mutants                                     85%                 90% partition, 96.7% top, met
 ==========================================  ==================  ===========================================
 
 Power
@@ -190,10 +188,10 @@ The top counts each partition with the partition's own figure in the same mode.
 ==============================  =========  =========  ==================================================
 level                           full       partial    source
 ==============================  =========  =========  ==================================================
-partition                       15.74 mW   4.33 mW    signoff, r18; partial by ``make power-partial``
-of which clock                  9.99 mW    2.78 mW
-block                           74.98 mW   20.44 mW   signoff, r18; partial by ``make power-partial``
-of which the top's own clock    5.84 mW    1.68 mW
+partition                       16.82 mW   4.63 mW    signoff, r19; partial by ``make power-partial``
+of which clock                  10.80 mW   3.07 mW
+block                           79.17 mW   21.69 mW   signoff, r19; partial by ``make power-partial``
+of which the top's own clock    5.87 mW    1.69 mW
 ==============================  =========  =========  ==================================================
 
 Both runs send one carrier per core_clk cycle through each symbol, the block's full input rate. A broadcast

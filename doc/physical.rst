@@ -65,6 +65,8 @@ partition   r17          1,677.12 x 1,288.98         1,686.72 x 1,304.10        
 partition   r18          1,699.20 x 1,304.10         1,708.80 x 1,319.22         2,254,283 of 2,240,000
 block       r17          7,182.24 x 1,436.40         7,191.84 x 1,451.52         10,439,100 of 10,600,000
 block       r18          7,276.80 x 1,455.30         7,286.40 x 1,470.42         10,714,068 of 10,600,000
+partition   r19          1,668.00 x 1,315.44         1,677.60 x 1,330.56         2,232,147 of 2,240,000
+block       r19          7,163.52 x 1,432.62         7,173.12 x 1,447.74         10,384,813 of 10,600,000
 ==========  ===========  ==========================  ==========================  ==========================
 
 - r17: the partition's core is 2,161,774 um2 for 2,161,430 needed, and holds 35,008 cells at 51.5% after
@@ -75,6 +77,9 @@ block       r18          7,276.80 x 1,455.30         7,286.40 x 1,470.42        
   the pending list). A partition die at the goal has a core of about 2,202,000 um2, which holds 1,145,000 um2
   at 52%, so the final cells (709,683 um2) must shrink by about 15,000 um2 (2%) to meet both the goal and
   the utilization.
+- r19: the partition's final layout holds 38,994 cells, 672,001 um2 (growth 1.256 over the floorplan's
+  535,230 um2, against the 1.29 allowed), at 51.1% of its core. The gated trees' buf_4 leaves took the clock
+  tree from 98,839 to 68,526 um2. The centre column is 373 um wide and uses 49.8%. Both die-area goals are met.
 
 Bank stack
 ----------

@@ -36,6 +36,8 @@ r15e   d33f09d+      ldm_channel  ECO, timing         -0.378     -19.0      -0.1
 r17    603bc23-      ldm_channel  glob. route         -0.359     -55.4      n/a        0         n/a  n/a           r17_strip_outline
 r18    ab19698+      ldm_channel  ECO, signoff        -0.997     -126.0     +0.067     0         0    709,683       r18_release_signoff
 r18    9c5e975       passaic_ldm  ECO, signoff        -0.042     -0.04      +0.070     0         0    302,216       r18_release_signoff
+r19    62a14dc       ldm_channel  ECO, signoff        -0.300     -1.71      +0.080     0         0    672,001       r19_closure_signoff
+r19    62a14dc       passaic_ldm  ECO, signoff        0          0          +0.059     0         0    293,289       r19_closure_signoff
 =====  ============  ===========  ==================  =========  =========  =========  ========  ===  ============  ================================
 
 A commit with ``+`` ran with files of the work tree that were not committed yet (RTL up to r07, flow hooks in r10
@@ -43,7 +45,7 @@ and r11, whose records name them; in r13 and r15 the comment text of flow/script
 r15 the pre-route hook and the ECO scripts as committed right after). ``-``: r14 ran r13's tree with the flow's own
 repair at global routing, before the hook of 3bfffa9; r17 ran r15's netlist (RTL of 7f26c7b) with the floorplan
 scripts of 603bc23. r18 is one make signoff from a clean clone: the partition's flow
-ran on ab19698 and its ECO on c995904, the top on 9c5e975 (see its record). r15e is r15's routed partition through the one-pass ECO on sign-off's extraction (in a
+ran on ab19698 and its ECO on c995904, the top on 9c5e975 (see its record). r19 is one make signoff from a clean clone on 62a14dc, restarted twice from the stage that a fix changed (see its record); the top's 0 ns is the clock mux's time-borrowing latches. r15e is r15's routed partition through the one-pass ECO on sign-off's extraction (in a
 working copy; ab19698 then split it into two passes), timed by signoff's timing group. r13 to r15 come from signoff (r13 its timing group, r14
 the flow's global-route estimate); r15 is the ECO variant, its top's DRC in a run of its own. The r10 partition's whole run ended without a verdict; its layout was not
 signed off in that run. ``err``: the r11 top's DRC could not finish (see its record, and the record of r15 for its later run of its own). The r06, r07 and r09 figures come
