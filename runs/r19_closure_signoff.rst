@@ -192,8 +192,8 @@ total                                  709,683 (38,393)    672,001 (38,994)
 =====================================  ==================  ==================
 
 The clock tree went from 98,839 to 68,526 um2: the small gated trees lost the builder's buf_16 buffers, and
-their leaves are buf_4. The balance now adds 2,537 sg13g2_buf_2 (935 in r18), since the gated registers are no
-longer late. The ECO's delay cells fell from 605 to 344 with bank 0's late clock gone.
+their leaves are buf_4. The balance now adds 2,537 sg13g2_buf_2 (935 in r18); why so many more was not examined.
+The ECO's delay cells fell from 605 to 344.
 
 Causes and fixes
 ----------------
