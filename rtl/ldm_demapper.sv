@@ -40,7 +40,7 @@ module ldm_demapper
   endfunction
 
   // Soft bits of one axis from product = |x| * weight. The outer 64QAM bit
-  // 128 - |256 - |x|| is taken as one of two differences, chosen by the
+  // |256 - |x|| - 128 is taken as one of two differences, chosen by the
   // sign of the inner bit, to keep a subtract out of the chain.
   function automatic logic [11:0] axis_soft(input logic [22:0] product,
                                             input logic        negative,
@@ -60,12 +60,12 @@ module ldm_demapper
     weight_256     = signed'({2'd0, weight, 8'd0});
     weight_384     = weight_256 + weight_128;
     outer          = negative ? -signed_product : signed_product;
-    inner          = ((modulation == MOD_16QAM) ? weight_128 : weight_256) - signed_product;
-    low_branch     = signed_product - weight_128;
-    high_branch    = weight_384 - signed_product;
+    inner          = signed_product - ((modulation == MOD_16QAM) ? weight_128 : weight_256);
+    low_branch     = weight_128 - signed_product;
+    high_branch    = signed_product - weight_384;
     bits[3:0]      = round_soft(outer);
     bits[7:4]      = (modulation == MOD_QPSK) ? 4'd0 : round_soft(inner);
-    bits[11:8]     = (modulation != MOD_64QAM) ? 4'd0 : round_soft(inner[23] ? high_branch : low_branch);
+    bits[11:8]     = (modulation != MOD_64QAM) ? 4'd0 : round_soft(inner[23] ? low_branch : high_branch);
     return bits;
   endfunction
 
