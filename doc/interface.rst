@@ -90,15 +90,15 @@ Let x be `in_i` for the lanes b0, b2 and b4, and `in_q` for b1, b3 and b5, as a 
 modulation  b0    b1    b2             b3             b4                        b5
 ==========  ====  ====  =============  =============  ========================  ========================
 QPSK        I     Q
-16QAM       I     Q     128 - |I|      128 - |Q|
-64QAM       I     Q     256 - |I|      256 - |Q|      128 - | 256 - |I| |       128 - | 256 - |Q| |
+16QAM       I     Q     ``|I| - 128``  ``|Q| - 128``
+64QAM       I     Q     ``|I| - 256``  ``|Q| - 256``  ``|256 - |I|| - 128``     ``|256 - |Q|| - 128``
 ==========  ====  ====  =============  =============  ========================  ========================
 
 The soft bit is
 
     s = clamp( floor( (m × csi × scale + 32768) / 65536 ), -7, +7 )
 
-where csi is `chC_in_csi` (0 to 63) and scale is the channel's scale (0 to 255). It is a 4-bit two's complement value, and -8 is never produced. A positive value favours a transmitted 0.
+where csi is `chC_in_csi` (0 to 63) and scale is the channel's scale (0 to 255). It is a 4-bit two's complement value, and -8 is never produced. A positive value favours a transmitted 0. The bit values of each constellation point are those of ARIB STD-B31, whose 16QAM and 64QAM mapping is that of ETSI EN 300 744.
 
 Bit deinterleaving
 ------------------
