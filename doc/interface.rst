@@ -48,6 +48,8 @@ A beat with `chC_in_cfg` low is a carrier. Its segment index selects the layer t
 
 `chC_in_sof` marks the first carrier of a frame. On every beat with `chC_in_sof` high (discarded or not), each of the three layers of the channel marks its next carrier, which may be the beat itself, as the start of a frame.
 
+A layer keeps every frame start among its newest 121 carriers and up to four older ones whose pair has not yet been emitted. A further one holds `chC_in_ready` low until one of them has left.
+
 Differential segments arrive already detected and are demapped as QPSK.
 
 Parameter sets
@@ -184,7 +186,7 @@ words per lane. That is room for a backlog of R = 16 × W + 56 carriers, where t
 
 The peak backlog P of each layer in a symbol is found by stepping through the symbol's carriers in their order, one a cycle. Every used layer starts the symbol with a backlog of 120, the previous symbol's last carriers. In each cycle the carrier's layer gains 1, and every layer whose backlog is above 120 emits v / M output carriers, without going below 120. Here v is the number of soft values a pair takes on average at the layer's code rate: 2, 3/2, 4/3, 6/5 and 8/7 for 1/2, 2/3, 3/4, 5/6 and 7/8.
 
-`chC_in_ready` stays high through a whole symbol entered at one carrier per cycle, when at the symbol's start the buffer holds at most the previous symbol's last 120 carriers of each layer, each stream of the channel has a decoder of its own or none, and every decoder is ready, for:
+`chC_in_ready` stays high through a whole symbol entered at one carrier per cycle, when at the symbol's start the buffer holds at most the previous symbol's last 120 carriers of each layer, each stream of the channel has a decoder of its own or none, every decoder is ready, and at most one beat of the symbol has `chC_in_sof` high, for:
 
 - every set in which P ≤ R for every used layer;
 - every set in which one layer holds all used segments, up to 13 segments of 64QAM 7/8, whose peak of 4,161 carriers lies 9 above R;
