@@ -46,7 +46,7 @@ Carriers
 
 A beat with `chC_in_cfg` low is a carrier. Its segment index selects the layer through the current parameter set of the channel. A carrier whose segment index is above 12, or whose segment is marked unused in the current set, is discarded and sets `chC_err`, which stays high until reset. Every other carrier is appended to the stream of its layer, and its index within that stream counts from 0 after reset and after every parameter-set swap.
 
-`chC_in_sof` marks the first carrier of a frame. On every beat with `chC_in_sof` high (discarded or not), each of the three layers of the channel marks its next carrier, which may be the beat itself, as the start of a frame.
+`chC_in_sof` marks the first carrier of a frame. On every carrier beat with `chC_in_sof` high (discarded or not), each of the three layers of the channel marks its next carrier, which may be the beat itself, as the start of a frame.
 
 A layer keeps every frame start among its newest 121 carriers and up to four older ones whose pair has not yet been emitted. A further one holds `chC_in_ready` low until one of them has left.
 
