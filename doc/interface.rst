@@ -46,6 +46,14 @@ Carriers
 
 A beat with `chC_in_cfg` low is a carrier. Its segment index selects the layer through the current parameter set of the channel. A carrier whose segment index is above 12, or whose segment is marked unused in the current set, is discarded and sets `chC_err`, which stays high until reset. Every other carrier is appended to the stream of its layer, and its index within that stream counts from 0 after reset and after every parameter-set swap.
 
+`chC_err` is high at the latest after the second edge that follows the discarded carrier's acceptance. It rises later only while the beat accepted just before that carrier is still held at the channel's input. That beat can be held for these reasons:
+
+- It is a carrier that the layers cannot take yet (see Bit deinterleaving), for example while a decoder holds its stream back or during a clock switch.
+- It is a sof carrier that waits for a parameter-set swap.
+- It is a configuration byte, and a clock switch is in progress.
+
+A carrier that starts a parameter-set swap is itself held until the swap, and is judged by the new set.
+
 `chC_in_sof` marks the first carrier of a frame. On every carrier beat with `chC_in_sof` high (discarded or not), each of the three layers of the channel marks its next carrier, which may be the beat itself, as the start of a frame.
 
 A layer keeps every frame start among its newest 121 carriers and up to four older ones whose pair has not yet been emitted. A further one holds `chC_in_ready` low until one of them has left.
