@@ -192,7 +192,7 @@ At every parameter-set swap, and at reset, the channel shares its buffer among t
 
 words per lane. That is room for a backlog of R = 16 × W + 56 carriers, where the backlog of a layer is the number of its accepted carriers whose output carrier has not been emitted in full.
 
-The peak backlog P of each layer in a symbol is found by stepping through the symbol's carriers in their order, one a cycle. Every used layer starts the symbol with a backlog of 120, the previous symbol's last carriers. In each cycle the carrier's layer gains 1, and every layer whose backlog is above 120 emits v / M output carriers, without going below 120. Here v is the number of soft values a pair takes on average at the layer's code rate: 2, 3/2, 4/3, 6/5 and 8/7 for 1/2, 2/3, 3/4, 5/6 and 7/8.
+The peak backlog P of each layer in a symbol is found by stepping through the symbol's carriers in their order, one a cycle. Every used layer starts the symbol with a backlog of 120, the previous symbol's last carriers. In each cycle the carrier's layer gains 1, and every layer whose backlog is above 120 emits v / M output carriers, without going below 120. Here v is the number of soft values a pair takes on average at the layer's code rate: 2, 3/2, 4/3, 6/5 and 8/7 for 1/2, 2/3, 3/4, 5/6 and 7/8. P is the largest backlog after a cycle's gain, before its emission.
 
 `chC_in_ready` stays high through a whole symbol entered at one carrier per cycle, when at the symbol's start the buffer holds at most the previous symbol's last 120 carriers of each layer, each stream of the channel has a decoder of its own or none, every decoder is ready, and at most one beat of the symbol has `chC_in_sof` high, for:
 
