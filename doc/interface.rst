@@ -86,7 +86,7 @@ Parameter-set swap
 A TMCC packet writes the pending set. The pending set becomes current at the next carrier beat with `chC_in_sof` high, and that carrier is the first to be sorted with the new set. Before the swap the block finishes every layer of the channel under the old set:
 
 1. The sof beat is accepted and held, and `chC_in_ready` stays low.
-2. Each layer emits all carriers that it has received, including the last 120, whose delayed lanes have not arrived. Such a missing lane is emitted as an erased soft bit (see Bit deinterleaving). A pair that the old stream leaves half filled is completed with an erased position.
+2. Each layer emits all carriers that it has received, including the last 120, whose delayed lanes have not arrived. Such a missing lane is emitted as an erased soft bit (see Bit deinterleaving). A pair that the old stream leaves half filled is completed with an erased position. A pair that would hold no soft bit is not emitted.
 3. Once every layer is empty up to and including its last pair, the new set is put in place, the carrier indices and the puncturing phase of all three layers restart at 0, and the held carrier is sorted.
 
 The swap therefore never mixes old and new geometry, and no carrier under the new set can overwrite data of the old layers. A second TMCC packet that arrives while a set is pending replaces the pending set.
