@@ -220,7 +220,7 @@ No `core_clk` high or low phase is shorter than 4.3 ns. A switch to full-seg whi
 Clock switch against traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No carrier or pair is lost or repeated across a switch. A pair that a decoder port offers when the switch starts is withdrawn (`vdK_valid` falls without a transfer) and is offered again, unchanged, after the switch.
+No carrier or pair is lost or repeated across a switch. A pair that a decoder port offers when the switch starts is withdrawn (`vdK_valid` falls without a transfer) and is offered again, unchanged, as the port's first pair after the switch.
 
 Reset
 -----
