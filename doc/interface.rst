@@ -174,9 +174,9 @@ Decoder allocation
 
 A table maps each stream to one decoder or to none. After reset it maps the B stream of channel c to decoder c, the A streams of channels 0 and 1 to decoder 4, those of channels 2 and 3 to decoder 5, and the C streams to none.
 
-- Each decoder takes one pair per cycle from its assigned streams. When several of them have a pair ready, it serves them in round-robin order of stream number, starting after the stream it served last. The interleaving of streams on one decoder is otherwise free, but the pairs of each stream arrive in order, and none is lost or repeated.
+- Each decoder takes one pair per cycle from its assigned streams. When several of them have a pair ready, it serves them in round-robin order of stream number, starting after the stream it served last. The interleaving of streams on one decoder is otherwise free, and no pair is lost or repeated.
 - A stream that is mapped to no decoder is drained at one pair per cycle and its pairs are discarded, so that it never stalls its channel.
-- A pending entry for a stream takes effect at the stream's next pair with sof high, which is the first pair to go the new way. Earlier pairs still follow the old entry.
+- A pending entry for a stream takes effect at the stream's next pair with sof high, which is the first pair to go the new way. Earlier pairs still follow the old entry. The pairs of a stream keep their order on each decoder. After a change of entry, the new decoder may receive the new frame before the old one has taken the last pairs of the previous frame (at most two).
 - A stream whose decoder holds `vdK_ready` low backs up into its channel, and in the end the channel's `chC_in_ready` falls. Nothing is dropped.
 
 With no contention and `vdK_ready` high, a pair reaches its decoder port at most 4 cycles after it leaves its partition's output register.
