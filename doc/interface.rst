@@ -125,7 +125,7 @@ QPSK        120, 0
 
 Output carrier j of a layer (j counted like the input index) takes lane bk from input carrier j + dk. Output carrier j is therefore complete once input carrier j + 120 has arrived, so the last 120 carriers of a symbol leave only with the next symbol or at a swap. At a swap, with N carriers received under the old set, output carriers 0 to N - 1 are emitted, and lane bk of output carrier j is erased where j + dk ≥ N. The lanes bk of input carriers 0 to dk - 1 after reset or a swap belong to no output carrier and are dropped.
 
-The soft-bit stream of a layer is b0, b1, ..., b(M-1) of output carrier 0, then of carrier 1, and so on. Every pair whose soft bits are all complete is emitted without waiting for further carriers, so a stream that stops leaves nothing behind but its last 120 carriers and the pair that they cut.
+The soft-bit stream of a layer is b0, b1, ..., b(M-1) of output carrier 0, then of carrier 1, and so on. Every pair whose soft bits are all complete is emitted without waiting for further carriers, so a stream that stops leaves nothing behind but its last 120 carriers and the pair that they cut. A carrier counts here once it has entered its layer. While any layer of the channel has no room for a further carrier, or would take a fifth older frame start (see Carriers), no carrier enters any of the three layers. Carriers accepted meanwhile wait in the channel, and so do the pairs that they complete, even while the decoders of their layers are ready.
 
 Depuncturing
 ------------
