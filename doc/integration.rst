@@ -20,7 +20,7 @@ The constraints assume a 50% duty cycle on every clock pin. The block's clock mu
 
 **Reset.** ``rst_n`` is active low and may be asserted asynchronously. It must stay low for at least 4 smp_clk cycles (123 ns), which clears the two-stage synchronizers of every domain. sys_clk is not needed for reset or for leaving it: the block always leaves reset in partial reception on smp_clk, with ``sys_clk_req`` and ``nbr_clk_sel`` low, so a reset with sys_clk stopped recovers the block, a switch to full-seg that waits for a sys_clk that never starts included. The block releases each of its clock domains through its own synchronizer, so the chip may release ``rst_n`` at any time. Every ``chC_in_ready`` and ``vdK_valid`` stays low until the block has left reset.
 
-**Test.** ``test_mode`` and ``scan_en`` must be low in normal operation, where the functional constraints hold them at 0. With ``test_mode`` high, scan_clk clocks every register and the reset synchronizers are bypassed, so ``rst_n`` acts directly and must be held high during shift and capture. See Scan below.
+**Test.** ``test_mode`` and ``scan_en`` must be low in normal operation, where the functional constraints hold them at 0. With ``test_mode`` high, scan_clk clocks every register and the reset synchronizers are bypassed, so ``rst_n`` acts directly and must be held high during shift. See Scan below.
 
 **Supply.** The block's supply pins are VDD and VSS on its TopMetal2 straps, 4 um wide at a 50 um pitch, running east-west over the whole block. Below them the top has TopMetal1 straps (4 um, 60 um pitch) and Metal1 rails, and each partition has its own TopMetal1 straps, which are its supply pins, with Metal5 straps over the banks. Signals route on Metal1 to Metal5 only, and TopMetal1 and TopMetal2 carry the grid. The block keeps its static IR drop within 3% per rail from its TopMetal2 straps (2% inside each partition and 1% at the top). The chip grid's own drop to the straps is outside this budget.
 
@@ -117,8 +117,8 @@ and offered again afterwards. The neighbours need not stop their own traffic, si
 Scan
 ----
 
-Scan test uses ``scan_clk`` at 25 MHz (40 ns), with ``test_mode`` high throughout and ``rst_n`` high. The
-entry muxes put scan_clk on both clock trunks, and every clock mux passes it.
+Scan test uses ``scan_clk`` at 25 MHz (40 ns), with ``test_mode`` high throughout and ``rst_n`` held high during shift.
+The entry muxes put scan_clk on both clock trunks, and every clock mux passes it.
 
 1. Shift: ``scan_en`` high. Each scan_clk edge moves every chain by one bit, from ``scan_in[i]`` to
    ``scan_out[i]``.
