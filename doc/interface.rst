@@ -158,16 +158,35 @@ type  name                 N     payload
 4     decoder assignment   1-15  one byte per stream: stream in [7:4], decoder in [2:0] (6 and 7: none)
 ====  ===================  ====  =====================================================================================
 
-A packet of any other type, or with another length for types 1 to 3, is read to its end and has no effect. Bits marked in no row are ignored.
+A packet of any other type, with another length for types 1 to 3, or of type 4 with N = 0, is read to its end and has no effect. Bits marked in no row are ignored, and so is an entry whose stream number is above 11.
 
 The configuration barrier orders packets against carriers. The edge that accepts a packet's last byte is the last edge at which `chC_in_ready` is high until the packet has taken effect, for every type:
 
 - TMCC parameter set: the pending set is written. The swap follows at the next sof.
 - Scaling: the new scale applies to every carrier accepted after the packet.
 - Rate mode: the clock switch has finished (or was not needed).
-- Decoder assignment: the new entries are written as pending entries of the allocator's table.
+- Decoder assignment: the entries are written as pending entries of the allocator's table.
 
-The block takes packets from the four channels one at a time, so a channel's packet may wait for another's. A packet with a stream number above 11 in an entry ignores that entry.
+Every channel's packet is collected apart from the others as its bytes arrive, so no channel's bytes or carriers wait for another channel's packet. Apart from a clock switch, a byte that is not the last of its packet never holds `chC_in_ready` low. It is taken like a carrier, and the carriers between the bytes of a packet enter at one per cycle while the buffer has room.
+
+Complete packets take effect one at a time, in round-robin order of channel. Counted in `core_clk` cycles, the barrier of a packet with service time t holds `chC_in_ready` low for
+
+- exactly 8 + t cycles after the edge that accepts the last byte, when no packet of another channel takes effect before it;
+- at most 3 + t' cycles more for each packet of another channel that takes effect before it, where t' is that packet's service time. Each other channel has at most one such packet, and one that is already taking effect costs less.
+
+==========================================  ==============================================================
+packet                                      service time t (cycles)
+==========================================  ==============================================================
+TMCC parameter set                          8
+scaling                                     2
+decoder assignment                          the number of different streams 0 to 11 that its entries name
+rate mode that asks for the other mode      the clock switch, which has no fixed length
+any other packet                            0
+==========================================  ==============================================================
+
+Without a clock switch the barrier therefore lasts at most 8 + 12 + 3 × (3 + 12) = 65 cycles. If a carrier ahead of the last byte in the channel is held by a full soft-bit buffer, the count starts when that carrier moves on.
+
+The entries of a decoder-assignment packet are written only after its last byte has been accepted, one per cycle in order of stream number, and the last of them before the barrier is released. When two entries of one packet name the same stream, only the later one is written. A pair with sof high that is still in the block when its stream's entry is written takes the new entry, even if it comes from a carrier accepted before the packet.
 
 Decoder allocation
 ------------------

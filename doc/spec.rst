@@ -275,7 +275,40 @@ port pointers        6 x 4    read, write and a count of 0 to 2
 Configuration decoder
 ~~~~~~~~~~~~~~~~~~~~~
 
-``ldm_cfg_dec`` takes one packet at a time from the four partitions' configuration links. TMCC parameter sets and scaling go back to their own partition over the parameter link, decoder assignments go to the allocator's pending table, and a rate-mode packet starts a clock switch. A rate-mode packet that asks for the current mode is answered with ``par_done`` at once, without raising ``quiesce``. For every packet the decoder returns ``par_done`` to the sending partition once the packet has taken effect.
+``ldm_cfg_dec`` keeps a packet store for each partition and writes every configuration byte into its store as it arrives, so the four partitions' packets are collected side by side. It serves complete packets one at a time, in round-robin order of channel starting after the channel it served last. TMCC parameter sets and scaling go back to their own partition over the parameter link, decoder assignments go to the allocator's pending table, and a rate-mode packet starts a clock switch. A rate-mode packet that asks for the current mode is answered with ``par_done`` at once, without raising ``quiesce``. For every packet the decoder returns ``par_done`` to the sending partition once the packet has taken effect, and frees the store in the same cycle.
+
+Each of the four stores holds:
+
+================  ======  ====================================================================
+register          width   contents
+================  ======  ====================================================================
+header            8       the packet's header byte
+payload           7 x 8   payload bytes 0 to 6 (later bytes are not kept)
+entries           12 x 4  a valid flag and a decoder for each stream, from a decoder-assignment packet
+byte index        4       payload bytes received so far
+open, complete    2       the header has arrived, the last byte has arrived
+cfg_ready         1       the store has room
+================  ======  ====================================================================
+
+That is 119 flip-flops per store and 476 in all. An entry byte overwrites the entry of its stream, so a stream named twice in one packet keeps only its later entry. The decoder writes the valid entries to the allocator one per cycle in order of stream number, with ``table_write``, ``table_stream`` and ``table_decoder`` driven from registers, and the last one is in the pending table at the edge that sends ``par_done``.
+
+We count the barrier from edge e, at which the partition accepts a packet's last byte, with the decoder idle:
+
+==========  ==================================================================================
+edge        event
+==========  ==================================================================================
+e           the last byte enters the partition's input queue, ``in_ready`` falls
+e + 1       the byte leaves the queue on the configuration link
+e + 2       the decoder's link register takes it
+e + 3       the store marks its packet complete, ``cfg_ready`` falls
+e + 4       the decoder selects the channel
+e + 5       it decodes the header and starts the packet's service of t cycles
+e + 6 + t   ``par_done`` is sent, the store is freed and ``cfg_ready`` rises
+e + 7 + t   the partition captures ``par_done``
+e + 8 + t   ``in_ready`` rises, so the next beat can be taken at e + 9 + t
+==========  ==================================================================================
+
+The service t is the parameter message (8 cycles for a TMCC set, 2 for a scale), one cycle per assignment entry written, or the clock switch, which begins with the ``QUIESCE_WAIT`` of 8 cycles, and 0 for every other packet. A packet of another channel that is served first adds its own selection, header cycle, service and ``par_done`` cycle, 3 + t' cycles. This gives the bounds of the Passaic-LDM interface specification, Configuration packets.
 
 The decoder and the sequencer use a four-phase handshake: ``sw_req`` (core_clk level), ``sw_target`` (1 = full-seg, stable while ``sw_req`` is high) and ``sw_ack`` (smp_clk level), each synchronized by ``ldm_sync`` on the receiving side.
 
@@ -324,11 +357,11 @@ Every signal below leaves a register and is captured by a register at the far en
 **Configuration link.** Every cycle with ``cfg_valid`` high carries one byte in ``cfg_data``, and ``cfg_last`` marks the last byte of a packet (the header itself when its length is 0). There is no holding of a byte across cycles.
 
 * The partition sends a packet's header byte as soon as the byte reaches the head of its input queue.
-* ``cfg_ready`` is a level. The decoder raises it when it takes the header and drops it when it receives ``cfg_last``. The partition sends a payload byte only in a cycle after it has seen ``cfg_ready`` high in its input register.
-* The decoder keeps one header per partition until it serves that packet, in round-robin order of channel. A partition holds at most one packet at a time (its barrier), so the header is never overwritten.
+* ``cfg_ready`` is a level, high while the partition's store in the decoder has room. It rises at the first edge after reset, falls when the store receives ``cfg_last`` and rises again with ``par_done``. The partition sends a payload byte only in a cycle after it has seen ``cfg_ready`` high in its input register.
+* A partition holds at most one packet at a time (its barrier), so it has no byte to send while ``cfg_ready`` is low, and a store is never written while its packet waits or is served.
 * While ``quiesce`` is high the partition sends nothing.
 
-A configuration byte that waits for the link holds up the carriers behind it in the partition's two-entry input queue.
+Every configuration byte therefore leaves the partition's two-entry input queue at the edge after it reaches the head, and holds up no carrier behind it, except under ``quiesce``.
 
 **Parameter link.** ``par_data`` and ``par_last`` are shared by the four partitions, and ``par_valid`` and ``par_done`` are one per partition. The decoder sends a message only for a TMCC packet of length 7 and for a scaling packet of length 1. The message repeats the packet unchanged, header byte first, one byte per cycle in consecutive cycles, with ``par_last`` on the last byte.
 
