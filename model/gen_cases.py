@@ -930,6 +930,52 @@ SWAP_HOLD_POINTS = 12
 SWAP_HOLD_SET = ([m.LAYER_A] * 4 + [m.LAYER_B] * 9, [1, 1, 0], [0, 2, 0])
 
 
+# Every split of the 13 segments into two or three layers in segment order, as
+# counts of segments in layers A, B and C.
+SPLITS_78 = [(a, b, 13 - a - b) for a in range(1, 13) for b in range(1, 14 - a)]
+
+
+def stall_78(seed, name, splits):
+    # Split i of the list runs on channel i, all layers at 64QAM 7/8, and every
+    # stream in use gets a decoder of its own. The sorter marks the next
+    # carrier of every layer after a sof, so each new entry applies from its
+    # stream's first pair.
+    case = Case(name, seed, watchdog_us=2500)
+    entries = []
+    decoder = 0
+    for channel, split in enumerate(splits):
+        for layer in range(3):
+            if split[layer]:
+                entries.append((3 * channel + layer, decoder))
+                decoder += 1
+            else:
+                entries.append((3 * channel + layer, 7))
+    if decoder > m.DECODERS:
+        raise m.ModelError("%s has more streams than decoders" % name)
+
+    case.packet(0, packet_rate_mode(True))
+    case.sync([(C_WAIT_MODE, 1)])
+    case.packet(0, packet_assign(entries))
+    case.sync()
+    for channel, split in enumerate(splits):
+        segments = [layer for layer in range(3) for _ in range(split[layer])]
+        case.packet(channel, packet_tmcc(segments, [2, 2, 2], [4, 4, 4]))
+
+    # Three symbols with the layers drained to their tails in between. The
+    # third is measured: its cycles from the first carrier taken to the last,
+    # less its 4,992 carriers, are the cycles with in_ready low.
+    for number in range(3):
+        for channel, split in enumerate(splits):
+            if number == 2:
+                case.op(channel, "measure", 1)
+            case.symbol(channel)
+            if number == 2:
+                case.op(channel, "measure", 0)
+        case.drain_all()
+    case.end()
+    return case
+
+
 CASES = {
     "workload": workload,
     "partial": partial,
