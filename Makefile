@@ -284,6 +284,12 @@ assertions-bad:
 	scripts/assertions/run.sh --broken-copy | grep 'Assertion failed in .*copy_select'
 	scripts/assertions/run.sh --broken-hold | grep 'Assertion failed in .*layer_hold'
 
+# Input stall of every two- and three-layer split at 64QAM 7/8 at chC_in_ready, from the block testbench at skid
+# depths 12 and 4. It is a measurement for the documents and is not part of CI or sign-off.
+.PHONY: stall-78
+stall-78:
+	scripts/stall78/run.sh
+
 # The layer store's step register without its reset gives the region sizer the same steps. A register that
 # is never loaded must fail the proof.
 .PHONY: step-reset-proof step-reset-proof-bad
