@@ -762,10 +762,14 @@ def clock(seed):
     # must leave reset on smp_clk alone.
     traffic_on(range(m.CHANNELS), 600)
     case.reset(lossy=True, before=[(C_WAIT_PS, 2_500_000), (C_SYSCLK, SYSCLK_STOP_HIGH), (C_WAIT_PS, 400_000)])
+
+    # Both neighbours stay on the stopped sys_clk, so the ports stay closed
+    # until the chip runs sys_clk again and the neighbours return.
+    case.control.extend([(C_WAIT_PS, 2_000_000), (C_SYSCLK, SYSCLK_FOLLOW)])
     for channel in range(m.CHANNELS):
         case.carrier(channel, 0, sof=1)
     traffic_on(range(m.CHANNELS), 250)
-    case.drain_all([(C_SYSCLK, SYSCLK_FOLLOW)])
+    case.drain_all()
     case.end()
     return case
 
@@ -791,6 +795,17 @@ def resets(seed):
 
     # Mid-traffic reset in full-seg.
     case.packet(0, packet_rate_mode(True))
+    case.sync([(C_WAIT_MODE, 1)])
+    for channel in range(m.CHANNELS):
+        case.frame(channel, 1200)
+    case.reset(lossy=True, before=[(C_WAIT_PS, 6_000_000 + rng.randrange(1_000_000))])
+
+    # The neighbours are still on sys_clk after that reset, and a switch to
+    # full-seg is asked for in the first beat. It must not finish before
+    # they have followed nbr_clk_sel to smp_clk and back.
+    case.packet(0, packet_rate_mode(True))
+    for channel in range(m.CHANNELS):
+        case.frame(channel, 300)
     case.sync([(C_WAIT_MODE, 1)])
     for channel in range(m.CHANNELS):
         case.frame(channel, 1200)

@@ -57,6 +57,9 @@ module ldm_tb;
   localparam realtime STALL_LIMIT = 200000.0;  // ns without any transfer
   localparam realtime QUIET_TIME  = 3000.0;
   localparam int NEIGHBOUR_SWITCH_CYCLES = 3;
+  localparam realtime LAG_MIN     = 1000.0;   // a neighbour hears nbr_clk_sel 1 to 3 us late after a reset
+  localparam int      LAG_SPAN_NS = 2000;
+  localparam int      UNHEARD_MAX = 8;
   localparam int ERR_LATENCY     = 32;
   localparam int STUCK_SYS_EDGES = 16;
 
@@ -224,6 +227,15 @@ module ldm_tb;
   realtime pend_time [2];
   int      pend_gen [2];
   realtime nb_time [2];
+  bit      lagging [2];
+  realtime lag [2];
+  realtime lag_end [2];
+  logic    heard [2];                 // nbr_clk_sel as the neighbour has heard it
+  int      unheard_count [2];
+  realtime unheard_time [2][UNHEARD_MAX];
+  logic    unheard_value [2][UNHEARD_MAX];
+  bit      returning;                 // a neighbour was on sys_clk at the last reset
+  int      lag_seed;                  // own sequence, so that the other random draws stay as they were
   longint  eq_cycle;
   longint  vd_cycle;
 
@@ -251,6 +263,7 @@ module ldm_tb;
   longint      accepted [4];
   int          swaps_accepted;           // sof beats that swap a set, all channels
   realtime     accept_time [4];
+  bit          switch_wait [4];          // a switching packet's last byte taken, in_ready not yet high again
 
   // streams
   int     ptr [12];
@@ -371,6 +384,7 @@ module ldm_tb;
   always @(posedge tb_sys) begin
     if (!capture) count_sys_edge();
     reset_checks();
+    check_idle_rule();
     if (nb_sel[0] && !capture) eq_edge();
     if (nb_sel[1] && !capture) vd_edge();
   end
@@ -378,6 +392,7 @@ module ldm_tb;
   always @(posedge tb_smp) begin
     if (capture) count_sys_edge();
     reset_checks();
+    check_idle_rule();
     release_check();
     settle_check();
     smp_checks();
@@ -447,18 +462,43 @@ module ldm_tb;
   endfunction
 
   // IDLE RULE
-  // Ports stay idle while the block and its neighbours are not all on one source.
+  // Ports stay idle while the block and its neighbours are not all on one source, and while a neighbour has
+  // still to hear a change of nbr_clk_sel, since its acknowledge then reports a select that is no longer
+  // asked for. It is judged at every edge of either clock, which also covers a neighbour whose clock is
+  // stopped.
+  function automatic string neighbour_name(int n);
+    return n == 0 ? "equalizer" : "decoder pool";
+  endfunction
+
   task automatic check_idle_rule();
-    logic mixed;
-    if (in_reset) return;
-    mixed = (nbr_clk_sel != nb_sel[0]) || (nbr_clk_sel != nb_sel[1])
-          || (nbr_clk_ack[0] != nbr_clk_sel) || (nbr_clk_ack[1] != nbr_clk_sel);
-    if (!mixed) return;
+    bit mixed;
+    int stale;
+    string why;
+    if (!started || powerup || in_reset) return;
+    mixed = 1'b0;
+    stale = -1;
+    for (int n = 0; n < 2; n++) begin
+      if (nbr_clk_sel != nb_sel[n] || nbr_clk_ack[n] != nbr_clk_sel) mixed = 1'b1;
+      else if (unheard_count[n] != 0 && stale < 0) stale = n;
+    end
+    if (!mixed && stale < 0) begin
+      for (int c = 0; c < 4; c++) if (in_ready[c] === 1'b1) switch_wait[c] = 1'b0;
+      return;
+    end
+    why = mixed ? "the clocks are not settled"
+                : $sformatf("the %s has still to follow nbr_clk_sel from %0.1f ns (acknowledge stale)",
+                            neighbour_name(stale), unheard_time[stale][0]);
     for (int c = 0; c < 4; c++) begin
-      if (in_ready[c] !== 1'b0) fail($sformatf("ch%0d_in_ready high while the clocks are not settled", c));
+      if (switch_wait[c] && in_ready[c] === 1'b1) begin
+        switch_wait[c] = 1'b0;
+        if (!mixed) fail($sformatf("switch finished on ch%0d while %s", c, why));
+      end
+    end
+    for (int c = 0; c < 4; c++) begin
+      if (in_ready[c] !== 1'b0) fail($sformatf("ch%0d_in_ready high while %s", c, why));
     end
     for (int k = 0; k < 6; k++) begin
-      if (vd_valid[k] !== 1'b0) fail($sformatf("vd%0d_valid high while the clocks are not settled", k));
+      if (vd_valid[k] !== 1'b0) fail($sformatf("vd%0d_valid high while %s", k, why));
     end
   endtask
 
@@ -472,7 +512,11 @@ module ldm_tb;
     for (int k = 0; k < 6; k++) begin
       if (vd_valid[k] !== 1'b0) fail($sformatf("vd%0d_valid not low in reset", k));
     end
-    if (sys_clk_req !== 1'b0) fail("sys_clk_req not low in reset");
+    if (nbr_clk_ack != 2'b00) begin
+      if (sys_clk_req !== 1'b1) fail($sformatf("sys_clk_req low in reset while nbr_clk_ack is %b", nbr_clk_ack));
+    end else if (sys_clk_req !== 1'b0) begin
+      fail("sys_clk_req not low in reset");
+    end
     if (nbr_clk_sel !== 1'b0) fail("nbr_clk_sel not low in reset");
   endtask
 
@@ -504,12 +548,50 @@ module ldm_tb;
 
   // NEIGHBOUR CLOCK SOURCE
   // A neighbour follows nbr_clk_sel a few of its own cycles later and reports
-  // the new source ack_delay cycles after it runs from it.
+  // the new source ack_delay cycles after it runs from it. A reset leaves it on
+  // its source with its acknowledge, and for a while after the reset it hears
+  // every change of nbr_clk_sel lag ns late.
+  always @(nbr_clk_sel) begin
+    for (int n = 0; n < 2; n++) begin
+      if (lagging[n]) note_select(n);
+    end
+  end
+
+  task automatic note_select(int n);
+    logic last;
+    last = unheard_count[n] > 0 ? unheard_value[n][unheard_count[n] - 1] : heard[n];
+    if (nbr_clk_sel !== 1'b0 && nbr_clk_sel !== 1'b1) return;
+    if (nbr_clk_sel === last) return;
+    if (unheard_count[n] == UNHEARD_MAX) begin
+      fail($sformatf("nbr_clk_sel changed %0d times within the %s's lag", UNHEARD_MAX, neighbour_name(n)));
+      return;
+    end
+    unheard_time[n][unheard_count[n]] = $realtime;
+    unheard_value[n][unheard_count[n]] = nbr_clk_sel;
+    unheard_count[n]++;
+  endtask
+
+  function automatic logic heard_select(int n);
+    if (!lagging[n]) return nbr_clk_sel;
+    while (unheard_count[n] > 0 && $realtime >= unheard_time[n][0] + lag[n]) begin
+      heard[n] = unheard_value[n][0];
+      for (int i = 1; i < unheard_count[n]; i++) begin
+        unheard_time[n][i - 1] = unheard_time[n][i];
+        unheard_value[n][i - 1] = unheard_value[n][i];
+      end
+      unheard_count[n]--;
+    end
+    if (unheard_count[n] == 0 && $realtime >= lag_end[n]) lagging[n] = 1'b0;
+    return heard[n];
+  endfunction
+
   task automatic neighbour_step(int n);
-    if (nbr_clk_sel !== nb_sel[n]) begin
+    logic select;
+    select = heard_select(n);
+    if (select !== nb_sel[n]) begin
       nb_wait[n]++;
       if (nb_wait[n] >= NEIGHBOUR_SWITCH_CYCLES) begin
-        nb_sel[n] = nbr_clk_sel;
+        nb_sel[n] = select;
         nb_wait[n] = 0;
         nb_ack_count[n] = 0;
       end
@@ -527,7 +609,6 @@ module ldm_tb;
     if (!started || powerup || $realtime == nb_time[0]) return;
     nb_time[0] = $realtime;
     eq_cycle++;
-    check_idle_rule();
     for (int c = 0; c < 4; c++) channel_edge(c);
     switch_progress();
     neighbour_step(0);
@@ -579,6 +660,7 @@ module ldm_tb;
       discard_cycle[c] = eq_cycle;
     end
     if (word[36]) begin
+      switch_wait[c] = 1'b1;
       sw_active = 1'b1;
       sw_measuring = 1'b1;
       sw_target = int'(word[20]);
@@ -752,7 +834,6 @@ module ldm_tb;
     if (!started || powerup || $realtime == nb_time[1]) return;
     nb_time[1] = $realtime;
     vd_cycle++;
-    check_idle_rule();
     for (int k = 0; k < 6; k++) bundle[k] = {vd_stream[k], vd_sof[k], vd_erase[k], vd_data[k]};
     if (!in_reset) begin
       rate_checks(bundle);
@@ -843,14 +924,21 @@ module ldm_tb;
     if (!in_reset) begin
       if (sys_clk_req !== 1'b0 && sys_clk_req !== 1'b1) fail("sys_clk_req unknown");
       if (nbr_clk_sel !== 1'b0 && nbr_clk_sel !== 1'b1) fail("nbr_clk_sel unknown");
-      if (sys_clk_req && !last_req && !(sw_active && sw_target == 1)) fail("sys_clk_req rose outside a switch to full-seg");
-      if (!sys_clk_req && last_req && !(sw_active && sw_target == 0)) fail("sys_clk_req fell outside a switch to partial reception");
+      // After a reset that found a neighbour on sys_clk, sys_clk_req may move while the neighbours return.
+      if (sys_clk_req && !last_req && !(sw_active && sw_target == 1) && !returning) begin
+        fail("sys_clk_req rose outside a switch to full-seg");
+      end
+      if (!sys_clk_req && last_req && !(sw_active && sw_target == 0) && !returning) begin
+        fail("sys_clk_req fell outside a switch to partial reception");
+      end
+      if (returning && !sys_clk_req && nbr_clk_ack == 2'b00 && !nb_sel[0] && !nb_sel[1]) returning = 1'b0;
       if (nbr_clk_sel != last_sel && !(sw_active && sw_target == int'(nbr_clk_sel))) fail("nbr_clk_sel moved outside a switch");
       if (nbr_clk_sel && !last_sel && sys_edges_requested < STUCK_SYS_EDGES) begin
         fail($sformatf("nbr_clk_sel rose after only %0d sys_clk edges with sys_clk_req high", sys_edges_requested));
       end
       if (!sys_clk_req && (nbr_clk_sel || nb_sel[0] || nb_sel[1] || nbr_clk_ack != 2'b00)) begin
-        fail("sys_clk_req low while sys_clk is in use");
+        fail($sformatf("sys_clk_req low while sys_clk is in use (nbr_clk_sel %0d, nbr_clk_ack %b)", nbr_clk_sel,
+                       nbr_clk_ack));
       end
       last_sel = nbr_clk_sel;
       last_req = sys_clk_req;
@@ -859,8 +947,9 @@ module ldm_tb;
         last_progress = $realtime;
       end
     end
+    // The chip keeps sys_clk running while it is requested or a neighbour acknowledges it.
     if (sys_mode == SYSCLK_FOLLOW) begin
-      if (sys_clk_req !== 1'b1) begin
+      if (sys_clk_req !== 1'b1 && nbr_clk_ack == 2'b00) begin
         follow_count = (sys_run ? follow_count + 1 : 0);
         if (sys_run && follow_count >= 4) begin
           sys_run = 1'b0;
@@ -884,18 +973,31 @@ module ldm_tb;
   task automatic enter_reset();
     resets++;
     if (sw_active) resets_in_switch++;
+
+    // Each neighbour stays on its source and drops a move that it has not made yet. It reports its source at
+    // once, because an acknowledge that lags its source through the reset would look settled to the block.
+    returning = nbr_clk_ack != 2'b00 || nb_sel[0] || nb_sel[1];
+    for (int n = 0; n < 2; n++) begin
+      nb_wait[n] = 0;
+      nb_ack_count[n] = 0;
+      next_ack[n] = nb_sel[n];
+      nbr_clk_ack[n] = nb_sel[n];
+      pend[n] = 1'b0;
+      lagging[n] = 1'b1;
+      lag[n] = LAG_MIN + real'(unsigned'($random(lag_seed)) % (LAG_SPAN_NS + 1));
+      lag_end[n] = $realtime + lag[n];
+      heard[n] = nb_sel[n];
+      unheard_count[n] = 0;
+      if (nb_sel[n]) begin
+        unheard_time[n][0] = $realtime;
+        unheard_value[n][0] = 1'b0;
+        unheard_count[n] = 1;
+      end
+    end
     rst_n = 1'b0;
     in_reset = 1'b1;
     reset_time = $realtime;
     reset_gen++;
-    for (int n = 0; n < 2; n++) begin
-      nb_sel[n] = 1'b0;
-      nb_wait[n] = 0;
-      nb_ack_count[n] = 0;
-      next_ack[n] = 1'b0;
-      nbr_clk_ack[n] = 1'b0;
-      pend[n] = 1'b0;
-    end
     sw_active = 1'b0;
     sw_measuring = 1'b0;
     sw_count = 0;
@@ -946,6 +1048,7 @@ module ldm_tb;
       done[c] = 1'b0;
       parked[c] = 0;
       barrier_low[c] = 0;
+      switch_wait[c] = 1'b0;
       nostall_on[c] = 1'b0;
       measure_on[c] = 1'b0;
       discard_seen[c] = 1'b0;
@@ -986,10 +1089,6 @@ module ldm_tb;
     enter_reset();
     #(DRIVE_DELAY + 0.1);
     reset_checks();
-    for (int n = 0; n < 2; n++) begin
-      next_ack[n] = 1'b0;
-      nbr_clk_ack[n] = 1'b0;
-    end
     #(length - DRIVE_DELAY - 0.1);
     leave_reset(lossy);
   endtask
@@ -1238,7 +1337,13 @@ module ldm_tb;
       pend_time[n] = 0.0;
       pend_gen[n] = 0;
       nb_time[n] = -1.0;
+      lagging[n] = 1'b0;
+      lag[n] = 0.0;
+      lag_end[n] = 0.0;
+      heard[n] = 1'b0;
+      unheard_count[n] = 0;
     end
+    returning = 1'b0;
     for (int c = 0; c < 4; c++) begin
       pos[c] = 0;
       offer[c] = 1'b0;
@@ -1249,6 +1354,7 @@ module ldm_tb;
       next_valid[c] = 1'b0;
       next_word[c] = '0;
       barrier_low[c] = 0;
+      switch_wait[c] = 1'b0;
       nostall_on[c] = 1'b0;
       nostall_armed[c] = 1'b0;
       measure_on[c] = 1'b0;
@@ -1303,6 +1409,7 @@ module ldm_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("max_fail=%d", max_fail)) max_fail = 1;
     void'($urandom(seed));
+    lag_seed = seed;
     if (!$value$plusargs("case=%s", case_name)) begin
       $display("BENCH FAIL: no +case= given");
       $finish;
