@@ -8,7 +8,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import ldm_model as m  # noqa: E402
 
 # CHANNEL OPS
-OP_BEAT, OP_SYNC, OP_DRAIN, OP_NOSTALL, OP_MEASURE, OP_EPOCH, OP_IDLE, OP_END, OP_JUMP = range(9)
+OP_BEAT, OP_SYNC, OP_DRAIN, OP_NOSTALL, OP_MEASURE, OP_EPOCH, OP_IDLE, OP_END, OP_JUMP, OP_WINDOW = range(10)
 
 # CONTROL OPS
 (C_SYNC_WAIT, C_RELEASE, C_WAIT_PS, C_RESET, C_SYSCLK, C_ACKDELAY, C_READY,
@@ -271,6 +271,8 @@ class Case:
             return (OP_IDLE << 40) | op[1]
         if kind == "end":
             return OP_END << 40
+        if kind == "window":
+            return (OP_WINDOW << 40) | (op[2] << 8) | op[1]
         raise ValueError(kind)
 
     @staticmethod
@@ -634,8 +636,58 @@ def reconfig(seed):
     case.carrier(0, 1, sof=1)
     case.frame(0, 1000, gap_choices=(2,), sof=False, sof_rate=0.05)
     case.drain_all()
+    packets_beside_open_packets(case)
     case.end()
     return case
+
+
+# A channel's packet and carriers must not wait for another channel's open
+# packet. Each window must be taken within its beat count plus this margin,
+# which covers the barrier after the last byte.
+WINDOW_MARGIN = 64
+OPEN_PACKET_DELAY = 20
+
+
+def packets_beside_open_packets(case):
+    rng = case.rng
+
+    def window(channel, data, carriers_after, between=0):
+        beats = len(data) + carriers_after + between * (len(data) - 1)
+        case.op(channel, "idle", OPEN_PACKET_DELAY)
+        case.op(channel, "window", 1, beats + WINDOW_MARGIN)
+        case.packet(channel, data, between=lambda c: carriers(c, between))
+        if carriers_after:
+            case.op(channel, "nostall", 1)
+            carriers(channel, carriers_after)
+            case.op(channel, "nostall", 0)
+        case.op(channel, "window", 0, 0)
+
+    def carriers(channel, count):
+        for _ in range(count):
+            case.carrier(channel, rng.randrange(m.SEGMENTS))
+
+    # Every channel puts all segments in layer B at QPSK 1/2, one pair per
+    # carrier, with B on its own decoder and A and C on none, so that no
+    # channel's carriers can stall for room.
+    for channel in range(m.CHANNELS):
+        case.packet(channel, packet_assign([(3 * channel + layer, channel if layer == m.LAYER_B else 7)
+                                            for layer in range(3)]))
+        case.packet(channel, packet_tmcc([m.LAYER_B] * m.SEGMENTS, [0, 0, 0], [0, 0, 0]))
+        case.carrier(channel, 0, sof=1)
+    case.drain_all()
+
+    # Channel 1 leaves a scaling packet open over 20,000 carriers while
+    # channel 0 sends a whole one and 2,000 carriers behind it.
+    case.packet(1, packet_scale(200), between=lambda c: carriers(c, 20000))
+    window(0, packet_scale(96), carriers_after=2000)
+    case.drain_all()
+
+    # Channel 3 leaves a scaling packet open over 3,000 carriers while
+    # channel 0 sends a TMCC packet with 100 carriers before every payload
+    # byte, and one carrier after it.
+    case.packet(3, packet_scale(160), between=lambda c: carriers(c, 3000))
+    window(0, packet_tmcc([m.LAYER_B] * m.SEGMENTS, [0, 0, 0], [0, 0, 0]), carriers_after=1, between=100)
+    case.drain_all()
 
 
 # carriers, modulation and rate code of layer B

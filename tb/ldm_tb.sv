@@ -16,6 +16,7 @@ module ldm_tb;
   localparam int OP_IDLE    = 6;
   localparam int OP_END     = 7;
   localparam int OP_JUMP    = 8;
+  localparam int OP_WINDOW  = 9;
 
   localparam int C_SYNC_WAIT   = 1;
   localparam int C_RELEASE     = 2;
@@ -264,6 +265,11 @@ module ldm_tb;
   int          swaps_accepted;           // sof beats that swap a set, all channels
   realtime     accept_time [4];
   bit          switch_wait [4];          // a switching packet's last byte taken, in_ready not yet high again
+  bit          window_on [4];
+  longint      window_start [4];
+  longint      window_limit [4];
+  longint      window_first [4];
+  bit          window_late [4];
 
   // streams
   int     ptr [12];
@@ -634,6 +640,11 @@ module ldm_tb;
     if (nostall_on[c] && nostall_armed[c] && offer[c] && !ready) begin
       fail($sformatf("ch%0d_in_ready stall inside a symbol after %0d carriers", c, accepted[c]));
     end
+    if (window_on[c] && !window_late[c] && eq_cycle - window_start[c] > window_limit[c]) begin
+      fail($sformatf("ch%0d took only %0d beats of its window within its bound of %0d cycles", c,
+                     accepted[c] - window_first[c], window_limit[c]));
+      window_late[c] = 1'b1;
+    end
     if (offer[c] && ready) begin
       accept(c, beats[pos[c]]);
       offer[c] = 1'b0;
@@ -746,6 +757,23 @@ module ldm_tb;
           return;
         end
         OP_JUMP: pos[c] = int'(word[31:0]);
+
+        // The window's beats must all be taken within word[39:8] cycles of
+        // the edge that opens it.
+        OP_WINDOW: begin
+          if (word[0]) begin
+            window_on[c] = 1'b1;
+            window_late[c] = 1'b0;
+            window_start[c] = eq_cycle;
+            window_limit[c] = longint'(word[39:8]);
+            window_first[c] = accepted[c];
+          end else if (window_on[c]) begin
+            window_on[c] = 1'b0;
+            $display("ch%0d: window of %0d beats in %0d cycles, bound %0d", c, accepted[c] - window_first[c],
+                     eq_cycle - window_start[c], window_limit[c]);
+          end
+          pos[c]++;
+        end
         default: fail($sformatf("unknown op %0d in channel %0d", op, c));
       endcase
     end
@@ -1049,6 +1077,7 @@ module ldm_tb;
       parked[c] = 0;
       barrier_low[c] = 0;
       switch_wait[c] = 1'b0;
+      window_on[c] = 1'b0;
       nostall_on[c] = 1'b0;
       measure_on[c] = 1'b0;
       discard_seen[c] = 1'b0;
@@ -1355,6 +1384,11 @@ module ldm_tb;
       next_word[c] = '0;
       barrier_low[c] = 0;
       switch_wait[c] = 1'b0;
+      window_on[c] = 1'b0;
+      window_start[c] = 0;
+      window_limit[c] = 0;
+      window_first[c] = 0;
+      window_late[c] = 1'b0;
       nostall_on[c] = 1'b0;
       nostall_armed[c] = 1'b0;
       measure_on[c] = 1'b0;
