@@ -52,6 +52,8 @@ module ldm_channel
   logic        core_clk;
   logic        core_rst_n;
   logic        quiesce_q;
+  logic        first_cycle;   // the cycle after reset
+  logic        sort_quiesce;
 
   logic        sort_valid;
   logic [9:0]  sort_i;
@@ -107,17 +109,24 @@ module ldm_channel
   // QUIESCE PORT REGISTER
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      quiesce_q <= 1'b0;
+      quiesce_q   <= 1'b0;
+      first_cycle <= 1'b1;
     end else begin
-      quiesce_q <= quiesce;
+      quiesce_q   <= quiesce;
+      first_cycle <= 1'b0;
     end
   end
+
+  // The top holds quiesce high through reset, but quiesce_q takes it only at
+  // the first edge after reset, so the sorter is held for that edge too. In
+  // scan capture every in_ready must rise at that edge, and the hold is left out.
+  assign sort_quiesce = quiesce_q | (first_cycle & ~test_mode);
 
   // SORTER
   ldm_sorter u_sorter (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
-    .quiesce    (quiesce_q),
+    .quiesce    (sort_quiesce),
     .in_i       (in_i),
     .in_q       (in_q),
     .in_csi     (in_csi),

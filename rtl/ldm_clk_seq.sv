@@ -11,7 +11,8 @@ module ldm_clk_seq (
   input  logic [9:0] mux_ack,       // clk_ack of the five muxes, asynchronous
   output logic       nbr_clk_sel,
   input  logic [1:0] nbr_clk_ack,   // equalizer, Viterbi pool, asynchronous
-  output logic       sys_clk_req
+  output logic       sys_clk_req,
+  output logic       ports_open     // every acknowledge reports clk_sel
 );
 
   typedef enum logic [2:0] {
@@ -134,6 +135,10 @@ module ldm_clk_seq (
     );
   end
 
+  // The synchronizers reset to 0, and nbr_ack_seen then reads as a match for
+  // clk_sel = 0 before it holds a sample of the pins. The muxes' smp gate
+  // flags must read 1, so no match is seen before every synchronizer here has
+  // sampled its pin.
   assign acks_match = (mux_ack_seen == {5{clk_sel, ~clk_sel}})
                     && (nbr_ack_seen == {2{clk_sel}});
 
@@ -147,10 +152,14 @@ module ldm_clk_seq (
       clk_sel     <= 1'b0;
       sys_clk_req <= 1'b0;
       sw_ack      <= 1'b0;
+      ports_open  <= 1'b0;
     end else begin
+      ports_open <= acks_match;
       case (state)
+        // A request waits until the acknowledges report the present clk_sel,
+        // so that no switch ends on acknowledges left from before a reset.
         SEQ_IDLE: begin
-          if (request) begin
+          if (request && acks_match) begin
             target_full <= sw_target;
             state       <= SEQ_TARGET;
           end

@@ -97,6 +97,9 @@ module passaic_ldm
   logic                         sw_req;
   logic                         sw_target;
   logic                         sw_ack;
+  logic                         ports_open;   // smp_clk
+  logic                         ports_open_seen;
+  logic                         port_quiesce;
 
   // PARTITION LINKS
   logic                         quiesce;
@@ -160,7 +163,8 @@ module passaic_ldm
     .mux_ack     (mux_ack),
     .nbr_clk_sel (nbr_clk_sel),
     .nbr_clk_ack (nbr_clk_ack),
-    .sys_clk_req (sys_clk_req)
+    .sys_clk_req (sys_clk_req),
+    .ports_open  (ports_open)
   );
 
   ldm_rst_sync u_core_rst (
@@ -169,6 +173,21 @@ module passaic_ldm
     .test_mode (test_mode),
     .rst_n_out (core_rst_n)
   );
+
+  // PORT CLOSURE
+  // After a reset the neighbours may still run from sys_clk for some
+  // microseconds. The partitions are held quiesced until every acknowledge
+  // reports nbr_clk_sel. The synchronizer resets to closed. Scan capture
+  // leaves the closure out, because every in_ready must rise at the first
+  // scan_clk edge after reset.
+  ldm_sync u_ports_open_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (ports_open),
+    .q     (ports_open_seen)
+  );
+
+  assign port_quiesce = quiesce | ~(ports_open_seen | test_mode);
 
   // Top chains are stitched after synthesis.
   assign scan_out[17:16] = 2'd0;
@@ -185,7 +204,7 @@ module passaic_ldm
     .scan_out     (scan_out[3:0]),
     .clk_sel      (clk_sel),
     .clk_ack      (mux_ack[3:2]),
-    .quiesce      (quiesce),
+    .quiesce      (port_quiesce),
     .in_i         (ch0_in_i),
     .in_q         (ch0_in_q),
     .in_csi       (ch0_in_csi),
@@ -231,7 +250,7 @@ module passaic_ldm
     .scan_out     (scan_out[7:4]),
     .clk_sel      (clk_sel),
     .clk_ack      (mux_ack[5:4]),
-    .quiesce      (quiesce),
+    .quiesce      (port_quiesce),
     .in_i         (ch1_in_i),
     .in_q         (ch1_in_q),
     .in_csi       (ch1_in_csi),
@@ -277,7 +296,7 @@ module passaic_ldm
     .scan_out     (scan_out[11:8]),
     .clk_sel      (clk_sel),
     .clk_ack      (mux_ack[7:6]),
-    .quiesce      (quiesce),
+    .quiesce      (port_quiesce),
     .in_i         (ch2_in_i),
     .in_q         (ch2_in_q),
     .in_csi       (ch2_in_csi),
@@ -323,7 +342,7 @@ module passaic_ldm
     .scan_out     (scan_out[15:12]),
     .clk_sel      (clk_sel),
     .clk_ack      (mux_ack[9:8]),
-    .quiesce      (quiesce),
+    .quiesce      (port_quiesce),
     .in_i         (ch3_in_i),
     .in_q         (ch3_in_q),
     .in_csi       (ch3_in_csi),
