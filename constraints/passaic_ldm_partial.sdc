@@ -112,10 +112,19 @@ set_max_delay $period -ignore_clock_latency -from [get_ports rst_n] -to [get_clo
 set_false_path -hold -from [get_ports rst_n]
 
 # CROSSINGS
-# The mux enables, the sequencer's request and acknowledges and the sys_clk detector cross between the source
-# clocks and core_clk through two-stage synchronizers. Each crossing is bounded by one period of the capturing
-# clock, and has no hold check.
+# The mux enables, the sequencer's request and acknowledges, its port closure and the sys_clk detector cross
+# between the source clocks and core_clk through two-stage synchronizers. Each crossing is bounded by one period
+# of the capturing clock, and has no hold check. The detector's Gray count is bounded more tightly below.
 set_max_delay $period -ignore_clock_latency -from [get_clocks sys_clk] -to [get_clocks {smp_clk core_clk}]
 set_max_delay $sys_period -ignore_clock_latency -from [get_clocks {smp_clk core_clk}] -to [get_clocks sys_clk]
 set_false_path -hold -from [get_clocks sys_clk] -to [get_clocks {smp_clk core_clk}]
 set_false_path -hold -from [get_clocks {smp_clk core_clk}] -to [get_clocks sys_clk]
+
+# SYS_CLK DETECTOR
+# The four bits of the Gray count change at sys_clk rate and are sampled together in smp_clk. A sample holds a
+# count that existed only while the bits arrive within one sys_clk period of each other, so their paths are
+# bounded by the sys_clk period rather than by the capturing period. The bound ignores clock latency, and 1.6 ns
+# of it is kept for the arrivals at the launching and the capturing registers (the block's skew limit of 0.8 ns
+# in each of the two trees). The hold check stays cut with the rest of the crossing.
+set_max_delay [expr {$sys_period - 1.6}] -ignore_clock_latency -from [get_cells u_clk_seq.sys_count_gray*] \
+  -to [get_pins u_clk_seq.g_count_sync*.u_sync.stage1*/D]
