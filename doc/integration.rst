@@ -8,17 +8,21 @@ What the block needs from the chip
 
 **Clocks.**
 
-* ``sys_clk``, 115 MHz (8.695 ns), from the system oscillator. It may stop, at either level, only while ``sys_clk_req`` is low.
+* ``sys_clk``, 115 MHz (8.695 ns), from the system oscillator. It may stop, at either level, only as Oscillator control below allows.
 * ``smp_clk``, 32.508 MHz (30.761 ns), asynchronous to sys_clk. It must run whenever the block is powered, through reset included, because the clock sequencer and the reset release run on it.
 * ``scan_clk``, 25 MHz (40 ns), used only with ``test_mode`` high.
 
 The constraints assume a 50% duty cycle on every clock pin. The block's clock muxes pass whole source phases, so a sys_clk high phase shorter than 4.3 ns (a duty cycle under 49.5%) would appear unchanged at core_clk.
 
-**Oscillator control.** ``sys_clk_req`` (smp_clk domain) is high whenever the block needs sys_clk. After reset it is low and the block runs in partial reception. When it rises, the chip must start sys_clk. The block waits for 16 consecutive sys_clk edges before it switches and has no time-out, so a sys_clk that never starts leaves the block waiting on smp_clk until reset. After it falls, the chip may stop the oscillator.
+**Oscillator control.** ``sys_clk_req`` (smp_clk domain) is high whenever the block needs sys_clk. After reset it is low and the block runs in partial reception. When it rises, the chip must start sys_clk. The block waits for 16 consecutive sys_clk edges before it switches and has no time-out, so a sys_clk that never starts leaves the block waiting on smp_clk until reset.
+
+The chip may stop the oscillator only while ``sys_clk_req`` is low and both bits of ``nbr_clk_ack`` are 0. ``sys_clk_req`` alone is not enough, because a reset drops it at once while a neighbour may still run from sys_clk, and that neighbour's own glitch-free mux needs sys_clk edges to leave it. After a switch to partial reception both conditions hold together.
 
 **Neighbours' switch handshake.** The equalizer and the Viterbi pool switch with the block, through ``nbr_clk_sel`` and ``nbr_clk_ack`` (see Clock switch as the neighbours see it).
 
-**Reset.** ``rst_n`` is active low and may be asserted asynchronously. It must stay low for at least 4 smp_clk cycles (123 ns), which clears the two-stage synchronizers of every domain. sys_clk is not needed for reset or for leaving it: the block always leaves reset in partial reception on smp_clk, with ``sys_clk_req`` and ``nbr_clk_sel`` low, so a reset with sys_clk stopped recovers the block, a switch to full-seg that waits for a sys_clk that never starts included. The block releases each of its clock domains through its own synchronizer, so the chip may release ``rst_n`` at any time. Every ``chC_in_ready`` and ``vdK_valid`` stays low until the block has left reset.
+**Reset.** ``rst_n`` is active low and may be asserted asynchronously. It must stay low for at least 4 smp_clk cycles (123 ns), which clears the two-stage synchronizers of every domain. sys_clk is not needed for reset or for leaving it: the block always leaves reset in partial reception on smp_clk, with ``sys_clk_req`` and ``nbr_clk_sel`` low, so a reset with sys_clk stopped recovers the block, a switch to full-seg that waits for a sys_clk that never starts included. The block releases each of its clock domains through its own synchronizer, so the chip may release ``rst_n`` at any time.
+
+The neighbours need not be reset with the block. After the release every ``chC_in_ready`` and ``vdK_valid`` stays low until both bits of ``nbr_clk_ack`` report smp_clk, however late a neighbour follows ``nbr_clk_sel`` back, since the block has no time-out for it. A neighbour that still runs from sys_clk needs sys_clk to leave it (see Oscillator control). If sys_clk has stopped under such a neighbour, the ports open only once that neighbour reports smp_clk by other means, for example after its own reset. The timing of the acknowledges around a reset is given in the interface specification, Reset.
 
 **Test.** ``test_mode`` and ``scan_en`` must be low in normal operation, where the functional constraints hold them at 0. With ``test_mode`` high, scan_clk clocks every register and the reset synchronizers are bypassed, so ``rst_n`` acts directly and must be held high during shift. See Scan below.
 

@@ -229,7 +229,7 @@ Clock switch
 The block leaves reset in partial reception, clocked from `smp_clk`, with `sys_clk_req` low and `nbr_clk_sel` low. A rate-mode packet requests the other mode; one that asks for the current mode has no further effect.
 
 1. Every `chC_in_ready` and every `vdK_valid` falls, and the block lets all traffic between its partitions and its top land.
-2. For a switch to full-seg, `sys_clk_req` rises, and the block waits until it has seen 16 consecutive `sys_clk` edges. It then moves its five internal clock muxes and `nbr_clk_sel` to `sys_clk`.
+2. For a switch to full-seg, `sys_clk_req` rises, and the block waits until it has seen 16 consecutive `sys_clk` edges. The edges are counted through a synchronizer, so the count may include edges from up to two `smp_clk` cycles before `sys_clk_req` rises. The block then moves its five internal clock muxes and `nbr_clk_sel` to `sys_clk`.
 3. For a switch to partial reception, it moves the muxes and `nbr_clk_sel` to `smp_clk`.
 4. It waits until all five muxes and both bits of `nbr_clk_ack` report the new source. After a switch to partial reception, `sys_clk_req` then falls, so `sys_clk` may stop.
 5. The ports resume on the new clock, and the packet's barrier is released.
@@ -244,12 +244,16 @@ No carrier or pair is lost or repeated across a switch. A pair that a decoder po
 Reset
 -----
 
-`rst_n` resets the whole block, every clock domain at once. It is asserted asynchronously and must stay low for at least 4 `smp_clk` cycles (123 ns). The block does not need `sys_clk` to leave reset. While `rst_n` is low, and until the block has left reset, every `chC_in_ready` and `vdK_valid` is low, `sys_clk_req` and `nbr_clk_sel` are low, and `chC_err` is low. After reset the block runs in partial reception with the default parameter set, scale and allocator table, and with empty buffers. A reset in mid-traffic discards every carrier and pair in the block. The first beat accepted after reset is a new beat offered at or after the edge at which `chC_in_ready` first rises.
+`rst_n` resets the whole block, every clock domain at once. It is asserted asynchronously and must stay low for at least 4 `smp_clk` cycles (123 ns). The block does not need `sys_clk` to leave reset. While `rst_n` is low, `sys_clk_req`, `nbr_clk_sel` and `chC_err` are low, and every `chC_in_ready` and `vdK_valid` is low. After reset the block runs in partial reception with the default parameter set, scale and allocator table, and with empty buffers. A reset in mid-traffic discards every carrier and pair in the block.
+
+The neighbours need not follow the reset at once. A neighbour that ran from `sys_clk` may go on doing so after the release, until it has followed `nbr_clk_sel` back to `smp_clk`. The block has left reset once both bits of `nbr_clk_ack` report `smp_clk` (0). Until then every `chC_in_ready` and `vdK_valid` stays low, however long that takes, since the block has no time-out for it. The first beat accepted after reset is a new beat offered at or after the edge at which `chC_in_ready` first rises.
+
+The block can read `nbr_clk_ack` as early as the third `smp_clk` edge after `rst_n` rises. A neighbour that runs from `sys_clk` at that edge must already report it, even if its move to `sys_clk` came just before the reset, or the ports can open while it still runs from `sys_clk`.
 
 Scan
 ----
 
-With `test_mode` high, `scan_clk` clocks every register, and `scan_en` high shifts the chains. Chain i runs from `scan_in[i]` to `scan_out[i]`. Chains 0 to 15 lie in the partitions (four each, chain 4c to 4c + 3 in channel c) and chains 16 and 17 in the top. With `test_mode` high and `scan_en` low (capture), the block runs its normal function from `scan_clk`: every clock mux passes its smp_clk input, which the block's entry has replaced by `scan_clk`, so the block behaves as in partial reception at the scan clock. The reset synchronizers are bypassed, so `rst_n` acts on every register at once, assertion and release alike, and every `chC_in_ready` rises at the first rising `scan_clk` edge after `rst_n` rises, whatever the block was doing when the reset came. Outside scan test, `test_mode` and `scan_en` are low and `scan_out` has no meaning.
+With `test_mode` high, `scan_clk` clocks every register, and `scan_en` high shifts the chains. Chain i runs from `scan_in[i]` to `scan_out[i]`. Chains 0 to 15 lie in the partitions (four each, chain 4c to 4c + 3 in channel c) and chains 16 and 17 in the top. With `test_mode` high and `scan_en` low (capture), the block runs its normal function from `scan_clk`: every clock mux passes its smp_clk input, which the block's entry has replaced by `scan_clk`, so the block behaves as in partial reception at the scan clock. The reset synchronizers are bypassed, so `rst_n` acts on every register at once, assertion and release alike. The ports do not wait for `nbr_clk_ack` in scan test, and every `chC_in_ready` rises at the first rising `scan_clk` edge after `rst_n` rises, whatever the block was doing when the reset came. Outside scan test, `test_mode` and `scan_en` are low and `scan_out` has no meaning.
 
 Requests that meet
 ------------------

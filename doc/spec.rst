@@ -444,9 +444,12 @@ The clock-domain crossings are:
 * the five muxes' acknowledges and the two ``nbr_clk_ack`` bits into smp_clk
 * the sys_clk detector's Gray-coded edge counter into smp_clk
 * ``sw_req`` (with ``sw_target``, stable while it is high) into smp_clk, and ``sw_ack`` into core_clk
+* the sequencer's ``ports_open`` into the top's core_clk
 * the release of ``rst_n`` in every domain
 
 Each has a ``set_max_delay`` of one destination period with ``-ignore_clock_latency`` and no hold check. No clock groups are used.
+
+The detector's Gray count is bounded more tightly. Its four bits change at sys_clk rate, and a sample holds a count that existed only while the bits reach their synchronizers within one sys_clk period of each other. In ``full`` and ``partial`` these four paths therefore get a ``set_max_delay`` of 8.695 - 1.6 = 7.095 ns. The bound ignores clock latency, and 1.6 ns of it is kept for the clock arrivals at the four launching and the four capturing registers, up to the block's skew limit of 0.8 ns in each of the two trees. In ``shift`` both trunks carry scan_clk and there is no crossing.
 
 Clock switch
 ------------
@@ -461,13 +464,23 @@ Clock switch
 
 A switch to partial reception moves ``clk_sel`` and ``nbr_clk_sel`` to 0 at once and waits for the same acknowledges. Only then does it drop ``sys_clk_req``, so sys_clk stops only after every mux and both neighbours have left it.
 
+The ports are also closed whenever the acknowledges do not report ``clk_sel``, which matters after a reset, when the neighbours may still run from sys_clk:
+
+* The sequencer registers the match of all twelve synchronized acknowledges as ``ports_open``, and takes a request from ``sw_req`` only while they match. No switch can then end on acknowledges left from before a reset.
+* The top takes ``ports_open`` through an ``ldm_sync`` into core_clk, reset to closed, and ORs its inverse into the ``quiesce`` of the four partitions. Their ``in_ready`` and launches stay low until the neighbours report smp_clk. The allocator keeps the decoder's own ``quiesce``, because its FIFOs and port stages are empty after reset and fill only from accepted carriers.
+* The acknowledge synchronizers reset to 0, which for the neighbours reads as a match with ``clk_sel`` = 0. The muxes' smp gate flags must read 1, so no match is seen before every synchronizer has sampled its pin.
+* The partition's quiesce register takes the top's quiesce only at the first edge after reset, so the partition also holds its sorter for that edge.
+* In test mode neither the closure nor that hold applies, so every ``in_ready`` rises at the first scan_clk edge after reset.
+
+A reset drops ``sys_clk_req`` at once, so through a reset it is the chip's oscillator rule that keeps sys_clk running under a neighbour (Passaic-LDM integration notes, Oscillator control).
+
 No data are lost, because all state is held while a mux output is stopped, and nothing moves across an interface while the muxes or the neighbours are on different sources.
 
 Special cases:
 
 * A switch to full-seg while sys_clk stays stopped waits in step 3 with quiesce held and the block on smp_clk. A reset recovers it.
 * A neighbour that acknowledges late holds the switch in step 4.
-* A reset in the middle of a switch returns every mux and the sequencer to smp_clk, with ``nbr_clk_sel`` and ``sys_clk_req`` low.
+* A reset in the middle of a switch returns every mux and the sequencer to smp_clk, with ``nbr_clk_sel`` and ``sys_clk_req`` low. The ports stay closed until both neighbours report smp_clk.
 
 Resets
 ------
