@@ -3,7 +3,7 @@ BUILD    ?= $(ROOT)/build/store/tb$(SKID)
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 TEST     ?= workload
 SEED     ?= 1
-TESTS    := modes single extreme workload ring known two_layer flush marks reset backpressure credits quiesce
+TESTS    := modes single extreme workload ring known two_layer flush swap marks reset backpressure credits quiesce
 JOBS     ?= 2
 SKID     ?= 8
 

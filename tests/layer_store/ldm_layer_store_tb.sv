@@ -231,6 +231,7 @@ module ldm_layer_store_tb;
   } carrier_t;
 
   carrier_t source [$];
+  int       drain_limit;         // cycles that a flush may take
   int       idle_percent;        // chance of an empty input cycle
   int       ready_percent;       // chance that a skid FIFO pops in a cycle
   bit       measure;
@@ -251,6 +252,30 @@ module ldm_layer_store_tb;
     end
     if (|dut.sof_full) begin
       queue_full_cycles++;
+    end
+  end
+
+  // EARLY CROSSINGS
+  // A lane other than lane 0 has crossed into its padded word before the
+  // word was stored, while the next crosser of its layer could take the
+  // landing word, which must then wait for the lane. The swap test counts
+  // these cases to show that it reaches them.
+  int          early_crossings;
+  logic [17:0] early_before = '0;
+
+  always @(posedge clk) begin
+    for (int g = 0; g < 18; g++) begin
+      int   layer;
+      int   crosser;
+      logic early;
+      layer   = g / 6;
+      crosser = 6 * layer + int'(dut.u_scheduler.next_cross[layer]);
+      early   = flush && g % 6 != 0 && !dut.u_scheduler.current_valid[g] && dut.u_scheduler.ring_empty[g] && dut.u_scheduler.dirty[g]
+                && !dut.u_scheduler.land_busy[layer] && dut.u_scheduler.current_valid[crosser] && !dut.u_scheduler.ring_empty[crosser];
+      if (early && !early_before[g]) begin
+        early_crossings++;
+      end
+      early_before[g] <= early;
     end
   end
 
@@ -491,9 +516,14 @@ module ldm_layer_store_tb;
     do begin
       @(negedge clk);
       wait_cycles++;
-    end while (!drained && wait_cycles < 200000);
+    end while (!drained && wait_cycles < drain_limit);
     if (!drained) begin
-      fail("no drained after flush");
+      fail($sformatf("no drained %0d cycles after flush", wait_cycles));
+      for (int layer = 0; layer < 3; layer++) begin
+        $display("  layer %0d: mod %0d rate %0d nseg %0d, received %0d, read at carrier %0d lane %0d", layer, mods[layer], rates[layer], nsegs[layer], count[layer], out_j[layer], out_k[layer]);
+      end
+      $display("  current_valid %b ring_empty %b dirty %b", dut.u_scheduler.current_valid, dut.u_scheduler.ring_empty, dut.u_scheduler.dirty);
+      $display("  land_busy %b next_cross %h lane_ready %b", dut.u_scheduler.land_busy, dut.u_scheduler.next_cross, dut.lane_ready);
     end
     for (int layer = 0; layer < 3; layer++) begin
       if (!stream_done(layer)) begin
@@ -732,6 +762,84 @@ module ldm_layer_store_tb;
     run_symbols("ring", 1'b1, 3);
   endtask
 
+  // One round of the swap test: a new set with segment 0 in the layer and
+  // the other segments in the other two layers at random, then the layer's
+  // carriers with those of the other layers mixed in at random. The next
+  // change of set flushes them. With mirror set, the other layers take the
+  // layer's modulation and carrier count, so that their lanes complete their
+  // padded words in the same cycles and are stored first.
+  task automatic swap_round(int layer, int modulation, int rate, int carriers, bit mirror);
+    logic [1:0]      map [13];
+    logic [2:0][1:0] new_mods;
+    logic [2:0][2:0] new_rates;
+    int              left [3];
+    map[0] = 2'(layer);
+    for (int segment = 1; segment < 13; segment++) begin
+      map[segment] = 2'((layer + 1 + $urandom_range(1)) % 3);
+    end
+    for (int other = 0; other < 3; other++) begin
+      new_mods[other]  = mirror ? 2'(modulation) : 2'($urandom_range(2));
+      new_rates[other] = 3'($urandom_range(4));
+    end
+    new_mods[layer]  = 2'(modulation);
+    new_rates[layer] = 3'(rate);
+    change_set(map, new_mods, new_rates);
+    for (int other = 0; other < 3; other++) begin
+      left[other] = (nsegs[other] == 0) ? 0 : mirror ? carriers : $urandom_range(160);
+    end
+    left[layer] = carriers;
+    while (left[0] + left[1] + left[2] > 0) begin
+      int pick;
+      int chosen;
+      pick   = $urandom_range(left[0] + left[1] + left[2] - 1);
+      chosen = (pick < left[0]) ? 0 : (pick < left[0] + left[1]) ? 1 : 2;
+      queue_random(chosen, 1, 20);
+      left[chosen]--;
+    end
+  endtask
+
+  // Flushes of N carriers in a one-segment layer, N swept over the word
+  // boundaries of every lane (1 to 176, three words past the largest delay,
+  // so that the read side has started), at every modulation and rate, once
+  // with the other layers mirrored and once at random. A padded word is
+  // stored a cycle later for each earlier layer that completes one in the
+  // same cycle, which moves it against the read side. The first rounds
+  // repeat 89 carriers of layer C at 16QAM 1/2. +layer=L sweeps one layer.
+  task automatic test_swap();
+    int only;
+    int rounds;
+    if (!$value$plusargs("layer=%d", only)) begin
+      only = -1;
+    end
+    drain_limit   = 5000;
+    idle_percent  = 0;
+    ready_percent = 100;
+    rounds        = 0;
+    for (int repeat_round = 0; repeat_round < 30 && errors == 0; repeat_round++) begin
+      swap_round(2, 1, 0, 89, 1'b0);
+      rounds++;
+    end
+    for (int layer = 0; layer < 3; layer++) begin
+      for (int modulation = 0; modulation < 3; modulation++) begin
+        for (int rate = 0; rate < 5; rate++) begin
+          for (int carriers = 1; carriers <= 176 && errors == 0 && (only < 0 || only == layer); carriers++) begin
+            swap_round(layer, modulation, rate, carriers, 1'b1);
+            swap_round(layer, modulation, rate, carriers, 1'b0);
+            rounds += 2;
+          end
+        end
+      end
+    end
+    if (errors == 0) begin
+      change_set(segment_layer, mods, rates);
+    end
+    $display("swap: %0d rounds, %0d crossings into a padded word before its store", rounds, early_crossings);
+    $display("FIGURE swap_early_crossings %0d", early_crossings);
+    if (early_crossings == 0) begin
+      fail("no lane crossed into a padded word before its store");
+    end
+  endtask
+
   // A reset in mid-traffic, then the reset set from empty buffers.
   task automatic test_reset();
     idle_percent  = 10;
@@ -887,7 +995,9 @@ module ldm_layer_store_tb;
       void'($urandom(seed));
     end
     errors         = 0;
+    drain_limit    = 200000;
     queued_marks      = 0;
+    early_crossings   = 0;
     queue_full_cycles = 0;
     cycle          = 0;
     idle_percent   = 0;
@@ -932,6 +1042,7 @@ module ldm_layer_store_tb;
       "flush":    test_flush();
       "marks":    test_marks();
       "reset":    test_reset();
+      "swap":     test_swap();
       "backpressure": test_backpressure();
       "credits":  test_credits();
       "quiesce":  test_quiesce();
