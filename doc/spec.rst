@@ -91,6 +91,8 @@ The modulation and rate inputs are already decoded and never carry an unused cod
 
 **Scheduler.** ``ldm_scheduler`` keeps each layer's fill and credit, grants each bank's single port to writes or reads, and keeps two read-ahead words per lane filled, the one being consumed and the next. The second word is fetched while the first is used, so that the read latency of two edges and the wait for the port never stall the output. A layer starts reading as soon as its first output carrier is complete.
 
+Fetches are picked per layer. A lane whose read word is used up and whose next word is in its ring is served first. Otherwise the layer's landing word takes the next word of the lane whose read slot crosses into a new word next, and hands it over at that crossing. Under flush a lane can cross into its padded word before that word is stored, and the next crosser cannot cross until that lane has its word. While a padded word of the layer is still to be stored, the landing word is therefore not fetched ahead for a crosser. Outside flush this cannot occur. An output carrier is read only once the input carrier 120 places later has arrived for its lane 0, and every other lane has a delay of at most 96 carriers. The next word of such a lane, which reaches 16 carriers beyond its crossing, is therefore stored at least 8 carriers before the lane crosses into it. Lane 0 reads a word that is not yet stored from its assembly word.
+
 Each lane ring keeps its empty and full flags in registers. A store adds one word to the ring and a fetch takes one, and both in one cycle leave it as it was. The flags are therefore set from the lane's pointers before the step, and whether a store fills the ring is found from the lane's own pointers, not from the store address. The next read pointer of a fetch is formed from the request registers after the lane is picked. The store and fetch picks, the bank arbitration and the enables of the soft buffer's words thus start from flops, and the pointers carry no wrap bit.
 
 The word that a store takes is selected without the carrier's acceptance, so that ``quiesce`` and the ready logic stay off the 64-bit word select. Neither ``flush`` nor ``quiesce`` reaches the word, the store address or the bank enables in the same cycle. Each is taken by its next value, which the sorter (``flush_next``) and the partition's ``quiesce`` port give a cycle ahead:

@@ -88,6 +88,7 @@ module ldm_scheduler (
   logic [17:0]       full_next;      // the next carrier would complete a word into a full ring
 
   logic [2:0]        land_busy;
+  logic [2:0]        pad_hold;       // a lane of the layer has a padded word to store
   logic [2:0]        bypass;
   logic [2:0]        complete_full;  // the layer's next carrier would be refused
   logic [2:0]        move;
@@ -370,6 +371,25 @@ module ldm_scheduler (
   // served first. Otherwise the landing word takes the next word of the lane
   // that crosses next. No lane then waits for its first word: that of lane 0
   // completes last, and the crossings begin with lane 0.
+  // Under flush a lane can cross into its padded word before that word is
+  // stored, and the next crosser cannot cross without it. No word is then
+  // fetched ahead for a crosser while a padded word of the layer is still to
+  // be stored. Outside flush every lane but lane 0 has its next word stored
+  // before it crosses, and lane 0 reads such a word from its assembly word.
+
+  // The hold comes from the flags before the edge. It is not late, because a
+  // crossing shows in current_valid only after its edge and no lane becomes
+  // dirty under flush.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pad_hold <= '0;
+    end else begin
+      for (int layer = 0; layer < 3; layer++) begin
+        pad_hold[layer] <= flush & (|dirty[6 * layer +: 6]);
+      end
+    end
+  end
+
   for (genvar layer = 0; layer < 3; layer++) begin : g_fetch
     logic             any_waiting;
     logic [2:0]       first_waiting;
@@ -389,7 +409,7 @@ module ldm_scheduler (
     end
 
     assign want_lane[layer] = any_waiting ? first_waiting : crosser;
-    assign want[layer]      = ~land_busy[layer] & (any_waiting | (current_valid[6 * layer + crosser] & ~ring_empty[6 * layer + crosser]));
+    assign want[layer]      = ~land_busy[layer] & (any_waiting | (current_valid[6 * layer + crosser] & ~ring_empty[6 * layer + crosser] & ~pad_hold[layer]));
     assign layer_read       = read_ptr[6 * layer +: 6];
     assign want_ptr[layer]  = layer_read[want_lane[layer]];
   end
