@@ -93,9 +93,9 @@ def soft_bits(modulation, in_i, in_q, csi, scale):
         if lane < 2:
             metric = x
         elif lane < 4:
-            metric = (128 if modulation == QAM16 else 256) - abs(x)
+            metric = abs(x) - (128 if modulation == QAM16 else 256)
         else:
-            metric = 128 - abs(256 - abs(x))
+            metric = abs(256 - abs(x)) - 128
         value = (metric * csi * scale + 32768) // 65536
         result.append(max(-7, min(7, value)))
     return result

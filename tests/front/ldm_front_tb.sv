@@ -130,14 +130,14 @@ module ldm_front_tb;
     metric[0] = x;
     metric[1] = y;
     if (modulation == 1) begin
-      metric[2] = 128 - magnitude(x);
-      metric[3] = 128 - magnitude(y);
+      metric[2] = magnitude(x) - 128;
+      metric[3] = magnitude(y) - 128;
       lanes = 4;
     end else if (modulation == 2) begin
-      metric[2] = 256 - magnitude(x);
-      metric[3] = 256 - magnitude(y);
-      metric[4] = 128 - magnitude(256 - magnitude(x));
-      metric[5] = 128 - magnitude(256 - magnitude(y));
+      metric[2] = magnitude(x) - 256;
+      metric[3] = magnitude(y) - 256;
+      metric[4] = magnitude(256 - magnitude(x)) - 128;
+      metric[5] = magnitude(256 - magnitude(y)) - 128;
       lanes = 6;
     end else begin
       lanes = 2;
