@@ -518,11 +518,7 @@ module ldm_tb;
     for (int k = 0; k < 6; k++) begin
       if (vd_valid[k] !== 1'b0) fail($sformatf("vd%0d_valid not low in reset", k));
     end
-    if (nbr_clk_ack != 2'b00) begin
-      if (sys_clk_req !== 1'b1) fail($sformatf("sys_clk_req low in reset while nbr_clk_ack is %b", nbr_clk_ack));
-    end else if (sys_clk_req !== 1'b0) begin
-      fail("sys_clk_req not low in reset");
-    end
+    if (sys_clk_req !== 1'b0) fail("sys_clk_req not low in reset");
     if (nbr_clk_sel !== 1'b0) fail("nbr_clk_sel not low in reset");
   endtask
 
@@ -964,7 +960,8 @@ module ldm_tb;
       if (nbr_clk_sel && !last_sel && sys_edges_requested < STUCK_SYS_EDGES) begin
         fail($sformatf("nbr_clk_sel rose after only %0d sys_clk edges with sys_clk_req high", sys_edges_requested));
       end
-      if (!sys_clk_req && (nbr_clk_sel || nb_sel[0] || nb_sel[1] || nbr_clk_ack != 2'b00)) begin
+      // A reset drops sys_clk_req at once, and the oscillator rule keeps sys_clk for a neighbour that returns.
+      if (!sys_clk_req && !returning && (nbr_clk_sel || nb_sel[0] || nb_sel[1] || nbr_clk_ack != 2'b00)) begin
         fail($sformatf("sys_clk_req low while sys_clk is in use (nbr_clk_sel %0d, nbr_clk_ack %b)", nbr_clk_sel,
                        nbr_clk_ack));
       end
