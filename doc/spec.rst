@@ -175,8 +175,8 @@ The stall cycles agree exactly. The bench reads its peak a few values higher bec
      - A 0, B 1-12 (two layers)
      - A 0, B 1-6, C 7-12
    * - 1. fixed regions by input rate (present RTL)
-     - 253 stall cycles
-     - 447 stall cycles
+     - 253 stall cycles at the store, 253 at ``chC_in_ready``
+     - 447 stall cycles at the store, 432 at ``chC_in_ready``
    * - 1a. fixed regions from each lane ring's own peak
      - 1,548 words of 1,536
      - 1,562 words of 1,536
@@ -186,6 +186,8 @@ The stall cycles agree exactly. The bench reads its peak a few values higher bec
    * - 3. contiguous rings for one layer, a pool of 8-word pages for two or three layers
      - 0 stall cycles, 188 of 192 pages
      - 0 stall cycles, 175 of 192 pages
+
+The figures at ``chC_in_ready`` come from the block testbench (``make stall-78``), at skid depths 12 and 4 alike, with the same input as the store's: each symbol in segment order at one carrier per cycle, every stream on a decoder of its own that is always ready, the layers drained to their tails between symbols, and the third symbol counted. The figure is that symbol's cycles from its first carrier taken at the port to its last, less its 4,992 carriers, so it counts every cycle in which ``chC_in_ready`` was low while the symbol entered. Each stall of the store reaches the port one cycle later and lasts as long. The port's figure leaves out the store's stall on the symbol's last four carriers, which are still in the sorter's queue and the demapper when the port takes the last one. On the three-layer sets that stall is 15 cycles.
 
 Regions from each lane ring's own peak were measured on unbounded rings, and they would also need the interface specification to fix the carrier order.
 
@@ -202,7 +204,7 @@ A 0, B 1-6, C 7-12, 64QAM 7/8              20,830           175 of 192 pages    
 A 0-11, B 12, 64QAM 7/8                    23,798           192 of 192 pages    320           253
 =========================================  ===============  ==================  ============  ============
 
-The two open sets and the workload enter without a stall, and the page counts do not move by more than one when the symbols are shifted by 0 to 15 carriers against the word boundaries. The scheme is not general, though. Of the 78 splits of the 13 segments into two or three layers in segment order, all at 64QAM 7/8, the fixed regions stall on every one (230 to 531 cycles), and the pool of 8-word pages on 7 of them, all with a first layer of 9 to 12 segments. Such a set peaks close to the extreme one (24,530 values for A 0-11, B 12 when nothing stalls), which leaves no room for part-used pages. Pages of 4 words fail on 2 splits and pages of 2 words on none.
+The two open sets and the workload enter without a stall, and the page counts do not move by more than one when the symbols are shifted by 0 to 15 carriers against the word boundaries. The scheme is not general, though. Of the 78 splits of the 13 segments into two or three layers in segment order, all at 64QAM 7/8, the fixed regions stall on every one (230 to 531 cycles at the store in the model, 215 to 516 at ``chC_in_ready`` in the block testbench, the most on 30 splits, among them A 0-10, B 11, C 12), and the pool of 8-word pages on 7 of them, all with a first layer of 9 to 12 segments. Such a set peaks close to the extreme one (24,530 values for A 0-11, B 12 when nothing stalls), which leaves no room for part-used pages. Pages of 4 words fail on 2 splits and pages of 2 words on none.
 
 **Cost.** We synthesized two sketches of the page table alone with Yosys and the flow's speed script against the slow library (``tests/layer_store/page_pool_sketch.tcl``). One keeps the 192 links in flops, with one link read port shared by the lanes and the free list and two write ports. The other keeps the links in 24 reserved bank words (189 pages left), written with the bank's bit mask and read ahead into a next-page register per lane, and holds the free pages in a bitmap. The areas below count every flop as the scan flop ``sg13g2_sdfrbpq_1``, and the growth from synthesis to the routed layout is taken as that of the partition so far (514,117 um2 at the first synthesis against about 670,700 um2 placed in run r15, a factor of 1.3).
 
