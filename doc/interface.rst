@@ -10,34 +10,34 @@ Ports
 
 All data ports are synchronous to `core_clk`, the block's internal clock. In full-seg reception `core_clk` is `sys_clk`, and in partial reception it is `smp_clk` (see Clock switch). The neighbours run from the same source, and `nbr_clk_sel` tells them which one that is.
 
-============================  =====  =====  ==========================================================
-port                          dir    width  meaning
-============================  =====  =====  ==========================================================
-sys_clk                       in     1      115 MHz system clock, may be stopped in partial reception
-smp_clk                       in     1      32.508 MHz sample clock, always running
-scan_clk                      in     1      25 MHz scan shift clock
-rst_n                         in     1      asynchronous reset, active low
-test_mode                     in     1      scan test; low in normal operation
-scan_en                       in     1      scan shift enable
-scan_in, scan_out             in/out 18     scan chains
-sys_clk_req                   out    1      sys_clk is needed (smp_clk domain)
-nbr_clk_sel                   out    1      source the neighbours must run from, 1 = sys_clk (smp_clk domain)
-nbr_clk_ack                   in     2      source each neighbour runs from, 1 = sys_clk; bit 0 equalizer, bit 1 decoder pool (asynchronous)
-chC_in_i, chC_in_q            in     10     carrier, two's complement
-chC_in_csi                    in     6      channel state information, unsigned
-chC_in_seg                    in     4      segment index, 0 to 12
-chC_in_sof                    in     1      first carrier of a frame
-chC_in_cfg                    in     1      the beat is a configuration byte, carried in chC_in_i[7:0]
-chC_in_valid                  in     1      beat offered
-chC_in_ready                  out    1      beat accepted at this edge if valid is high
-chC_err                       out    1      sticky: a carrier was discarded
-vdK_data                      out    8      soft pair, X in [3:0], Y in [7:4]
-vdK_erase                     out    2      erasure flags, bit 0 for X, bit 1 for Y
-vdK_stream                    out    4      stream of the pair, 0 to 11
-vdK_sof                       out    1      the pair begins a frame of its stream
-vdK_valid                     out    1      pair offered
-vdK_ready                     in     1      pair accepted at this edge if valid is high
-============================  =====  =====  ==========================================================
+============================  ======  =====  ==========================================================
+port                          dir     width  meaning
+============================  ======  =====  ==========================================================
+sys_clk                       in      1      115 MHz system clock, may be stopped while sys_clk_req is low and nbr_clk_ack is 00
+smp_clk                       in      1      32.508 MHz sample clock, always running
+scan_clk                      in      1      25 MHz scan shift clock
+rst_n                         in      1      asynchronous reset, active low
+test_mode                     in      1      scan test; low in normal operation
+scan_en                       in      1      scan shift enable
+scan_in, scan_out             in/out  18     scan chains
+sys_clk_req                   out     1      sys_clk is needed (smp_clk domain)
+nbr_clk_sel                   out     1      source the neighbours must run from, 1 = sys_clk (smp_clk domain)
+nbr_clk_ack                   in      2      source each neighbour runs from, 1 = sys_clk; bit 0 equalizer, bit 1 decoder pool (asynchronous)
+chC_in_i, chC_in_q            in      10     carrier, two's complement
+chC_in_csi                    in      6      channel state information, unsigned
+chC_in_seg                    in      4      segment index, 0 to 12
+chC_in_sof                    in      1      first carrier of a frame
+chC_in_cfg                    in      1      the beat is a configuration byte, carried in chC_in_i[7:0]
+chC_in_valid                  in      1      beat offered
+chC_in_ready                  out     1      beat accepted at this edge if valid is high
+chC_err                       out     1      sticky: a carrier was discarded
+vdK_data                      out     8      soft pair, X in [3:0], Y in [7:4]
+vdK_erase                     out     2      erasure flags, bit 0 for X, bit 1 for Y
+vdK_stream                    out     4      stream of the pair, 0 to 11
+vdK_sof                       out     1      the pair begins a frame of its stream
+vdK_valid                     out     1      pair offered
+vdK_ready                     in      1      pair accepted at this edge if valid is high
+============================  ======  =====  ==========================================================
 
 A transfer on a carrier or decoder port takes place at a rising edge of `core_clk` at which both valid and ready are high. The carrier side may raise and drop `chC_in_valid` at will. The block keeps `vdK_valid` high, with the pair unchanged, until the pair is taken, except at the start of a clock switch (see Clock switch against traffic).
 
@@ -132,15 +132,15 @@ Depuncturing
 
 Each layer's soft-bit stream is cut into periods of its code rate's pattern and turned into pairs (X, Y). An erased position carries the value 0 with its erasure flag set.
 
-=========  ============================  ===============================================================
-code rate  transmitted order in a period  pairs emitted, E for an erased position
-=========  ============================  ===============================================================
-1/2        X1 Y1                         (X1, Y1)
-2/3        X1 Y1 Y2                      (X1, Y1) (E, Y2)
-3/4        X1 Y1 Y2 X3                   (X1, Y1) (E, Y2) (X3, E)
-5/6        X1 Y1 Y2 X3 Y4 X5             (X1, Y1) (E, Y2) (X3, E) (E, Y4) (X5, E)
-7/8        X1 Y1 Y2 Y3 Y4 X5 Y6 X7       (X1, Y1) (E, Y2) (E, Y3) (E, Y4) (X5, E) (E, Y6) (X7, E)
-=========  ============================  ===============================================================
+=========  =============================  ===============================================================
+code rate  transmitted order in a period   pairs emitted, E for an erased position
+=========  =============================  ===============================================================
+1/2        X1 Y1                          (X1, Y1)
+2/3        X1 Y1 Y2                       (X1, Y1) (E, Y2)
+3/4        X1 Y1 Y2 X3                    (X1, Y1) (E, Y2) (X3, E)
+5/6        X1 Y1 Y2 X3 Y4 X5              (X1, Y1) (E, Y2) (X3, E) (E, Y4) (X5, E)
+7/8        X1 Y1 Y2 Y3 Y4 X5 Y6 X7        (X1, Y1) (E, Y2) (E, Y3) (E, Y4) (X5, E) (E, Y6) (X7, E)
+=========  =============================  ===============================================================
 
 The pattern phase starts at the first soft bit after reset or a swap. A soft bit that was erased by the deinterleaver keeps its erasure flag in its pair. The pair that holds soft bit b0 of the output carrier whose index is that of a carrier marked as the start of a frame has `vdK_sof` high.
 

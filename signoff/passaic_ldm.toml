@@ -78,6 +78,11 @@ from = ["sw_req", "sw_ack"]
 reason = "the configuration decoder's switch request into smp_clk, and the sequencer's acknowledge back into core_clk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["ports_open"]
+reason = "the sequencer's port closure, from smp_clk into core_clk, where it holds the partitions quiesced"
+
+[[crossing]]
 scheme = "qualified"
 from = ["sw_target"]
 reason = "the switch target is held while the request is high and read once the synchronized request is seen"
