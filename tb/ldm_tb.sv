@@ -64,6 +64,10 @@ module ldm_tb;
   localparam int ERR_LATENCY     = 32;
   localparam int STUCK_SYS_EDGES = 16;
 
+  // ROUTE CHANGES
+  localparam int TRAIL_MAX = 2;              // pairs a port stage may still hold for the old route
+  localparam int OWED_MAX  = 8;
+
   logic [43:0] beats [BEAT_WORDS];
   logic [11:0] pairs [PAIR_WORDS];
   string case_name;
@@ -275,6 +279,10 @@ module ldm_tb;
   int     ptr [12];
   int     cur_dec [12];
   longint received [12];
+  int          owed_count [12];              // pairs passed at a change of route and not yet taken
+  logic [11:0] owed_word [12][OWED_MAX];
+  int          owed_decoder [12][OWED_MAX];
+  longint      owed_index [12][OWED_MAX];
   bit     rate_on [12];
   bit     rate_started [12];
   int     rate_port [12];
@@ -286,6 +294,7 @@ module ldm_tb;
   int          ready_prob;
   logic [5:0]  ready_mask;
   bit          next_ready [6];
+  bit          taken [6];
   bit          held [6];
   logic [14:0] held_bundle [6];
   bit          withdrawn [6];
@@ -318,7 +327,8 @@ module ldm_tb;
                offer[c], in_ready[c], accepted[c]);
     end
     for (int s = 0; s < 12; s++) begin
-      $display("  stream %0d received %0d next word %03h decoder %0d", s, received[s], pairs[ptr[s]], cur_dec[s]);
+      $display("  stream %0d received %0d next word %03h decoder %0d owed %0d", s, received[s], pairs[ptr[s]], cur_dec[s],
+               owed_count[s]);
     end
     $display("  nbr_clk_sel %0d ack %b sys_clk_req %0d eq_sel %0d vd_sel %0d", nbr_clk_sel, nbr_clk_ack,
              sys_clk_req, nb_sel[0], nb_sel[1]);
@@ -779,7 +789,7 @@ module ldm_tb;
     for (int l = 0; l < 3; l++) begin
       logic [11:0] word;
       word = pairs[ptr[3 * c + l]];
-      if (!(word[11] && word[10:8] == 3'(W_MARK))) return 1'b0;
+      if (!(word[11] && word[10:8] == 3'(W_MARK)) || owed_count[3 * c + l] != 0) return 1'b0;
       if (word[7:0] != mark) fail($sformatf("stream %0d at mark %0d, drain expects %0d", 3 * c + l, word[7:0], mark));
     end
     return 1'b1;
@@ -815,22 +825,111 @@ module ldm_tb;
     endcase
   endfunction
 
+  // ROUTE CHANGES
+  // A pair on a decoder that is not yet the stream's route may lead it over its next changes of route. Each
+  // change may leave at most TRAIL_MAX pairs of the old route untaken, which are then owed on their decoder.
+  // The walk is checked first and made only if it holds.
+  function automatic bit route_reaches(int s, int k);
+    int at;
+    int decoder;
+    int count;
+    int trail;
+    logic [11:0] word;
+    at = ptr[s];
+    decoder = cur_dec[s];
+    count = owed_count[s];
+    while (decoder != k) begin
+      trail = 0;
+      while (!pairs[at][11]) begin
+        trail++;
+        at++;
+      end
+      if (trail > TRAIL_MAX || pairs[at][10:8] != 3'(W_ROUTE)) return 1'b0;
+      count += trail;
+
+      // route words and drained pairs, as skip passes them
+      forever begin
+        word = pairs[at];
+        if (word[11] && word[10:8] == 3'(W_ROUTE)) decoder = int'(word[2:0]);
+        else if (word[11] || decoder != 7) break;
+        at++;
+      end
+      if (pairs[at][11]) return 1'b0;
+    end
+    return count <= OWED_MAX;
+  endfunction
+
+  task automatic follow_route(int s, int k);
+    while (cur_dec[s] != k) begin
+      while (!pairs[ptr[s]][11]) begin
+        owed_word[s][owed_count[s]] = pairs[ptr[s]];
+        owed_decoder[s][owed_count[s]] = cur_dec[s];
+        owed_index[s][owed_count[s]] = received[s] + owed_count[s];
+        owed_count[s]++;
+        ptr[s]++;
+      end
+      skip(s);
+    end
+  endtask
+
+  function automatic int owed_slot(int s, int k);
+    for (int i = 0; i < owed_count[s]; i++) begin
+      if (owed_decoder[s][i] == k) return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic string misroute(int s, int k, longint index);
+    int at;
+    int trail;
+    at = ptr[s];
+    trail = 0;
+    while (!pairs[at][11]) begin
+      trail++;
+      at++;
+    end
+    if (trail <= OWED_MAX && pairs[at][10:8] == 3'(W_ROUTE) && int'(pairs[at][2:0]) == k) begin
+      return $sformatf("pair %0d of stream %0d on vd%0d, its next route, while decoder %0d still owes %0d pairs (at most %0d may trail)",
+                       index + trail, s, k, cur_dec[s], trail, TRAIL_MAX);
+    end
+    return $sformatf("pair %0d of stream %0d on vd%0d, expected on decoder %0d", index, s, k, cur_dec[s]);
+  endfunction
+
+  // Each decoder takes a stream's pairs in order: first those it still owes, then those of the current route.
   task automatic receive(int k, logic [14:0] bundle);
     int s;
+    int slot;
+    longint index;
     logic [11:0] word;
     s = int'(bundle[14:11]);
-    if (s > 11) fail($sformatf("vd%0d_stream %0d out of range", k, s));
-    skip(s);
-    word = pairs[ptr[s]];
-    if (word[11]) fail($sformatf("extra pair %03h on vd%0d for stream %0d, which is at %s after %0d pairs",
-                                 bundle[10:0], k, s, stream_position(s), received[s]));
-    if (cur_dec[s] != k) fail($sformatf("pair %0d of stream %0d on vd%0d, expected on decoder %0d",
-                                        received[s], s, k, cur_dec[s]));
+    if (s > 11) begin
+      fail($sformatf("vd%0d_stream %0d out of range", k, s));
+      return;
+    end
+    slot = owed_slot(s, k);
+    if (slot >= 0) begin
+      word = owed_word[s][slot];
+      index = owed_index[s][slot];
+      for (int i = slot + 1; i < owed_count[s]; i++) begin
+        owed_word[s][i - 1] = owed_word[s][i];
+        owed_decoder[s][i - 1] = owed_decoder[s][i];
+        owed_index[s][i - 1] = owed_index[s][i];
+      end
+      owed_count[s]--;
+    end else begin
+      skip(s);
+      if (cur_dec[s] != k && route_reaches(s, k)) follow_route(s, k);
+      word = pairs[ptr[s]];
+      index = received[s] + owed_count[s];
+      if (word[11]) fail($sformatf("extra pair %03h on vd%0d for stream %0d, which is at %s after %0d pairs",
+                                   bundle[10:0], k, s, stream_position(s), received[s]));
+      if (cur_dec[s] != k) fail(misroute(s, k, index));
+      ptr[s]++;
+    end
     if (bundle[10:0] != word[10:0]) begin
       fail($sformatf("pair %0d of stream %0d on vd%0d: got sof %0d erase %b data %02h, expected sof %0d erase %b data %02h",
-                     received[s], s, k, bundle[10], bundle[9:8], bundle[7:0], word[10], word[9:8], word[7:0]));
+                     index, s, k, bundle[10], bundle[9:8], bundle[7:0], word[10], word[9:8], word[7:0]));
     end
-    ptr[s]++;
     received[s]++;
     port_pairs[k]++;
     last_progress = $realtime;
@@ -862,6 +961,7 @@ module ldm_tb;
     if (!in_reset) begin
       rate_checks(bundle);
       for (int k = 0; k < 6; k++) port_edge(k, bundle[k]);
+      judge_takes(bundle);
     end
     for (int k = 0; k < 6; k++) begin
       case (ready_mode)
@@ -898,9 +998,35 @@ module ldm_tb;
       if (bundle != withdrawn_bundle[k]) fail($sformatf("vd%0d did not offer its withdrawn pair again first", k));
       withdrawn[k] = 1'b0;
     end
-    if (valid && ready) receive(k, bundle);
+    taken[k] = valid && ready;
     held[k] = valid && !ready;
     held_bundle[k] = bundle;
+  endtask
+
+  // The pairs taken at one edge are judged in stream order, whatever their ports: first each pair that its
+  // port owes or that is due on its stream's route, again while that moves a stream on, then the others.
+  task automatic judge_takes(logic [14:0] bundle [6]);
+    bit waiting [6];
+    bit moved;
+    for (int k = 0; k < 6; k++) waiting[k] = taken[k];
+    do begin
+      moved = 1'b0;
+      for (int k = 0; k < 6; k++) begin
+        int s;
+        if (!waiting[k]) continue;
+        s = int'(bundle[k][14:11]);
+        if (s <= 11) begin
+          skip(s);
+          if (owed_slot(s, k) < 0 && cur_dec[s] != k) continue;
+        end
+        receive(k, bundle[k]);
+        waiting[k] = 1'b0;
+        moved = 1'b1;
+      end
+    end while (moved);
+    for (int k = 0; k < 6; k++) begin
+      if (waiting[k]) receive(k, bundle[k]);
+    end
   endtask
 
   // A stream with complete pairs, its decoder ready and not shared, must
@@ -926,7 +1052,12 @@ module ldm_tb;
       end
     end
     for (int s = 0; s < 12; s++) begin
-      if (!pairs[ptr[s]][11]) text = {text, $sformatf(" stream %0d waits for pair %0d on vd%0d", s, received[s], cur_dec[s])};
+      for (int i = 0; i < owed_count[s]; i++) begin
+        text = {text, $sformatf(" stream %0d waits for pair %0d on vd%0d", s, owed_index[s][i], owed_decoder[s][i])};
+      end
+      if (!pairs[ptr[s]][11]) begin
+        text = {text, $sformatf(" stream %0d waits for pair %0d on vd%0d", s, received[s] + owed_count[s], cur_dec[s])};
+      end
     end
     return text;
   endfunction
@@ -1051,6 +1182,10 @@ module ldm_tb;
       if (!lossy && !(word[11] && word[10:8] == 3'(W_EPOCH))) begin
         fail($sformatf("stream %0d at %s after %0d pairs when reset came", s, stream_position(s), received[s]));
       end
+      if (!lossy && owed_count[s] != 0) begin
+        fail($sformatf("stream %0d still owed pair %0d on vd%0d when reset came", s, owed_index[s][0], owed_decoder[s][0]));
+      end
+      owed_count[s] = 0;
       while (!(pairs[ptr[s]][11] && pairs[ptr[s]][10:8] == 3'(W_EPOCH))) begin
         if (pairs[ptr[s]][11] && pairs[ptr[s]][10:8] == 3'(W_END)) fail("stream ran out of epochs");
         ptr[s]++;
@@ -1161,7 +1296,7 @@ module ldm_tb;
       for (int c = 0; c < 4; c++) all_done &= done[c];
       for (int s = 0; s < 12; s++) begin
         skip(s);
-        all_done &= pairs[ptr[s]][11] && pairs[ptr[s]][10:8] == 3'(W_END);
+        all_done &= pairs[ptr[s]][11] && pairs[ptr[s]][10:8] == 3'(W_END) && owed_count[s] == 0;
       end
       if (all_done) break;
       @(posedge tb_smp);
@@ -1403,6 +1538,7 @@ module ldm_tb;
       ptr[s] = 0;
       cur_dec[s] = default_decoder(s);
       received[s] = 0;
+      owed_count[s] = 0;
       rate_on[s] = 1'b0;
       rate_started[s] = 1'b0;
       rate_port[s] = 0;
@@ -1411,6 +1547,7 @@ module ldm_tb;
     end
     for (int k = 0; k < 6; k++) begin
       next_ready[k] = 1'b1;
+      taken[k] = 1'b0;
       held[k] = 1'b0;
       held_bundle[k] = '0;
       withdrawn[k] = 1'b0;
