@@ -69,7 +69,8 @@
    "+case=resets +verilator+rand+reset+2 +verilator+seed+12 +seed=12",
    "+case=traffic +seed=3",
    "+case=traffic +seed=4",
-   "+case=skid"
+   "+case=skid",
+   "+case=swaps"
   ]
  },
  "spec": "doc/interface.rst",

@@ -1043,6 +1043,158 @@ def stall_78(seed, name, splits):
     return case
 
 
+# Gray map of ARIB STD-B31, which takes the 16QAM and 64QAM mapping of ETSI EN
+# 300 744: bits b0, b2, b4 of an I amplitude, or b1, b3, b5 of a Q amplitude
+GRAY = {
+    m.QAM16: {192: (0, 0), 64: (0, 1), -64: (1, 1), -192: (1, 0)},
+    m.QAM64: {448: (0, 0, 0), 320: (0, 0, 1), 192: (0, 1, 1), 64: (0, 1, 0),
+              -64: (1, 1, 0), -192: (1, 1, 1), -320: (1, 0, 1), -448: (1, 0, 0)},
+}
+
+# Slot of each lane's first value in its first word (ldm_lane_geometry.sv)
+SLOT_OFFSETS = {m.QPSK: (7, 0), m.QAM16: (12, 8, 4, 0), m.QAM64: (10, 8, 6, 4, 2, 0)}
+
+POINT_LAYERS = (m.LAYER_A, m.LAYER_C, m.LAYER_B, m.LAYER_A)
+POINT_SCALES = ((128, 16), (255, 32), (96, 3), (200, 8))
+POINT_CSI = (63, 37, 16, 4, 1, 0)
+
+# Every stream has a decoder of its own or none, so that no layer leaves at
+# less than one pair a cycle. Channel 3 keeps the table of reset.
+SWAP_DECODERS = ((3, 7), (4, 7), (5, 1), (6, 7))
+
+RESET_SET = ([m.LAYER_A] + [m.LAYER_B] * 12, [0, 2, 0], [1, 2, 0])
+HANG_ROUNDS = ((m.LAYER_C, 89), (m.LAYER_C, 89), (m.LAYER_B, 89), (m.LAYER_C, 90)) * 10
+
+
+def point_carriers(modulation):
+    """Every point with every CSI, led by 120 carriers of the same cycle, since
+    the deinterleaver drops lane 0 of the first 120."""
+    levels = sorted(GRAY[modulation])
+    points = [(in_i, in_q, csi) for csi in POINT_CSI for in_i in levels for in_q in levels]
+    return [points[(index - m.CARRIER_DELAY) % len(points)]
+            for index in range(m.CARRIER_DELAY + len(points))]
+
+
+def check_gray(case, rounds):
+    """Holds the expected pairs of the point rounds to the Gray map. Every
+    point lies at least 64 from a decision boundary, so a soft bit may be 0
+    only where csi x scale is 512 or less."""
+    for stream, plan in rounds.items():
+        pairs = [item[1] for item in case.streams[stream] if item[0] == "pair"]
+        start = 0
+        for modulation, scale, carriers in plan:
+            lanes = m.LANES[modulation]
+            count = len(carriers) * lanes // 2
+            if start + count > len(pairs):
+                raise AssertionError("stream %d ends inside its point rounds" % stream)
+            for index, pair in enumerate(pairs[start:start + count]):
+                for half, value in enumerate((pair.x, pair.y)):
+                    carrier, lane = divmod(2 * index + half, lanes)
+                    source = carrier + m.LANE_DELAYS[modulation][lane]
+                    erased = (pair.erase >> half) & 1
+                    if source >= len(carriers):
+                        if not erased or value:
+                            raise AssertionError("stream %d pair %d: lane %d not erased" % (stream, start + index, lane))
+                        continue
+                    in_i, in_q, csi = carriers[source]
+                    bit = GRAY[modulation][in_q if lane % 2 else in_i][lane // 2]
+                    sign = 1 if value > 0 else -1 if value < 0 else 0
+                    wanted = 1 - 2 * bit
+                    if erased or sign == -wanted or (sign == 0 and csi * scale > 512):
+                        raise AssertionError("stream %d pair %d: b%d of (%d, %d) csi %d scale %d is %d"
+                                             % (stream, start + index, lane, in_i, in_q, csi, scale, value))
+            start += count
+
+
+class PointCase(Case):
+    def build(self):
+        words = super().build()
+        check_gray(self, self.point_rounds)
+        return words
+
+
+def boundary_counts(modulation):
+    """Carrier counts at which a lane is empty or its last word is exactly
+    full, and one and two carriers past each, for the first two words."""
+    counts = set()
+    for delay, offset in zip(m.LANE_DELAYS[modulation], SLOT_OFFSETS[modulation]):
+        edges = [delay] + [delay - offset + 16 * (word + 1) for word in range(2)]
+        if delay == m.CARRIER_DELAY:
+            edges = edges[:2]
+        counts.update(edge + extra for edge in edges for extra in range(3) if edge + extra > 0)
+    return sorted(counts)
+
+
+def swaps(seed):
+    case = PointCase("swaps", seed, watchdog_us=1500)
+    rng = case.rng
+    case.point_rounds = {}
+    case.packet(0, packet_rate_mode(True))
+    for channel in (1, 2):
+        case.packet(channel, packet_assign([entry for entry in SWAP_DECODERS if entry[0] // 3 == channel]))
+    case.sync([(C_WAIT_MODE, 1)])
+
+    # Constellation points at rate 1/2
+    for channel in range(m.CHANNELS):
+        layer = POINT_LAYERS[channel]
+        plan = case.point_rounds.setdefault(3 * channel + layer, [])
+        for scale in POINT_SCALES[channel]:
+            for modulation in (m.QAM16, m.QAM64):
+                case.packet(channel, packet_tmcc([layer] * m.SEGMENTS,
+                                                 [modulation if code == layer else 0 for code in range(3)], [0, 0, 0]))
+                case.packet(channel, packet_scale(scale))
+                carriers = point_carriers(modulation)
+                for index, (in_i, in_q, csi) in enumerate(carriers):
+                    case.beat(channel, 0, int(index == 0), rng.randrange(m.SEGMENTS), in_i & 1023, in_q & 1023, csi)
+                # The first beat above swaps the set in
+                case.sets[channel], case.pending[channel] = case.pending[channel], None
+                plan.append((modulation, scale, carriers))
+        case.packet(channel, packet_scale(m.DEFAULT_SCALE))
+
+    # Short frames at 16QAM 1/2 among other layers
+    load = [0.0] * m.CHANNELS
+    for layer, count in HANG_ROUNDS:
+        others = [code for code in (m.LAYER_A, m.LAYER_B, m.LAYER_C) if code != layer]
+        segments = [layer] + [rng.choice(others) for _ in range(m.SEGMENTS - 1)]
+        modulation = [1 if code == layer else rng.randrange(4) for code in range(3)]
+        rate = [0 if code == layer else rng.randrange(8) for code in range(3)]
+        case.packet(3, packet_tmcc(segments, modulation, rate))
+        case.carrier(3, 0, sof=1)
+        share = rng.uniform(0.0, 0.7)
+        for _ in range(count - 1):
+            while rng.random() < share:
+                case.carrier(3, 1 + rng.randrange(m.SEGMENTS - 1))
+                load[3] += 1
+            case.carrier(3, 0)
+        load[3] += count * 3 + 30
+
+    # Word boundaries of every modulation and rate
+    # The three layers take the same set and count, so that their padded
+    # words are finished in the same cycle and those of B and C wait for the
+    # store port. Each frame goes to the least busy channel.
+    values_per_pair = (2.0, 1.5, 4 / 3, 1.2, 8 / 7)
+    for modulation in (m.QPSK, m.QAM16, m.QAM64):
+        for rate in range(5):
+            for count in boundary_counts(modulation):
+                channel = min(range(m.CHANNELS), key=lambda c: load[c])
+                load[channel] += count * (3 + m.LANES[modulation] / values_per_pair[rate]) + 30
+                segments = [m.LAYER_A, m.LAYER_B, m.LAYER_C] + [rng.randrange(3) for _ in range(m.SEGMENTS - 3)]
+                rng.shuffle(segments)
+                case.packet(channel, packet_tmcc(segments, [modulation] * 3, [rate] * 3))
+                order = [m.LAYER_A, m.LAYER_B, m.LAYER_C] * count
+                rng.shuffle(order)
+                for index, layer in enumerate(order):
+                    seg = rng.choice([s for s in range(m.SEGMENTS) if segments[s] == layer])
+                    case.carrier(channel, seg, sof=int(index == 0))
+
+    # Flush of the last frames
+    for channel in range(m.CHANNELS):
+        case.packet(channel, packet_tmcc(*RESET_SET))
+        case.carrier(channel, 1, sof=1)
+    case.end()
+    return case
+
+
 CASES = {
     "workload": workload,
     "partial": partial,
@@ -1053,6 +1205,7 @@ CASES = {
     "clock": clock,
     "resets": resets,
     "capture": capture,
+    "swaps": swaps,
 }
 
 
