@@ -671,6 +671,10 @@ A Python reference model takes the testbench's carrier streams and gives the exp
 * partial reception, three symbols of the centre segment on each channel from reset, at one carrier per smp_clk cycle with sys_clk stopped once ``sys_clk_req`` is low. It is run for the power in ``partial`` only, and is not one of the bench's sign-off runs.
 * the extreme single-layer set on every layer of every channel, two symbols each, which fails on any ``in_ready`` stall inside a symbol.
 * reconfiguration, clock switch, reset and traffic runs, a capture-mode run at ``scan_clk`` (resets that land on credit pulses, then skid FIFOs filled to their depth, then a switch to full-seg and back, which the scan clock on both trunks lets complete), and the skid run at depth 12 and, as a second bench, at depth 4 (``LDM_SKID_DEPTH``) with u_chan0 at full rate.
+* the swaps run: a carrier on every 16QAM and 64QAM constellation point at several CSI values and scales, whose expected soft bits the case generator checks against the sign of the Gray mapping before it writes them, then parameter-set swaps that flush layers of 89 and 90 carriers at 16QAM 1/2, and a sweep of flushes at, one past and two past each lane's first word boundary for every modulation and rate, with all three layers flushing together.
+* the reconfiguration run also holds another channel's packet open for thousands of cycles while a channel sends a whole packet and its carriers, which must enter within their beat count plus 64 cycles, and the reset runs keep both neighbours on their source through each reset and let them follow ``nbr_clk_sel`` 1 to 3 us late.
+
+``make stall-78`` runs the same testbench outside sign-off on every two- and three-layer split at 64QAM 7/8 and prints each split's stall at ``chC_in_ready`` (see Capacity of multi-layer sets).
 
 The layer store also has a unit bench (tests/layer_store), whose two- and three-layer 64QAM 7/8 runs fail and are listed as open.
 

@@ -72,6 +72,7 @@ capture +case=capture
 resets +case=resets +verilator+rand+reset+2 +verilator+seed+11 +seed=11
 traffic +case=traffic +seed=3
 skid +case=skid
+swaps +case=swaps
 RUNS
 [ "$status" = 0 ] && echo "ASSERTIONS PASS" || echo "ASSERTIONS FAIL: see $work"
 exit $status

@@ -139,7 +139,7 @@ These stand beside `signoff` for what it does not measure. Each fails when it ca
 | switch simulation (`scripts/switch_sim`, `make switch-sim-final`) | the block's final netlist, zero delay, all five mux outputs; `make switch-sim` runs the clock logic alone | passes |
 | four-state simulation (`scripts/fourstate`, `make fourstate-netlist`) | the block's final netlist in Icarus; `make fourstate` runs the RTL | passes |
 | power-up reset (`scripts/powerup`, `make powerup`) | the bench's reset case judged from the first release, built with Verilator's initial edges and without the RTL's assertions | passes (seeds 1 to 20, in CI on f7ca962) |
-| RTL assertions (`scripts/assertions`, `make assertions`) | the bench's runs with Verilator's assertions on: a taken copy selects lane 0 of its own layer, and dm_layer holds at an edge after which flush is high | passes (7 runs, in CI) |
+| RTL assertions (`scripts/assertions`, `make assertions`) | the bench's runs with Verilator's assertions on: a taken copy selects lane 0 of its own layer, and dm_layer holds at an edge after which flush is high | passes (8 runs, in CI) |
 | scan inputs (`scripts/scan_ports`, `make scan-ports`) | the partition's final netlist: each scan_in reaches only scan data pins under scan_en, the proof behind the top's setup cut | passes |
 | scan shift (`scripts/scan_shift`, `make scan-shift-block`) | all 18 chains of the block's final netlist | passes (18 chains, depths 1,286 and 1,301 in the partitions, 1,182 and 1,113 at the top) |
 | floorplan and scan check (`scripts/check_floorplan`) | each level's placed or final database: utilization, strip, channel widths, macros, pins, grid, chains | passes: partition 50.6%, strip 5.0001:1, centre column 50.9% |
