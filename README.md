@@ -17,7 +17,7 @@ Run r22 is one `make signoff` (7 threads for the flow and 7 for each sign-off ru
 
 Both runs pass setup and hold in every mode and corner, shift, the clock checks (port skew included), slew, load and fanout, the die-area goals, DRC (the kit's KLayout rules; density not checked), LVS, antennas, the grid, IR drop, equivalence, the crossings, the bench on RTL and netlist, coverage and the mutants. Every own check passes, the strict antenna check included: the pass that now ends the partition's ECO put one diode at the scan input that r21's layout left at a ratio of 200.5, and the block's GDS has no marker. Both levels also pass `signoff run --release`, each in a folder of its own, so **the layouts of runs r22 and r23, the same from commits c3abaa0 and 8b0f0e7, are release 1.1**; release 1.0 was commit 9c5e975 (run r18). The top's setup margin in `full` is 11 ps (r21: 131 ps), on a path from `quiesce` through the decoder allocator into a skid FIFO, which the top's rebuild around the changed partition views gave; it passes and was not worked on.
 
-The project's own open items stand in `signoff/pending` with their figures: the layer store's stall on two- and three-layer sets at 64QAM 7/8 (`store-three-layer-78`, `store-two-layer-78`, `store-layer-splits-78`, each with three attempts), the power-up judgement of the first reset in Verilator, the mutant survivors with their proofs, and the non-default rule on the partition's clock nets, which a global-route trial (t11) showed raising the partition's register skew at global routing from 0.388 to 0.480 ns, so it was not taken.
+The project's own open items stand in `signoff/pending` with their figures: the layer store's stall on two- and three-layer sets at 64QAM 7/8 (`store-three-layer-78`, `store-two-layer-78`, `store-layer-splits-78`, each with three attempts; at `chC_in_ready` 432 and 253 cycles a symbol and 215 to 516 over the 78 splits, by `make stall-78`), the power-up judgement of the first reset in Verilator, the mutant survivors with their proofs, and the non-default rule on the partition's clock nets, which a global-route trial (t11) showed raising the partition's register skew at global routing from 0.388 to 0.480 ns, so it was not taken.
 
 ## Targets
 
@@ -80,7 +80,7 @@ The integration notes (doc/integration.rst) give the pin map, the budgets per mo
 
 ## RTL freeze
 
-The RTL was frozen at commit 7f26c7b. A later change needs a reason from a report, a review or a failing test, and its commit names it. Since the freeze, each with sign-off's timing of run r15 as its reason: the soft buffer registers each lane's read value, the top stages each decoder port in two entries so that no `vdK_ready` reaches a clock gate's enable, and the clock mux's gate-open flags shift on the rising edge in scan test (29894ea); the scheduler keeps its ring flags in registers (afbec01). With sign-off's timing of run r18 as its reason, the soft buffer's word select no longer waits for the carrier's acceptance (c1c6ab9). With sign-off's timing of run r19 as its reason, every select of the soft buffer's 64-bit word is registered a cycle ahead in the scheduler, with the word mux's own copies, lane 0's read word copies from its own assembly word, the banks' write-data registers load on a registered flag, and the depuncturers keep the completeness of their next soft bits in registers (0df24d5). With the global-route timing of trial t3 as its reason, `flush` and `quiesce` reach the soft buffer's word, store address and bank enables only through registers loaded from their next values, which the sorter and the quiesce port give a cycle ahead (2315d02). The open functional items are the layer store's stall on two- and three-layer sets at 64QAM 7/8 (`store-two-layer-78`, `store-three-layer-78`, `store-layer-splits-78` in `signoff/pending`), where a third storage scheme was worked through and does not fit the partition (design specification, Capacity of multi-layer sets).
+The RTL was frozen at commit 7f26c7b. A later change needs a reason from a report, a review or a failing test, and its commit names it. Since the freeze, each with sign-off's timing of run r15 as its reason: the soft buffer registers each lane's read value, the top stages each decoder port in two entries so that no `vdK_ready` reaches a clock gate's enable, and the clock mux's gate-open flags shift on the rising edge in scan test (29894ea); the scheduler keeps its ring flags in registers (afbec01). With sign-off's timing of run r18 as its reason, the soft buffer's word select no longer waits for the carrier's acceptance (c1c6ab9). With sign-off's timing of run r19 as its reason, every select of the soft buffer's 64-bit word is registered a cycle ahead in the scheduler, with the word mux's own copies, lane 0's read word copies from its own assembly word, the banks' write-data registers load on a registered flag, and the depuncturers keep the completeness of their next soft bits in registers (0df24d5). With the global-route timing of trial t3 as its reason, `flush` and `quiesce` reach the soft buffer's word, store address and bank enables only through registers loaded from their next values, which the sorter and the quiesce port give a cycle ahead (2315d02). With failing runs of the project's own testbench as their reason, four faults found at the ports of release 1.1 were mended in the RTL: the demapper gives soft bits b2 to b5 of 16QAM and 64QAM the sign of the standard's Gray mapping (cd0193a); the scheduler fetches no word ahead for a crossing lane while a padded word of its layer is still to be stored under flush, which could hang a parameter-set swap for good (2e23220); the configuration decoder collects each channel's packet in a store of its own and serves complete packets in turn, so no channel's bytes or carriers wait on another channel's open packet (05e6484); and after a reset the ports stay closed until both neighbours' acknowledges report `nbr_clk_sel`, with the sequencer taking a request only then (96e51af). The constraints bound the sys_clk detector's Gray count by the sys_clk period (cb8213b). The open functional items are the layer store's stall on two- and three-layer sets at 64QAM 7/8 (`store-two-layer-78`, `store-three-layer-78`, `store-layer-splits-78` in `signoff/pending`: `chC_in_ready` low 253 and 432 cycles a symbol on the two named sets and 215 to 516 over the 78 splits, by `make stall-78` on the present RTL), where a third storage scheme was worked through and does not fit the partition (design specification, Capacity of multi-layer sets).
 
 ## Test command
 
@@ -123,6 +123,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 | `make check-floorplan` | the floorplan and scan check on both placed levels |
 | `make signoff-early` | `signoff --early` on both placed levels |
 | `make switch-sim`, `make fourstate`, `make powerup`, `make step-reset-proof`, `make step-bit-proof`, `make sof-write-proof`, `make dirty-reset-proof`, `make ring-full-proof`, `make scan-ports`, `make clock-nets`, `make latency`, `make scan-shift`, `make check-tm2`, `make bank-seam`, `make antenna-strict`, `make views-read` | own checks; the `-bad` targets show each one failing on a known bad input |
+| `make stall-78` | the block testbench on every two- and three-layer split at 64QAM 7/8 at skid depths 12 and 4, printing each split's stall at `chC_in_ready`; it runs outside CI and sign-off and fails on a run that does not pass or a figure it cannot read |
 | `make cell-area`, `make setup-groups`, `make setup-groups-grt`, `make clock-stage` | cell area by the step that added it; the setup endpoints under a margin grouped by start and end register, at sign-off or on the global-route database; the partition's register skew and bank leads after the tree and at global routing |
 | `make power-partial` | sign-off's power check in `partial` on the partial-reception case |
 | `make images` | the pictures in `doc/img/`: each level from its final GDS, and the partition's clock tree from its final database |
