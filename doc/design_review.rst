@@ -1,7 +1,7 @@
 Passaic-LDM design review
 =========================
 
-The architecture was reviewed against the requirements before design work started, by working concrete cases through it (findings R1 to R13). The later changes to clocking and to the soft-bit buffer were reviewed the same way (cases S1 to S5). Each row gives the failing case, its severity, the fix now in the design and the run that checks it. The last column names the check, not its result, which is kept in the run table.
+The architecture was reviewed against the requirements before design work started, by working concrete cases through it (findings R1 to R13). The later changes to clocking and to the soft-bit buffer were reviewed the same way (cases S1 to S5). Cases P1 to P5 are faults found at the ports of release 1.1, each worked from the requirements, the specifications and the ISDB-T standard, and mended in the design. Each row gives the failing case, its severity, the fix now in the design and the run that checks it. The last column names the check, not its result, which is kept in the run table.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,28 @@ The architecture was reviewed against the requirements before design work starte
      - serious
      - ``core_clk`` is a generated clock at each mux output with an explicit master, the unused source is cut at its gate's clock arc with a written reason, and the enables get no case analysis.
      - timing sign-off of each mode (signoff slack, setup and hold on the enable-to-latch paths); at placement (r07, full) both latches' D pins are timed, the sys_clk gate's against sys_clk and the idle smp_clk gate's against smp_clk
+   * - P1
+     - A 64QAM carrier at (448, -448) gives b2 to b5 of -7, which favours a transmitted 1, where the standard's Gray mapping puts 0 on the outer points. Every b2 to b5 of 16QAM and 64QAM had the wrong sign.
+     - serious
+     - The demapper's metrics are \|x\| - 128, \|x\| - 256 and \|256 - \|x\|\| - 128, in the RTL, the reference model and the interface table.
+     - +case=swaps (every constellation point, signs checked against the mapping when the case is written)
+   * - P2
+     - Layer C at 16QAM 1/2 flushed with 89 carriers: lane 1 crosses into its padded word before it is stored, the landing word goes to lane 2, which waits for lane 1, and the channel hangs until reset.
+     - serious
+     - The scheduler fetches no word ahead for a crossing lane while a padded word of the layer is still to be stored under flush.
+     - +case=swaps, the layer store's unit bench (+test=swap)
+   * - P3
+     - Channel 1 holds a scaling packet open for 20,000 cycles. Channel 0's packet and carriers wait for it, and wait for good if channel 1's source stops.
+     - serious
+     - The configuration decoder collects each channel's packet in a store of its own and serves complete packets in round-robin order. The barrier's bound is given in the interface specification.
+     - +case=reconfig (another channel's packet held open, beats within their count plus 64 cycles)
+   * - P4
+     - A reset taken in full-seg drops ``nbr_clk_sel`` at once, and the ports open on smp_clk while a neighbour still runs from sys_clk.
+     - serious
+     - The ports stay closed after reset until both acknowledges report ``nbr_clk_sel``, and the sequencer takes a request only then. The chip may stop sys_clk only while ``sys_clk_req`` is low and both acknowledges are 0.
+     - +case=resets and +case=clock with neighbours that keep their source through a reset and follow 1 to 3 us late
+   * - P5
+     - The four bits of the sys_clk detector's Gray count were bounded by the smp_clk period, so a sample could see a count that never existed.
+     - moderate
+     - The four paths are bounded by the sys_clk period less 1.6 ns, in ``full`` and ``partial``.
+     - timing sign-off of the top in both modes
