@@ -126,5 +126,5 @@ set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks {sys_clk core_cl
 # bounded by the sys_clk period rather than by the capturing period. The bound ignores clock latency, and 1.6 ns
 # of it is kept for the arrivals at the launching and the capturing registers (the block's skew limit of 0.8 ns
 # in each of the two trees). The hold check stays cut with the rest of the crossing.
-set_max_delay [expr {$period - 1.6}] -ignore_clock_latency -from [get_cells u_clk_seq.sys_count_gray*] \
+set_max_delay [expr {$period - 1.6}] -ignore_clock_latency -from [get_clocks sys_clk] \
   -to [get_pins u_clk_seq.g_count_sync*.u_sync.stage1*/D]
