@@ -89,7 +89,7 @@ The modulation and rate inputs are already decoded and never carry an unused cod
 
 **Soft-bit buffer.** The three banks (``RM_IHPSG13_1P_512x64_c2_bm_bist``, 512 x 64, single port) are shared by the three layers. Words are lane-major, so one 64-bit word holds 16 consecutive soft bits of one constellation bit lane of one layer. Each lane of each layer has its own ring, sized at the swap from the layer's modulation and segment count. The bit-deinterleave delays (0 to 120 carriers per lane) are thus read offsets into the lane rings, and a carrier costs at most one write per lane per 16 carriers. One write-assembly word per lane collects the soft bits, and partial words (at a flush) are written with the bit mask. Read data are registered at the macro pins inside the wrapper, two edges after the request, before any logic.
 
-**Scheduler.** ``ldm_scheduler`` keeps each layer's fill and credit, grants each bank's single port to writes or reads, and keeps two read-ahead words per lane filled, the one being consumed and the next. The second word is fetched while the first is used, so that the read latency of two edges and the wait for the port never stall the output. A layer starts reading as soon as its first output carrier is complete.
+**Scheduler.** ``ldm_scheduler`` keeps each layer's fill and credit, grants each bank's single port to writes or reads, and keeps a read word for each lane, the one being consumed, and a landing word for each layer, which fetches the next word of the lane that crosses next (or of a lane that waits for a word) while the read words are used, so that the read latency of two edges and the wait for the port never stall the output. A layer starts reading as soon as its first output carrier is complete.
 
 Fetches are picked per layer. A lane whose read word is used up and whose next word is in its ring is served first. Otherwise the layer's landing word takes the next word of the lane whose read slot crosses into a new word next, and hands it over at that crossing. Under flush a lane can cross into its padded word before that word is stored, and the next crosser cannot cross until that lane has its word. While a padded word of the layer is still to be stored, the landing word is therefore not fetched ahead for a crosser. Outside flush this cannot occur. An output carrier is read only once the input carrier 120 places later has arrived for its lane 0, and every other lane has a delay of at most 96 carriers. The next word of such a lane, which reaches 16 carriers beyond its crossing, is therefore stored at least 8 carriers before the lane crosses into it. Lane 0 reads a word that is not yet stored from its assembly word.
 
@@ -140,7 +140,7 @@ extreme, 13 segments 64QAM 7/8       29,952       5,705         360      24,607
 workload, layer B (segments 1-12)    27,648       6,144         360      21,864
 ===================================  ===========  ============  =======  ===========
 
-* In the extreme set a layer leaves at most one pair per cycle, and at rate 7/8 a pair takes 8/7 soft values, so 4,992 x 8/7 = 5,705 leave during the symbol. The peak is 29,952 + 360 - 5,705 = 24,607 values, 31 above the banks. The staging words outside the banks close the gap: six write-assembly words and twelve read-ahead words of the layer hold 18 x 16 = 288 values. This holds only if reads start at once and no ring is rounded up beyond whole words. Counted per lane ring in whole words the set needs 1,542 words against 1,536 in the banks plus 18 staging words (1,554).
+* In the extreme set a layer leaves at most one pair per cycle, and at rate 7/8 a pair takes 8/7 soft values, so 4,992 x 8/7 = 5,705 leave during the symbol. The peak is 29,952 + 360 - 5,705 = 24,607 values, 31 above the banks. The staging words outside the banks close the gap: the layer's six write-assembly words, six read words and one landing word hold 13 x 16 = 208 values. This holds only if reads start at once and no ring is rounded up beyond whole words. Counted per lane ring in whole words the set needs 1,542 words against 1,536 in the banks plus 13 staging words (1,549).
 * In the workload set layer B takes 4,608 x 6 = 27,648 values and leaves at most 4/3 values per cycle. With segment 0 first in the symbol, B leaves during 4,608 cycles and peaks at 27,648 + 360 - 6,144 = 21,864 values at the end of the symbol, while A holds only its own 120-value tail (21,984 in all). With A's segment last, B leaves during the whole symbol (6,656 values out) and A holds about 310 values at the end, about 21,700 in all. Either way at least 2,590 values stay free.
 
 Sets of two or three layers at high rates can stall ``in_ready`` within a symbol, although the banks have room. This is worked through under Capacity of multi-layer sets.
