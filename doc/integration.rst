@@ -1,7 +1,7 @@
 Passaic-LDM integration notes
 =============================
 
-Passaic-LDM is a hard block of 7,153.92 x 1,443.96 um (die of runs r20 to r22) that sits in the strip between the FFT and equalizer block and the Viterbi decoder pool. Its ports and their behaviour are given in the Passaic-LDM interface specification, and its design in the Passaic-LDM design specification.
+Passaic-LDM is a hard block of 7,153.92 x 1,443.96 um (die of runs r20 to r22; run r24's die is 7,210.56 x 1,455.30 um) that sits in the strip between the FFT and equalizer block and the Viterbi decoder pool. Its ports and their behaviour are given in the Passaic-LDM interface specification, and its design in the Passaic-LDM design specification.
 
 What the block needs from the chip
 ----------------------------------
@@ -29,29 +29,29 @@ The neighbours need not be reset with the block. After the release every ``chC_i
 **Supply.** The block's supply pins are VDD and VSS on its TopMetal2 straps, 4 um wide at a 50 um pitch, running east-west over the whole block. Below them the top has TopMetal1 straps (4 um, 60 um pitch) and Metal1 rails, and each partition has its own TopMetal1 straps, which are its supply pins, with Metal5 straps over the banks. Signals route on Metal1 to Metal5 only, and TopMetal1 and TopMetal2 carry the grid. The block keeps its static IR drop within 3% per rail from its TopMetal2 straps (2% inside each partition and 1% at the top). The chip grid's own drop to the straps is outside this budget.
 
 ==================================  ========  ===================================================================
-static IR drop, workload, typical   budget    measured (signoff, run r22)
+static IR drop, workload, typical   budget    measured (signoff, run r24)
 ==================================  ========  ===================================================================
-partition                           2%        0.037%, supplies ideal at its TopMetal1 pins
-top                                 1%        0.060%, fed over every TopMetal2 strap
+partition                           2%        0.045%, supplies ideal at its TopMetal1 pins
+top                                 1%        0.050%, fed over every TopMetal2 strap
 ==================================  ========  ===================================================================
 
 The top's figure assumes a feed on every strap. A chip grid that reaches the straps at fewer points must be
 checked with its real feed points.
 
-**Clock latency.** The ports are timed from the mean core_clk arrival at the port registers. The insertion delay from the clock pins is at most 5.1 ns in ``full`` and ``partial``, with the two modes within 0.4 ns, and the neighbours' budgets must assume that latency. The figures below are those of run r22 (``make clock-report`` on both levels' final netlists and extractions, nominal RC, no derates), from the block's clock pin to every register clock pin. Insertion, the skew inside a partition (0.390 ns at slow) and the skew across the block are met.
+**Clock latency.** The ports are timed from the mean core_clk arrival at the port registers. The insertion delay from the clock pins is at most 5.1 ns in ``full`` and ``partial``, with the two modes within 0.4 ns, and the neighbours' budgets must assume that latency. The figures below are those of run r24 (``make clock-report`` on both levels' final netlists and extractions, nominal RC, no derates), from the block's clock pin to every register clock pin. Insertion, the skew inside a partition (0.521 ns at slow) and the skew across the block are met.
 
 =========  ======================  ======================  ========================  ==========================
 mode       slow, earliest-latest   fast, earliest-latest   slow, skew across block   slow, mean of the top
 =========  ======================  ======================  ========================  ==========================
-full       3.568 to 3.965 ns       1.536 to 1.884 ns       0.396 ns (limit 0.8)      3.729 ns
-partial    3.576 to 3.982 ns       1.540 to 1.892 ns       0.407 ns (limit 0.8)      3.734 ns
-shift      3.463 to 3.865 ns       1.565 to 1.840 ns       0.402 ns                  3.736 ns
+full       3.421 to 4.046 ns       1.462 to 1.877 ns       0.626 ns (limit 0.8)      3.630 ns
+partial    3.392 to 4.051 ns       1.450 to 1.889 ns       0.659 ns (limit 0.8)      3.601 ns
+shift      3.371 to 3.920 ns       1.469 to 1.835 ns       0.549 ns                  3.583 ns
 =========  ======================  ======================  ========================  ==========================
 
-``full`` and ``partial`` differ by 0.011 ns at the latest register. The partitions' registers arrive 3.77 ns
-(slow) on average and the top's 3.70 ns, since the top's tree balances its registers to the mean register
+``full`` and ``partial`` differ by 0.005 ns at the latest register. The partitions' registers arrive 3.77 ns
+(slow) on average and the top's 3.63 ns, although the top's tree balances its registers to the mean register
 arrival that the partition's view writer measures. The port registers of the carrier inputs (in the partitions)
-and of the decoder ports (in the top) thus differ by about 0.07 ns.
+and of the decoder ports (in the top) thus differ by about 0.14 ns.
 
 Pins
 ----
@@ -131,50 +131,50 @@ The entry muxes put scan_clk on both clock trunks, and every clock mux passes it
 3. Unload while the next pattern shifts in.
 
 A falling-edge register between two rising-edge ones shifts as a shadow of the register before it, so the shift
-depth of a chain is its count of rising-edge registers. The lengths below are those of run r22's final netlists,
+depth of a chain is its count of rising-edge registers. The lengths below are those of run r24's final netlists,
 as ``make scan-shift-block`` flushed them. The clock mux's gate-open flags shift on the rising edge in scan test,
 so every register of a chain counts.
 
 =========================================  ===========  =============================================
 chains                                     shift depth  registers
 =========================================  ===========  =============================================
-4c (first of partition c)                  1,301        1,301, with the clock mux's two flags
-4c + 1 to 4c + 3                           1,286        1,286
-16                                         1,182        1,182, with the top mux's two flags
-17                                         1,113        1,113
+4c (first of partition c)                  1,302        1,302, with the clock mux's two flags
+4c + 1 to 4c + 3                           1,287        1,287
+16                                         1,394        1,394, with the top mux's two flags
+17                                         1,324        1,324
 =========================================  ===========  =============================================
 
-A full load takes 1,301 scan_clk cycles, 52.0 us. Shift mode meets setup and hold in sign-off at both levels and in flat timing.
+A full load takes 1,394 scan_clk cycles, 55.8 us. Shift mode meets setup and hold in sign-off at both levels and in flat timing.
 
 Status
 ------
 
-Run r22, one ``make signoff`` from the partition's ECO on, over run r21's unchanged routed partition, signs
-both levels off (``SIGNOFF PASS``) and gives:
+Run r24, one ``make signoff`` of both levels from RTL that mends four faults found at the ports of release 1.1,
+signs both levels off (``SIGNOFF PASS``) and gives:
 
-==========================================  ==================  ===========================================
-item                                        limit               run r22
-==========================================  ==================  ===========================================
-setup, full, slow                           0                   +0.104 ns partition, +0.011 ns top
-setup, partial and shift                    0                   met at both levels
-hold, every mode and corner                 0                   met (+0.079 ns partition, +0.082 ns top);
-                                                                flat timing meets setup and hold
-clock insertion, full and partial           5.1 ns, 0.4 apart   3.965 and 3.982 ns, met
-register skew in a partition, across block  0.6 ns, 0.8 ns      0.390 and 0.407 ns, met
-partition port skew in shift                1.2 ns              met in sign-off
-bank clock offset                           0 to 0.8 ns early   0.638 to 0.713 ns (slow), 0.135 to
-                                                                0.322 ns (fast), met
-capacitance, transition, fanout             300 fF, 1.5 ns, 8   no pin over at either level; clock tree
-                                            (clock tree 1.0 ns) 0.550 ns, met
-static IR drop                              3% per rail         0.037% and 0.060%, met
-mux output phases                           4.3 ns              4.347 ns shortest, met
-four-state reset                                                passes on the final netlist
-DRC and LVS                                 clean               pass at both levels; the banks' seam has no
-                                                                M2.b marker
-utilization, strip ratio                    52%, 5:1            50.6% partition, 5.0001:1, met
-die area goals                              2.24 and 10.6 mm2   2.227 and 10.330 mm2, met
-mutants                                     85%                 93.3% partition, 96.7% top, met
-==========================================  ==================  ===========================================
+==========================================  ====================  ===========================================
+item                                        limit                 run r24
+==========================================  ====================  ===========================================
+setup, full, slow                           0                     +0.041 ns partition, +0.151 ns top
+setup, partial and shift                    0                     met at both levels
+hold, every mode and corner                 0                     met (+0.080 ns partition, +0.081 ns top),
+                                                                  flat timing meets setup and hold
+clock insertion, full and partial           5.1 ns, 0.4 apart     4.046 and 4.051 ns, met
+register skew in a partition, across block  0.6 ns, 0.8 ns        0.521 and 0.659 ns, met
+partition port skew in shift                1.2 ns                met in sign-off
+bank clock offset                           0 to 0.8 ns early     0.587 to 0.676 ns (slow), 0.150 to
+                                                                  0.280 ns (fast), met
+capacitance, transition, fanout             300 fF, 1.5 ns, 8     no pin over at either level, clock tree
+                                            (clock tree 1.0 ns)   0.543 ns, met
+static IR drop                              3% per rail           0.045% and 0.050%, met
+mux output phases                           4.3 ns                4.347 ns shortest, met
+four-state reset                                                  passes on the final netlist
+DRC and LVS                                 clean                 pass at both levels, the banks' seam has no
+                                                                  M2.b marker
+utilization, strip ratio                    52%, 5:1              50.7% partition, 5.0000:1, met
+die area goals                              2.24 and 10.6 mm2     2.227 and 10.494 mm2, met
+mutants                                     85%                   90.0% partition, 96.7% top, met
+==========================================  ====================  ===========================================
 
 The project's own open items (the layer store's stall on multi-layer sets at 64QAM 7/8 among them) stand in
 ``signoff/pending`` with their figures.
@@ -192,10 +192,10 @@ The top counts each partition with the partition's own figure in the same mode.
 ==============================  =========  =========  ==================================================
 level                           full       partial    source
 ==============================  =========  =========  ==================================================
-partition                       14.46 mW   3.80 mW    signoff, r22; partial by ``make power-partial``
-of which clock                  7.68 mW    2.06 mW
-block                           69.88 mW   18.35 mW   signoff, r22; partial by ``make power-partial``
-of which the top's own clock    5.85 mW    1.68 mW
+partition                       14.50 mW   3.84 mW    signoff, r24; partial by ``make power-partial``
+of which clock                  7.72 mW    2.09 mW
+block                           72.24 mW   19.15 mW   signoff, r24; partial by ``make power-partial``
+of which the top's own clock    7.42 mW    2.13 mW
 ==============================  =========  =========  ==================================================
 
 Both runs send one carrier per core_clk cycle through each symbol, the block's full input rate. A broadcast

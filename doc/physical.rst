@@ -67,6 +67,8 @@ block       r17          7,182.24 x 1,436.40         7,191.84 x 1,451.52        
 block       r18          7,276.80 x 1,455.30         7,286.40 x 1,470.42         10,714,068 of 10,600,000
 partition   r19          1,668.00 x 1,315.44         1,677.60 x 1,330.56         2,232,147 of 2,240,000
 block       r19          7,163.52 x 1,432.62         7,173.12 x 1,447.74         10,384,813 of 10,600,000
+partition   r24          1,664.16 x 1,315.44         1,673.76 x 1,330.56         2,227,038 of 2,240,000
+block       r24          7,200.96 x 1,440.18         7,210.56 x 1,455.30         10,493,528 of 10,600,000
 ==========  ===========  ==========================  ==========================  ==========================
 
 - r17: the partition's core is 2,161,774 um2 for 2,161,430 needed, and holds 35,008 cells at 51.5% after
@@ -80,6 +82,10 @@ block       r19          7,163.52 x 1,432.62         7,173.12 x 1,447.74        
 - r19: the partition's final layout holds 38,994 cells, 672,001 um2 (growth 1.256 over the floorplan's
   535,230 um2, against the 1.29 allowed), at 51.1% of its core. The gated trees' buf_4 leaves took the clock
   tree from 98,839 to 68,526 um2. The centre column is 373 um wide and uses 49.8%. Both die-area goals are met.
+- r24: the partition's final layout holds 38,006 cells, 658,598 um2, at 50.7% of its core. The top's
+  configuration decoder now collects each channel's packet (476 more flip-flops), so the top synthesizes to
+  11,444 cells. The hook widened the centre column to 425.92 um (418.38 um needed), which uses 51.9%, and the
+  strip to 5.0000:1. Both die-area goals are met.
 
 Bank stack
 ----------

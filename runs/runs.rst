@@ -54,6 +54,8 @@ r22    c3abaa0       passaic_ldm  ECO, signoff        +0.011     0          +0.0
 t11    8b0f0e7+      ldm_channel  glob. route         -0.743     n/a        n/a        0         n/a  n/a           r22_strict_antenna_pass
 r23    8b0f0e7       ldm_channel  ECO, signoff        +0.104     0          +0.079     0         0    657,805       r23_empty_folder
 r23    8b0f0e7       passaic_ldm  ECO, signoff        +0.011     0          +0.082     0         0    303,413       r23_empty_folder
+r24    2e23220       ldm_channel  ECO, signoff        +0.041     0          +0.080     0         0    658,598       r24_port_faults
+r24    da4f092       passaic_ldm  ECO, signoff        +0.151     0          +0.081     0         0    353,325       r24_port_faults
 =====  ============  ===========  ==================  =========  =========  =========  ========  ===  ============  ================================
 
 A commit with ``+`` ran with files of the work tree that were not committed yet (RTL up to r07, flow hooks in r10
@@ -76,4 +78,5 @@ sign-off runs, whose build folder started as a copy of r21's flow results: the p
 base were reused by their content stamps, and the rest ran again (see its record). t11 (``+``) ran r22's tree through the global-route
 stage with a non-default rule of double spacing on the partition's clock nets above the leaves, set in a work
 copy of flow/scripts/global_route_pre.tcl that was not committed; its WNS is make setup-groups-grt's. r23 is one make signoff from a clean clone of 8b0f0e7 into an empty build
-folder with no restart.
+folder with no restart. r24 is make eco-ldm_channel from a clean clone of 2e23220 into an empty build folder, then make signoff in the same clone moved to
+da4f092, which reused the partition's stages by their content stamps (the commits between change no partition input).

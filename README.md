@@ -4,62 +4,64 @@ Passaic-LDM is the ISDB-T layer separator and soft demapper of a quad-channel fu
 
 ![Routed block](doc/img/passaic_ldm_gds.png)
 
-The picture shows the block's final GDS of run r22: four partitions with their three banks each, mirrored in pairs about the 40 um pair channels, and the centre column with the top's logic. doc/img/ldm_channel.png shows the partition's final GDS, and doc/img/ldm_channel_clock.png its clock tree (a line from each clock net's driver to each load; the ungated tree blue, the gated subtrees orange behind their gates in black, the bank taps red).
+The picture shows the block's final GDS of run r24: four partitions with their three banks each, mirrored in pairs about the 40 um pair channels, and the centre column with the top's logic. doc/img/ldm_channel.png shows the partition's final GDS, and doc/img/ldm_channel_clock.png its clock tree (a line from each clock net's driver to each load; the ungated tree blue, the gated subtrees orange behind their gates in black, the bank taps red).
 
-## Status: release 1.1 (runs r22 and r23)
+## Status: runs r24 (release run of the top pending) and r22
 
-Run r22 is one `make signoff` (7 threads for the flow and 7 for each sign-off run) in a fresh clone of 3d47890, whose build folder started as a copy of run r21's flow results. The partition's stages up to its routed base were reused, since their content-hashed inputs did not change, and everything from the partition's ECO on ran again: the ECO with its new strict antenna pass, both whole sign-off runs, the top from synthesis, the hand-off views, every own check, the proofs and the pictures. The clone moved to c3abaa0 before either sign-off run; the commits between change no flow input (record "Run r22: a strict antenna pass ends the partition's ECO"). Run r23 then repeated it as one `make signoff` of 8b0f0e7 from an empty build folder, with no restart, and every figure, verdict and own check on the layouts came out the same, the release runs included; only the ring-full proof, an RTL proof, was stopped undecided there, under sby's anytime schedule (see Own checks), and passes in its present form (record "Run r23: make signoff of 8b0f0e7 from an empty build folder").
+Run r24 lays the block out again from RTL that mends four faults found at the ports of release 1.1 (see RTL freeze), with the constraint that bounds the sys_clk detector's Gray count. It is `make eco-ldm_channel` (8 threads) in a fresh clone of 2e23220 into an empty build folder, then `make signoff` (7 threads for the flow and 7 for each sign-off run) in the same clone moved to da4f092, which reused the partition's stages by their content stamps and ran the rest: the top from synthesis, both whole sign-off runs, the hand-off views, every own check, the proofs and the pictures. The commits between change no partition input (record "Run r24: the block laid out again with the mends for the faults at its ports").
 
-| level | `signoff run` (whole run, r22 and r23) | `signoff run --release` on r22's and r23's layouts |
+| level | `signoff run` (whole run, r24) | `signoff run --release` on r24's layouts |
 |---|---|---|
-| `ldm_channel` | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) |
-| `passaic_ldm` | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31 checks) |
+| `ldm_channel` | SIGNOFF PASS (28 checks; lock not applicable in the run's clone) | SIGNOFF PASS (30 checks, lock included) |
+| `passaic_ldm` | SIGNOFF PASS (29 checks; lock not applicable in the run's clone) | first run SIGNOFF FAIL on record alone (30 passed), its record file holding r22's figures; repeated with r24's record, not finished at this commit |
 
-Both runs pass setup and hold in every mode and corner, shift, the clock checks (port skew included), slew, load and fanout, the die-area goals, DRC (the kit's KLayout rules; density not checked), LVS, antennas, the grid, IR drop, equivalence, the crossings, the bench on RTL and netlist, coverage and the mutants. Every own check passes, the strict antenna check included: the pass that now ends the partition's ECO put one diode at the scan input that r21's layout left at a ratio of 200.5, and the block's GDS has no marker. Both levels also pass `signoff run --release`, each in a folder of its own, so **the layouts of runs r22 and r23, the same from commits c3abaa0 and 8b0f0e7, are release 1.1**; release 1.0 was commit 9c5e975 (run r18). The top's setup margin in `full` is 11 ps (r21: 131 ps), on a path from `quiesce` through the decoder allocator into a skid FIFO, which the top's rebuild around the changed partition views gave; it passes and was not worked on.
+Both whole runs pass setup and hold in every mode and corner, shift, the clock checks (port skew included), slew, load and fanout, the die-area goals, DRC (the kit's KLayout rules; density not checked), LVS, antennas, the grid, IR drop, equivalence, the crossings (the new `ports_open` synchronizer among them), the bench on RTL and netlist, coverage and the mutants. Every own check passes, the strict antenna check included (no marker, no diode needed). The top's setup margin in `full` is 151 ps (r22: 11 ps), now on the clock mux's sys gate latch. The configuration decoder's packet stores add 476 flip-flops to the top (11,444 cells synthesized against 9,803), which widened the centre column and the strip: the block's die is 10,493,528 um2 against its goal of 10,600,000 um2.
 
-The project's own open items stand in `signoff/pending` with their figures: the layer store's stall on two- and three-layer sets at 64QAM 7/8 (`store-three-layer-78`, `store-two-layer-78`, `store-layer-splits-78`, each with three attempts; at `chC_in_ready` 432 and 253 cycles a symbol and 215 to 516 over the 78 splits, by `make stall-78`), the power-up judgement of the first reset in Verilator, the mutant survivors with their proofs, and the non-default rule on the partition's clock nets, which a global-route trial (t11) showed raising the partition's register skew at global routing from 0.388 to 0.480 ns, so it was not taken.
+Release 1.1 (runs r22 and r23, commits c3abaa0 and 8b0f0e7) is the last layout that passed `signoff run --release` at both levels; it has the four port faults and the loose Gray-count bound that r24 mends.
+
+The project's own open items stand in `signoff/pending` with their figures: the layer store's stall on two- and three-layer sets at 64QAM 7/8 (`store-three-layer-78`, `store-two-layer-78`, `store-layer-splits-78`, each with three attempts; at `chC_in_ready` 432 and 253 cycles a symbol and 215 to 516 over the 78 splits, by `make stall-78`), the power-up judgement of the first reset in Verilator, the mutant survivors with their proofs (r24's control survivor 107 at the partition, a reset synchronizer stage held at 1, has neither a test nor a proof yet), the non-default rule on the partition's clock nets, which a global-route trial (t11) showed raising the partition's register skew at global routing from 0.388 to 0.480 ns, so it was not taken, and a fault of the sign-off command's mutant runner.
 
 ## Targets
 
-Figures from run r22 (record "Run r22: a strict antenna pass ends the partition's ECO") unless a row names another run.
+Figures from run r24 (record "Run r24: the block laid out again with the mends for the faults at its ports") unless a row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| symbol input, full-seg mode 3 | at most 4,992 cycles | 4,992 cycles | signoff bench, r22 |
-| setup slack, slow corner, partition | 0 | full +0.104 ns (r20 -0.139 ns at 3 endpoints, r19 -0.300 ns at 16), partial +2.92 ns, shift +9.34 ns | signoff, r22 |
-| hold slack, partition | 0 | met in every mode and corner (+0.079 ns worst) | signoff, r22 |
-| setup slack, slow corner, top | 0 | full +0.011 ns (r21 +0.131 ns), partial +0.151 ns, shift +13.06 ns | signoff, r22 |
-| hold slack, top | 0 | met in every mode and corner (+0.082 ns worst) | signoff, r22 |
-| flat timing, whole block | 0 | nominal extraction: setup +0.179 ns, hold +0.067 ns at fast | `make flat-timing`, r22 |
-| partition cells | planned 26,600 (design specification), locked ceiling 32,000 | 31,494 synthesized (29,077 logic cells), 37,907 placed after the tree, repair and ECO | signoff, r22 |
-| top cells (own logic) | locked ceiling 26,000 | 9,803 synthesized | signoff, r22 |
-| partition utilization | 52% | 50.6% of the core in the final layout; the top's centre column 50.9% | `scripts/check_floorplan`, r22 |
-| plain channels between partitions | at most 40 um | 40.0 and 40.0 um | `scripts/check_floorplan`, r22 |
-| partition die and core | die area goal at most 2,240,000 um2 | die 1,673.76 x 1,330.56 um (2,227,038 um2), core 1,664.16 x 1,315.44 um | signoff, r22 |
-| block die and core | 5:1 strip; die area goal at most 10,600,000 um2 | die 7,153.92 x 1,443.96 um (10,329,974 um2), core 7,144.32 x 1,428.84 um (5.0001:1) | signoff, r22 |
-| clock insertion, `full` and `partial` | at most 5.1 ns, within 0.4 ns | 3.965 and 3.982 ns at the latest register, 0.018 ns apart (slow; r19 4.743 ns) | `make clock-report`, r22 |
-| clock skew | 0.6 ns in a partition, 0.8 ns across the block | 0.390 and 0.407 ns (slow), 0.242 and 0.353 ns (fast); r19 0.675 and 0.688 ns | `make clock-report`, r22 |
-| bank clock offset | early by up to 0.8 ns | 0.638 to 0.713 ns ahead of the mean at slow, 0.135 to 0.322 ns at fast; every bank ahead of the earliest register | `make clock-report`, r22 |
-| clock-tree slew | 1.0 ns (design specification, Electrical limits) | 0.550 ns worst at slow, at the top's test mux input | `make clock-report`, r22 |
-| output latency, partition register to port | at most 4 cycles | 3 cycles largest | `make latency`, RTL of r22 |
-| static IR drop | 3% per rail (2% partition) | partition 0.037% (supplies ideal at its TopMetal1 pins); top 0.060% | signoff, r22 |
-| mux output phases, 200 switches each way | no phase under 4.3 ns | shortest high 4.347 ns, low 4.348 ns at all five muxes | `make switch-sim-final`, block netlist of r22 |
-| line and branch coverage | 90% | top 99.6% and 99.4%; partition 100% and 100% | signoff, r22 |
-| mutants caught | 85%, and 70% in control | top 29 of 30 and 19 of 20 (r21 27 and 18, before the skid and extreme cases were extended); partition 28 of 30 and 20 of 20 (survivors in `signoff/pending`) | signoff, r22 |
-| Metal2 spacing at the bank seam | the kit's M2.b | 0 markers on the final partition GDS (1,288 in r15) | `make bank-seam-final`, r22 |
+| symbol input, full-seg mode 3 | at most 4,992 cycles | 4,992 cycles | signoff bench, r24 |
+| setup slack, slow corner, partition | 0 | full +0.041 ns (r22 +0.104 ns), partial +2.94 ns, shift +9.94 ns | signoff, r24 |
+| hold slack, partition | 0 | met in every mode and corner (+0.080 ns worst) | signoff, r24 |
+| setup slack, slow corner, top | 0 | full +0.151 ns (r22 +0.011 ns), partial +0.151 ns, shift +12.28 ns | signoff, r24 |
+| hold slack, top | 0 | met in every mode and corner (+0.081 ns worst) | signoff, r24 |
+| flat timing, whole block | 0 | nominal extraction: setup +0.177 ns, hold +0.066 ns at fast | `make flat-timing`, r24 |
+| partition cells | planned 26,600 (design specification), locked ceiling 32,000 | 31,456 synthesized (29,060 logic cells), 38,006 placed after the tree, repair and ECO | signoff, r24 |
+| top cells (own logic) | locked ceiling 26,000 | 11,444 synthesized (r22 9,803, before the configuration decoder's packet stores) | signoff, r24 |
+| partition utilization | 52% | 50.7% of the core in the final layout; the top's centre column 51.9% | `scripts/check_floorplan`, r24 |
+| plain channels between partitions | at most 40 um | 40.0 and 40.0 um | `scripts/check_floorplan`, r24 |
+| partition die and core | die area goal at most 2,240,000 um2 | die 1,673.76 x 1,330.56 um (2,227,038 um2), core 1,664.16 x 1,315.44 um | signoff, r24 |
+| block die and core | 5:1 strip; die area goal at most 10,600,000 um2 | die 7,210.56 x 1,455.30 um (10,493,528 um2), core 7,200.96 x 1,440.18 um (5.0000:1) | signoff, r24 |
+| clock insertion, `full` and `partial` | at most 5.1 ns, within 0.4 ns | 4.046 and 4.051 ns at the latest register, 0.004 ns apart (slow) | `make clock-report`, r24 |
+| clock skew | 0.6 ns in a partition, 0.8 ns across the block | 0.521 and 0.659 ns (slow), 0.254 and 0.439 ns (fast); r22 0.390 and 0.407 ns | `make clock-report`, r24 |
+| bank clock offset | early by up to 0.8 ns | 0.587 to 0.676 ns ahead of the mean at slow (0.341 ns ahead of the earliest register), 0.150 to 0.280 ns at fast | `make clock-report`, r24 |
+| clock-tree slew | 1.0 ns (design specification, Electrical limits) | 0.543 ns worst at slow, at the top's test mux input | `make clock-report`, r24 |
+| output latency, partition register to port | at most 4 cycles | 3 cycles largest | `make latency`, RTL of r24 |
+| static IR drop | 3% per rail (2% partition) | partition 0.045% (supplies ideal at its TopMetal1 pins); top 0.050% | signoff, r24 |
+| mux output phases, 200 switches each way | no phase under 4.3 ns | shortest high 4.347 ns, low 4.348 ns at all five muxes | `make switch-sim-final`, block netlist of r24 |
+| line and branch coverage | 90% | top 99.6% and 99.4%; partition 100% and 100% | signoff, r24 |
+| mutants caught | 85%, and 70% in control | top 29 of 30 and 19 of 20; partition 27 of 30 and 19 of 20 (survivors in `signoff/pending`) | signoff, r24 |
+| Metal2 spacing at the bank seam | the kit's M2.b | 0 markers on the final partition GDS (1,288 in r15) | `make bank-seam-final`, r24 |
 
 Figures that rest on the SRAM's Liberty views come from the kit's slow, typical and fast views of `RM_IHPSG13_1P_512x64_c2_bm_bist`.
 
 ## Power
 
-Sign-off's figure at the typical corner, on each level's final netlist with its extracted parasitics (run r22). In `full` the activity comes from the workload run of the bench. In `partial` it comes from the partial-reception run (`+case=partial`, `make power-partial`, which `make signoff` runs): from reset, three symbols of the centre segment (384 carriers) on each channel at one carrier per smp_clk cycle, with the parameter set and decoder table that reset leaves, and sys_clk stopped once `sys_clk_req` is low. The block's figure counts each partition at the partition's figure in the same mode. Every pin was annotated in both modes.
+Sign-off's figure at the typical corner, on each level's final netlist with its extracted parasitics (run r24). In `full` the activity comes from the workload run of the bench. In `partial` it comes from the partial-reception run (`+case=partial`, `make power-partial`, which `make signoff` runs): from reset, three symbols of the centre segment (384 carriers) on each channel at one carrier per smp_clk cycle, with the parameter set and decoder table that reset leaves, and sys_clk stopped once `sys_clk_req` is low and both acknowledges are 0. The block's figure counts each partition at the partition's figure in the same mode. Every pin was annotated in `full` (signoff's power check, 100% of 129,046 and 54,899 pins).
 
 | level | full | partial |
 |---|---|---|
-| partition | 14.5 mW (clock 7.68 mW) | 3.80 mW (clock 2.06 mW) |
-| block | 69.9 mW (top's own clock 5.85 mW) | 18.4 mW (top's own clock 1.68 mW) |
+| partition | 14.5 mW (clock 7.72 mW) | 3.84 mW (clock 2.09 mW) |
+| block | 72.2 mW (top's own clock 7.42 mW) | 19.2 mW (top's own clock 2.13 mW) |
 
-Both workloads send one carrier per core_clk cycle through each symbol, the block's full input rate, so they bound the power of broadcast traffic, whose carriers arrive more slowly. Run r19 read 16.8 and 79.2 mW in `full` (partition clock 10.8 mW); the trimmed delay chains took the partition's balance buffers from 2,537 to 99.
+Both workloads send one carrier per core_clk cycle through each symbol, the block's full input rate, so they bound the power of broadcast traffic, whose carriers arrive more slowly. Run r22 read 14.5 and 69.9 mW in `full`, before the configuration decoder's packet stores, and r19 16.8 and 79.2 mW (partition clock 10.8 mW); the trimmed delay chains took the partition's balance buffers from 2,537 to 99.
 
 ## Hand-off views
 
@@ -74,7 +76,7 @@ Both workloads send one carrier per core_clk cycle through each symbol, the bloc
 | SPEF, maximum, nominal and minimum RC | `make views-spef` | `LEVEL_max.spef`, `LEVEL_nominal.spef`, `LEVEL_min.spef` |
 | SDC of each mode | `make views-sdc` | `LEVEL_full.sdc`, `LEVEL_partial.sdc`, `LEVEL_shift.sdc` |
 
-`make views-read` reads every SDC view on its level's hand-off netlist and each Liberty view alone, each in a fresh session, and fails on any warning or error; in run r22 all six SDC views and all six Liberty views read back clean.
+`make views-read` reads every SDC view on its level's hand-off netlist and each Liberty view alone, each in a fresh session, and fails on any warning or error; in run r24 all six SDC views and all six Liberty views read back clean.
 
 The integration notes (doc/integration.rst) give the pin map, the budgets per mode, the clock latency, the clock switch as the neighbours see it, reset, scan and supplies.
 
@@ -132,20 +134,20 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 
 These stand beside `signoff` for what it does not measure. Each fails when it cannot run, and each has a `-bad` target that must fail on a known bad input. `make signoff` runs them all on the final layout.
 
-| check | runs on | result, run r22 |
+| check | runs on | result, run r24 |
 |---|---|---|
-| flat timing (`scripts/flat_timing`, `make flat-timing`) | both levels' final netlists and extractions, every mode at both corners | passes: setup +0.179 ns, hold +0.067 ns at fast, crossings between the levels +0.843 ns (setup) and +0.193 ns (hold) |
-| insertion, skew, bank offset and clock-tree slew (`scripts/clock_report`, `make clock-report`) | the same flat design, per mode and corner; the slew at every pin of every clock net against the SDC's clock-path limit, which OpenSTA does not check | passes: insertion 3.965 and 3.982 ns, skew 0.390 ns in a partition and 0.407 ns across the block (slow), banks 0.638 to 0.713 ns ahead of the mean at slow and 0.135 to 0.322 ns at fast, clock-tree slew 0.550 ns worst at slow, at the top's clock mux input `u_clk_mux.u_test_mux.u_mux2/A0` (r19: skew 0.675 ns, bank 0 after the earliest register at fast) |
-| clock nets (`scripts/clock_nets`, `make clock-nets`) | every partition clock net, the tree's placement estimate against global-route parasitics | passes: 1,778 nets, none over twice its estimate above 20 fF, none over 300 fF at global routing (largest 277.5 fF; r19: 3 and 2) |
+| flat timing (`scripts/flat_timing`, `make flat-timing`) | both levels' final netlists and extractions, every mode at both corners | passes: setup +0.177 ns, hold +0.066 ns at fast, crossings between the levels +0.603 ns (setup) and +0.223 ns (hold) |
+| insertion, skew, bank offset and clock-tree slew (`scripts/clock_report`, `make clock-report`) | the same flat design, per mode and corner; the slew at every pin of every clock net against the SDC's clock-path limit, which OpenSTA does not check | passes: insertion 4.046 and 4.051 ns, skew 0.521 ns in a partition and 0.659 ns across the block (slow), banks 0.587 to 0.676 ns ahead of the mean at slow and 0.150 to 0.280 ns at fast, clock-tree slew 0.543 ns worst at slow, at the top's clock mux input `u_clk_mux.u_test_mux.u_mux2/A0` (r22: skew 0.390 and 0.407 ns) |
+| clock nets (`scripts/clock_nets`, `make clock-nets`) | every partition clock net, the tree's placement estimate against global-route parasitics | passes: 1,812 nets, none over twice its estimate above 20 fF (6 smaller ones not counted) |
 | switch simulation (`scripts/switch_sim`, `make switch-sim-final`) | the block's final netlist, zero delay, all five mux outputs; `make switch-sim` runs the clock logic alone | passes |
 | four-state simulation (`scripts/fourstate`, `make fourstate-netlist`) | the block's final netlist in Icarus; `make fourstate` runs the RTL | passes |
 | power-up reset (`scripts/powerup`, `make powerup`) | the bench's reset case judged from the first release, built with Verilator's initial edges and without the RTL's assertions | passes (seeds 1 to 20, in CI on f7ca962) |
 | RTL assertions (`scripts/assertions`, `make assertions`) | the bench's runs with Verilator's assertions on: a taken copy selects lane 0 of its own layer, and dm_layer holds at an edge after which flush is high | passes (8 runs, in CI) |
 | scan inputs (`scripts/scan_ports`, `make scan-ports`) | the partition's final netlist: each scan_in reaches only scan data pins under scan_en, the proof behind the top's setup cut | passes |
-| scan shift (`scripts/scan_shift`, `make scan-shift-block`) | all 18 chains of the block's final netlist | passes (18 chains, depths 1,286 and 1,301 in the partitions, 1,182 and 1,113 at the top) |
-| floorplan and scan check (`scripts/check_floorplan`) | each level's placed or final database: utilization, strip, channel widths, macros, pins, grid, chains | passes: partition 50.6%, strip 5.0001:1, centre column 50.9% |
+| scan shift (`scripts/scan_shift`, `make scan-shift-block`) | all 18 chains of the block's final netlist | passes (18 chains, depths 1,287 and 1,302 in the partitions, 1,394 and 1,324 at the top) |
+| floorplan and scan check (`scripts/check_floorplan`) | each level's placed or final database: utilization, strip, channel widths, macros, pins, grid, chains | passes: partition 50.7%, strip 5.0000:1, centre column 51.9% |
 | output latency (`scripts/latency`) | the RTL, where the cycle count is decided | passes (3 cycles) |
-| proofs at sign-off (`make proofs`: `make ring-full-proof`, `make dirty-reset-proof`) | the scheduler's RTL, by pdr and by induction, each with an hour's limit; run at sign-off, not in CI | pass in run r22 (59 s and 62 s beside the own checks); in r23 sby's pdr was still searching after 29 minutes beside the release runs and was stopped, after which ring-full moved to pdr without the anytime schedule, which proves it in 37 s (twice, on the same RTL) |
+| proofs at sign-off (`make proofs`: `make ring-full-proof`, `make dirty-reset-proof`) | the scheduler's RTL, by pdr and by induction, each with an hour's limit; run at sign-off, not in CI | pass in run r24 (53 s and 153 s beside the own checks); ring-full runs pdr without sby's anytime schedule, under which run r23's search was still going after 29 minutes |
 | TopMetal2 spacing (`scripts/check_tm2.tcl`) | the top's final layout | passes |
 | Metal2 at the bank seam (`scripts/bank_seam`, `make bank-seam-final`) | the partition's final GDS with the banks' GDS merged, the kit's Metal2 to Metal5 deck | passes (0 M2.b markers) |
 | strict antenna check (`make antenna-strict`) | the block's final GDS, flat, through a copy of the kit's antenna deck that gives no diode credit through a higher metal, generated at run time | passes, no marker (r21: 12 markers at 2 gates of the partition, metal ratio 200.5 against 200, which the ECO's strict antenna pass now removes) |
