@@ -125,10 +125,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added at the floorplan and after global placement, and the clock gates' test enables are taken to scan_en there"
 
-# CAPTURE RESET AT THE PARTITION PINS
-# The top's sequencer reads clk_ack only during a switch, so a mux flag that stays set through a reset with
-# scan_clk stopped is seen only at the partition's own pins. This bench judges clk_ack there.
+# RESETS AT THE PARTITION PINS
+# The top reads clk_ack only through synchronizers behind its port closure, so a mux flag that stays set
+# through a reset is seen only at the partition's own pins. This bench judges clk_ack there, in capture with
+# scan_clk stopped and in a functional reset with the clock running.
 [[extra_bench]]
 top = "ldm_channel_reset_tb"
 files = ["tb/ldm_channel_reset_tb.sv"]
-plusargs = ["+test=capture_reset"]
+plusargs = ["+test=capture_reset", "+test=functional_reset"]

@@ -91,12 +91,41 @@ module ldm_channel_reset_tb;
     #1.0;
   endtask
 
+  // FUNCTIONAL RESET
+  // Outside test mode the reset reaches each source's side through its synchronizer, which asserts at once, so
+  // both gates close and both flags read 0 for as long as rst_n is low, even with the clocks running.
+  task automatic functional_reset();
+    test_mode = 1'b0;
+    clk_sel = 1'b0;
+    clock_run = 1'b1;
+    rst_n = 1'b0;
+    #(RESET_MIN);
+    rst_n = 1'b1;
+    edges(12);
+    check_ack(2'b01, "in partial reception after the release");
+    rst_n = 1'b0;
+    #1.0;
+    check_ack(2'b00, "in a functional reset");
+    edges(4);
+    check_ack(2'b00, "in a functional reset with the clock running");
+    rst_n = 1'b1;
+    edges(12);
+    check_ack(2'b01, "after the functional reset");
+  endtask
+
   // MAIN
   // Capture with both sources on scan_clk: the mux goes to sys_clk, so the smp side's copy of the sys gate
   // flag is high. The clock stops, and a reset comes and goes. Every register must then be at its reset
   // value, so the first edge opens the smp gate and nothing else.
   initial begin
+    string test;
     failures = 0;
+    if (!$value$plusargs("test=%s", test)) test = "capture_reset";
+    if (test == "functional_reset") begin
+      functional_reset();
+      if (failures == 0) $display("BENCH PASS");
+      $finish;
+    end
     test_mode = 1'b1;
     clk_sel = 1'b0;
     clock_run = 1'b1;
