@@ -96,8 +96,12 @@ Mutants
 
 The RTL changes moved signoff's draw. At the partition, survivor 8 (layer A lane 5's step bit held at 1) is the
 mutant that ``make step-bit-proof`` covers, 24 and 27 are as before, and control survivor 107 is new: the
-partition clock mux's smp_clk reset synchronizer with its second stage held at 1. It has neither a test nor a
-proof, and is listed in ``signoff/pending``. The top's survivors are 15 and 97 (dirty never reset, the same
+partition clock mux's smp_clk reset synchronizer with its second stage held at 1. With it the mux's smp side
+never sees rst_n, so its flag stays set through a reset. After the sign-off runs, the partition reset bench
+gained a functional_reset run that judges clk_ack at the partition's pins through a reset outside test mode
+(a11a246). It passes on the RTL and fails on a copy whose smp side never sees rst_n, and ``signoff run
+signoff/ldm_channel.toml --only design,bench,mutants`` then gives 27 of 30 and control 20 of 20 (survivors 8,
+24 and 27). The extra bench does not count at a release. The top's survivors are 15 and 97 (dirty never reset, the same
 register as r22's 96), both with proofs.
 
 Own checks

@@ -19,7 +19,7 @@ Both whole runs pass setup and hold in every mode and corner, shift, the clock c
 
 Release 1.1 (runs r22 and r23, commits c3abaa0 and 8b0f0e7) is the last layout that passed `signoff run --release` at both levels; it has the four port faults and the loose Gray-count bound that r24 mends.
 
-The project's own open items stand in `signoff/pending` with their figures: the layer store's stall on two- and three-layer sets at 64QAM 7/8 (`store-three-layer-78`, `store-two-layer-78`, `store-layer-splits-78`, each with three attempts; at `chC_in_ready` 432 and 253 cycles a symbol and 215 to 516 over the 78 splits, by `make stall-78`), the power-up judgement of the first reset in Verilator, the mutant survivors with their proofs (r24's control survivor 107 at the partition, a reset synchronizer stage held at 1, has neither a test nor a proof yet), the non-default rule on the partition's clock nets, which a global-route trial (t11) showed raising the partition's register skew at global routing from 0.388 to 0.480 ns, so it was not taken, and a fault of the sign-off command's mutant runner.
+The project's own open items stand in `signoff/pending` with their figures: the layer store's stall on two- and three-layer sets at 64QAM 7/8 (`store-three-layer-78`, `store-two-layer-78`, `store-layer-splits-78`, each with three attempts; at `chC_in_ready` 432 and 253 cycles a symbol and 215 to 516 over the 78 splits, by `make stall-78`), the power-up judgement of the first reset in Verilator, the mutant survivors with their proofs (r24's control survivor 107 at the partition, a reset synchronizer stage held at 1, is caught by a partition bench run added after r24's sign-off), the non-default rule on the partition's clock nets, which a global-route trial (t11) showed raising the partition's register skew at global routing from 0.388 to 0.480 ns, so it was not taken, and a fault of the sign-off command's mutant runner.
 
 ## Targets
 
