@@ -148,7 +148,14 @@ da4f092 beside the lock folder, so lock is compared:
                held r22's figures (synth_cells 11,444 recorded as 9,803, cell area, power, wire length,
                endpoints and exceptions); r24's own --record is now committed and the run was repeated
 
-The repeated release run of the top had not finished when this record was written.
+::
+
+  passaic_ldm  SIGNOFF PASS passaic_ldm: 31 passed; not applicable: frozen, rebuilt, faults
+               mutants 29 of 30, control 19 of 20 (survivors 15 and 97)
+               levels: build/signoff/ldm_channel/report.json says PASS
+
+Both levels pass their whole run and their release run, and every own check passes, so run r24's layouts are
+release 1.2.
 
 Not checked
 -----------

@@ -6,18 +6,18 @@ Passaic-LDM is the ISDB-T layer separator and soft demapper of a quad-channel fu
 
 The picture shows the block's final GDS of run r24: four partitions with their three banks each, mirrored in pairs about the 40 um pair channels, and the centre column with the top's logic. doc/img/ldm_channel.png shows the partition's final GDS, and doc/img/ldm_channel_clock.png its clock tree (a line from each clock net's driver to each load; the ungated tree blue, the gated subtrees orange behind their gates in black, the bank taps red).
 
-## Status: runs r24 (release run of the top pending) and r22
+## Status: release 1.2 (run r24)
 
 Run r24 lays the block out again from RTL that mends four faults found at the ports of release 1.1 (see RTL freeze), with the constraint that bounds the sys_clk detector's Gray count. It is `make eco-ldm_channel` (8 threads) in a fresh clone of 2e23220 into an empty build folder, then `make signoff` (7 threads for the flow and 7 for each sign-off run) in the same clone moved to da4f092, which reused the partition's stages by their content stamps and ran the rest: the top from synthesis, both whole sign-off runs, the hand-off views, every own check, the proofs and the pictures. The commits between change no partition input (record "Run r24: the block laid out again with the mends for the faults at its ports").
 
 | level | `signoff run` (whole run, r24) | `signoff run --release` on r24's layouts |
 |---|---|---|
 | `ldm_channel` | SIGNOFF PASS (28 checks; lock not applicable in the run's clone) | SIGNOFF PASS (30 checks, lock included) |
-| `passaic_ldm` | SIGNOFF PASS (29 checks; lock not applicable in the run's clone) | first run SIGNOFF FAIL on record alone (30 passed), its record file holding r22's figures; repeated with r24's record, not finished at this commit |
+| `passaic_ldm` | SIGNOFF PASS (29 checks; lock not applicable in the run's clone) | SIGNOFF PASS (31 checks, lock included) |
 
 Both whole runs pass setup and hold in every mode and corner, shift, the clock checks (port skew included), slew, load and fanout, the die-area goals, DRC (the kit's KLayout rules; density not checked), LVS, antennas, the grid, IR drop, equivalence, the crossings (the new `ports_open` synchronizer among them), the bench on RTL and netlist, coverage and the mutants. Every own check passes, the strict antenna check included (no marker, no diode needed). The top's setup margin in `full` is 151 ps (r22: 11 ps), now on the clock mux's sys gate latch. The configuration decoder's packet stores add 476 flip-flops to the top (11,444 cells synthesized against 9,803), which widened the centre column and the strip: the block's die is 10,493,528 um2 against its goal of 10,600,000 um2.
 
-Release 1.1 (runs r22 and r23, commits c3abaa0 and 8b0f0e7) is the last layout that passed `signoff run --release` at both levels; it has the four port faults and the loose Gray-count bound that r24 mends.
+Both levels also pass `signoff run --release` on r24's layouts, each in a folder of its own (the top's first release run failed on its record alone, since that clone's figure record still held r22's figures, and passed once r24's record was committed), so **the layouts of run r24, from commits 2e23220 (partition) and da4f092 (top), are release 1.2**. Release 1.1 (runs r22 and r23, commits c3abaa0 and 8b0f0e7) has the four port faults and the loose Gray-count bound that r24 mends.
 
 The project's own open items stand in `signoff/pending` with their figures: the layer store's stall on two- and three-layer sets at 64QAM 7/8 (`store-three-layer-78`, `store-two-layer-78`, `store-layer-splits-78`, each with three attempts; at `chC_in_ready` 432 and 253 cycles a symbol and 215 to 516 over the 78 splits, by `make stall-78`), the power-up judgement of the first reset in Verilator, the mutant survivors with their proofs (r24's control survivor 107 at the partition, a reset synchronizer stage held at 1, is caught by a partition bench run added after r24's sign-off), the non-default rule on the partition's clock nets, which a global-route trial (t11) showed raising the partition's register skew at global routing from 0.388 to 0.480 ns, so it was not taken, and a fault of the sign-off command's mutant runner.
 
