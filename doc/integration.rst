@@ -1,7 +1,7 @@
 Passaic-LDM integration notes
 =============================
 
-Passaic-LDM is a hard block of 7,153.92 x 1,443.96 um (die of runs r20 to r22; run r24's die is 7,210.56 x 1,455.30 um) that sits in the strip between the FFT and equalizer block and the Viterbi decoder pool. Its ports and their behaviour are given in the Passaic-LDM interface specification, and its design in the Passaic-LDM design specification.
+Passaic-LDM is a hard block of 7,210.56 x 1,455.30 um that sits in the strip between the FFT and equalizer block and the Viterbi decoder pool. Its ports and their behaviour are given in the Passaic-LDM interface specification, and its design in the Passaic-LDM design specification.
 
 What the block needs from the chip
 ----------------------------------
@@ -149,8 +149,8 @@ A full load takes 1,394 scan_clk cycles, 55.8 us. Shift mode meets setup and hol
 Status
 ------
 
-Run r24, one ``make signoff`` of both levels from RTL that mends four faults found at the ports of release 1.1,
-signs both levels off (``SIGNOFF PASS``) and gives:
+Release 1.2 is the layout of run r24. Sign-off passes at both levels (``SIGNOFF PASS``), in run r24's
+``make signoff`` and in ``signoff run --release`` on its layouts, and run r24 gives:
 
 ==========================================  ====================  ===========================================
 item                                        limit                 run r24
